@@ -1,0 +1,27 @@
+// Simulation model of the fakeram_256x128 macro: one port, registered read of the old contents.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // ACCESS
+  // An edge without chip enable leaves rd_out random, because the macro
+  // defines no read data then.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+endmodule
