@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+# DESIGN
+read_slow_libraries
+read_db $results/1_floorplan.odb
+set block [ord::get_db_block]
+set sdc_misses [read_constraints $::env(SDC)]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+set start [clock seconds]
+global_placement -density $place_density
+
+# SCAN CHAINS
+scan_stitch $block $scan_trees $scan_first_bit scan_in scan_out
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+
+# PORT BUFFERS AND REPAIR
+estimate_parasitics -placement
+set direct_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_ports]]
+if {[llength $direct_nets] > 0} {
+  set_dont_touch $direct_nets
+}
+buffer_ports
+if {[llength $direct_nets] > 0} {
+  unset_dont_touch $direct_nets
+}
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+set place_faults [catch {check_placement -verbose -report_file_name $reports/placement.rpt}]
+puts "place: [expr {[clock seconds] - $start}] s"
+
+# TIMING AT SS
+estimate_parasitics -placement
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+report_checks -path_delay max -group_path_count $path_count -sort_by_slack -fields {slew capacitance fanout} \
+  -digits 1 > $reports/place_paths.rpt
+report_tns -digits 1 >> $reports/place_paths.rpt
+report_wns -digits 1 >> $reports/place_paths.rpt
+puts [format "place: WNS %.1f ps, TNS %.1f ps" $wns $tns]
+
+global_connect
+save_stage 2_place
+write_chains $block $scan_trees $scan_first_bit $results/scan_chains.txt
+if {$level eq "rpa_port"} {
+  write_timing_model -library_name ${level}_place $results/${level}_place.lib
+}
+
+# CONGESTION
+# A global route of the saved placement, read for its overflow only.
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+
+# STAGE CHECKS
+set misses {}
+foreach miss $sdc_misses {
+  lappend misses "constraint matches nothing: $miss"
+}
+
+check_setup -unconstrained_endpoints -verbose > $reports/unconstrained.rpt
+set unconstrained 0
+set report [open $reports/unconstrained.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s+\S} $line]} {
+    incr unconstrained
+  }
+}
+close $report
+if {$unconstrained > 0} {
+  lappend misses "$unconstrained unconstrained endpoints (reports/unconstrained.rpt)"
+}
+
+if {$place_faults} {
+  lappend misses "illegal placement (reports/placement.rpt)"
+}
+
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $reports/grid_$net.rpt}]} {
+    lappend misses "supply $net has unconnected shapes (reports/grid_$net.rpt)"
+  }
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  lappend misses "$floating supply pins of cells are on no net"
+}
+
+source $flow_dir/check_floorplan.tcl

@@ -1,0 +1,37 @@
+# FLOORPLAN
+set utilization 0.54
+set core_margin 1.08                ;# four rows, room for the pins' wires
+set tap_distance 25                 ;# cells stay within 30 um of a tap on both wells
+
+# Ports by edge, found by query. The MAC side faces north, the cluster south.
+set north_ports {rx_t* rx_clk rx_rst_n}
+set south_centre_port clk_core
+set pin_layers {M3 M5}
+set pin_spacing_tracks 2
+
+# South edge from west to east, in the order of the cluster's units below.
+set south_groups {
+  lookup    {lkp_*}
+  response  {rsp_*}
+  writeback {wb_*}
+  control   {rst_core_n cfg_* tbl_ready sts_idle evt_* scan_*}
+  word      {word_*}
+}
+
+# POWER
+set supply_pin_layer M6
+set rail_layers {M1 M2}
+set strap_m5 {width 0.12 spacing 0.072 pitch 8.64 offset 4.32}
+set strap_m6 {width 0.288 spacing 0.096 pitch 8.64 offset 4.32}
+
+# SCAN
+set scan_trees {rx_clk 2 clk_core 6}
+set scan_first_bit 0
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set unbuffered_ports {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set path_count 20

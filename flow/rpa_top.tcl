@@ -1,0 +1,53 @@
+# FLOORPLAN
+set core_margin 1.08
+set tap_distance 25
+set partition_master rpa_port
+set macro_halo 1.5
+set row_min_width 10.0              ;# drops row slivers between partitions
+set channel_min 3.0                 ;# halos on both sides, no rows between
+set channel_max 12.0
+set north_margin 6.0                ;# MAC input buffers above the partitions
+set band_height 25.0                ;# the port clusters under the partitions
+set east_column 25.0                ;# link output registers
+set edge_pattern {u_edge%d.*}       ;# a port's link output registers
+set west_margin 20.0                ;# clock entry, muxes and APB register file
+
+# SRAMs under each partition, west to east, found by master and cluster
+# name. Pins are on the left edge in R0, so MY turns them east.
+set sram_channel 15.0               ;# logic and hold buffers facing the pins
+set sram_plan {
+  fakeram7_256x34 {u_flow_table} MY
+  fakeram_256x128 {u_sram_low} MY
+  fakeram_256x128 {u_sram_high} R0
+}
+
+# Pins by edge. MAC pins stand above the partition pins they feed.
+set mac_ports {rx*}
+set east_ports {alu}                ;# alu0_* northmost, one stretch a port
+set west_ports {apb_* scan_* rst_core_n presetn}
+set side_pin_layers {M4 M6}
+set clock_ports {clk_core pclk scan_clk}
+set pin_spacing_tracks 2
+
+# POWER
+set supply_pin_layer M9
+set rail_layers {M1 M2}
+set strap_m5 {width 0.12 spacing 0.072 pitch 8.64}
+set partition_m5_phase 5.40         ;# first M5 strap of the partition from its corner
+set strap_m6 {width 0.288 spacing 0.096 pitch 8.64 offset 2.16}
+set strap_m7 {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+
+# SCAN
+set scan_trees {pclk 1 clk_core 7}
+set scan_first_bit 32
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set unbuffered_ports {alu*}         ;# the link output registers drive these pins
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set path_count 20
