@@ -90,13 +90,13 @@ $(TOP_SYNTH)/timing/summary.rpt: $(TOP_SYNTH)/synth.v tools/sta.tcl
 	$(call quick_timing,rpa_top,$<,$(TOP_SDC),$(@D))
 
 # EQUIVALENCE
-PORT_EQUIV := $(BUILD)/eqcheck/rpa_port
+PORT_EQUIV := $(BUILD)/equiv/rpa_port
 
-$(PORT_EQUIV)/result.txt: $(PORT_SYNTH)/synth.v tools/eqcheck/prove.sh
+$(PORT_EQUIV)/result.txt: $(PORT_SYNTH)/synth.v $(EQUIV_SCRIPT)
 	$(call prove_equal,rpa_port,$<,$(PORT_SYNTH)/stages,$(@D),clk_core rx_clk,$(PORT_RTL))
 
 # TARGETS
-.PHONY: all synth-port synth-top timing-port timing-top eqcheck-port
+.PHONY: all synth-port synth-top timing-port timing-top equiv-port
 
 all: synth-port synth-top
 
@@ -108,7 +108,7 @@ timing-port: $(PORT_SYNTH)/timing/summary.rpt
 
 timing-top: $(TOP_SYNTH)/timing/summary.rpt
 
-eqcheck-port: $(PORT_EQUIV)/result.txt
+equiv-port: $(PORT_EQUIV)/result.txt
 
 # HOOKS
 # The reference model and the layout flow add their own targets.
