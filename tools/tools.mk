@@ -36,10 +36,12 @@ define quick_timing
 endef
 
 # EQUIVALENCE
+EQUIV_SCRIPT := tools/eqcheck/prove.sh
+
 # $(call prove_equal,TOP,NETLIST,STAGES,WORK,CLOCKS,RTL)
 define prove_equal
 	@echo "equivalence of $(1) in $(4)"
 	@EQ_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' EQ_FILES='$(6)' EQ_THREADS='$(EQ_THREADS)' \
 	EQ_BUDGET_S='$(EQ_BUDGET_S)' \
-	tools/eqcheck/prove.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)'
+	$(EQUIV_SCRIPT) '$(1)' '$(2)' '$(3)' '$(4)' '$(5)'
 endef
