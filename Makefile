@@ -95,8 +95,31 @@ PORT_EQUIV := $(BUILD)/equiv/rpa_port
 $(PORT_EQUIV)/result.txt: $(PORT_SYNTH)/synth.v $(EQUIV_SCRIPT)
 	$(call prove_equal,rpa_port,$<,$(PORT_SYNTH)/stages,$(@D),clk_core rx_clk,$(PORT_RTL))
 
+# DEPTH SWEEP
+# rpa_port at every accepted residual cache depth, for the cell count that
+# chooses the depth.
+DEPTHS := 2 3 4 5 6
+DEPTH_NETLISTS := $(foreach depth,$(DEPTHS),$(BUILD)/synth/depth_$(depth)/synth.v)
+
+.PRECIOUS: $(BUILD)/synth/depth_%/inputs.sha
+
+$(BUILD)/synth/depth_%/inputs.sha: FORCE
+	@$(call content_stamp,$(PORT_RTL) $(wildcard constraints/rpa_port/*.sdc) $(SYNTH_SCRIPTS) $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_SETTINGS) RESIDUAL_CACHE_DEPTH=$*)
+
+$(BUILD)/synth/depth_%/synth.v: $(BUILD)/synth/depth_%/inputs.sha
+	$(call synthesize,rpa_port,$(PORT_SDC),$(@D),,$(PORT_RTL),RESIDUAL_CACHE_DEPTH=$*)
+
+$(BUILD)/synth/depth_sweep.txt: $(DEPTH_NETLISTS)
+	@{ printf '%-6s %8s %8s %10s\n' depth cells flops area_um2; \
+	  for depth in $(DEPTHS); do \
+	    awk -v depth=$$depth '$$1 == "total" { cells = $$2 } $$1 == "flops" { flops = $$2 } $$1 == "area_um2" { area = $$2 } \
+	      END { if (cells == "" || flops == "" || area == "") exit 1; printf "%-6s %8s %8s %10s\n", depth, cells, flops, area }' \
+	      $(BUILD)/synth/depth_$$depth/cells.rpt || { echo "no cell counts for depth $$depth" >&2; exit 1; }; \
+	  done; } > $@
+	@cat $@
+
 # TARGETS
-.PHONY: all synth-port synth-top timing-port timing-top equiv-port
+.PHONY: all synth-port synth-top timing-port timing-top equiv-port depth-sweep
 
 all: synth-port synth-top
 
@@ -110,7 +133,64 @@ timing-top: $(TOP_SYNTH)/timing/summary.rpt
 
 equiv-port: $(PORT_EQUIV)/result.txt
 
+depth-sweep: $(BUILD)/synth/depth_sweep.txt
+
 # HOOKS
 # The reference model and the layout flow add their own targets.
 -include model/model.mk
 -include flow/flow.mk
+
+# PLACED PARTITION EQUIVALENCE
+# The last netlist of the placement flow, with its scan chains stitched, is
+# proved equal to the synthesized netlist register by register, and that one
+# to the RTL. A direct proof against the RTL, with registers free, found no
+# register relation within 9 minutes.
+PORT_PLACE_EQUIV := $(BUILD)/equiv/rpa_port_place
+
+$(PORT_PLACE_EQUIV)/result.txt: $(PORT_EQUIV)/result.txt $(PORT_LAYOUT)/2_place.odb $(PAIR_SCRIPT)
+	$(call prove_paired,rpa_port,$(PORT_LAYOUT)/2_place.v,$(PORT_SYNTH)/synth.v,$(@D),clk_core rx_clk)
+
+.PHONY: equiv-port-place
+
+equiv-port-place: $(PORT_PLACE_EQUIV)/result.txt
+
+# EARLY SIGN-OFF
+# Constraints of both levels against their limits: the placed partition, and
+# the top's netlist with the partition's placed views. The two runs share the
+# threads. Only an exit code of 0 with the verdict PARTIAL or PASS passes.
+EARLY := $(BUILD)/signoff_early
+EARLY_THREADS ?= 4
+PORT_VIEW_VARS := -D partition_slow=$(PORT_LAYOUT)/rpa_port_place_SS.lib \
+  -D partition_typical=$(PORT_LAYOUT)/rpa_port_place_TT.lib -D partition_fast=$(PORT_LAYOUT)/rpa_port_place_FF.lib
+
+signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth.v
+	@rm -rf $(EARLY)
+	@mkdir -p $(EARLY)
+	@{ signoff run signoff/rpa_port.toml --early $(PORT_LAYOUT)/2_place.def --out $(EARLY)/rpa_port -j $(EARLY_THREADS) \
+	  > $(EARLY)/rpa_port.log 2>&1; echo $$? > $(EARLY)/rpa_port.status; } & \
+	{ signoff run signoff/rpa_top.toml --early $(TOP_SYNTH)/synth.v --out $(EARLY)/rpa_top -j $(EARLY_THREADS) $(PORT_VIEW_VARS) \
+	  > $(EARLY)/rpa_top.log 2>&1; echo $$? > $(EARLY)/rpa_top.status; }; \
+	wait; \
+	failed=0; \
+	for level in rpa_port rpa_top; do \
+	  status=$$(cat $(EARLY)/$$level.status); \
+	  verdict=$$(grep -E '^SIGNOFF ' $(EARLY)/$$level.log | tail -n 1); \
+	  echo "early sign-off of $$level: exit $$status, $$verdict"; \
+	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|PASS) '; then \
+	    grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(EARLY)/$$level.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# CONTINUOUS INTEGRATION
+# Synthesis and placement of the partition with the stage checks, the placed
+# netlist against the RTL, the floorplan check on the placement and on its
+# bad case, and the early sign-off of both levels.
+.PHONY: signoff-early ci
+
+ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signoff-early
+	@echo "ci: every step passed"
+
+# SIMULATION CHECKS
+-include tools/sim.mk

@@ -62,9 +62,11 @@ foreach entry $partitions {
 }
 
 # SRAM PLACEMENT
-# Each port's SRAMs stand on the south edge under its partition, ending
-# at the partition's east side. A channel opens wherever an SRAM's pin edge
-# faces its neighbour.
+# Each port's SRAMs stand on the south edge under its partition, starting
+# at the partition's west side. A channel opens wherever an SRAM's pin edge
+# faces its neighbour. The rows left free at the east end of each partition
+# lie under its word pins, and under u_port3 they open the east column's
+# west side below the band to M2 and M4, which an SRAM there would block.
 set sram_y [expr {ceil($core_margin / 0.048) * 0.048}]
 foreach entry $partitions {
   lassign $entry name inst
@@ -98,7 +100,7 @@ foreach entry $partitions {
     lappend row [list $sram $orient $width]
     set width [expr {$width + $sram_width}]
   }
-  set start [snap [expr {[um [lindex [$inst getLocation] 0]] + $partition_width - $width}] $site_width]
+  set start [snap [um [lindex [$inst getLocation] 0]] $site_width]
   foreach entry $row {
     lassign $entry sram orient offset
     place_macro -macro_name [$sram getName] -location [list [expr {$start + $offset}] $sram_y] -orientation $orient -exact
@@ -144,7 +146,24 @@ for {set port 0} {$port < [llength $partitions]} {incr port} {
   if {$members == 0} {
     error "no cells match [format $edge_pattern $port]"
   }
-  puts "floorplan: $members cells of port $port held to the east column"
+
+  # The registers have only QN, so synthesis puts an inverter between each
+  # register and its pin. These join the stretch too: left free, the placer
+  # drew some 50 um away toward the band, which cost the output budget.
+  set drivers 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "${east_ports}${port}_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr drivers
+      }
+    }
+  }
+  puts "floorplan: $members cells and $drivers pin drivers of port $port held to the east column"
 }
 
 # TAPS

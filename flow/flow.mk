@@ -27,9 +27,15 @@ $(PORT_LAYOUT)/place.sha: $(PORT_LAYOUT)/1_floorplan.odb FORCE
 $(PORT_LAYOUT)/2_place.odb: $(PORT_LAYOUT)/place.sha
 	$(call layout_stage,rpa_port,place,SDC='$(abspath $(PORT_LAYOUT_SDC))')
 
+# Timing views of the placed partition, one session a corner
+PORT_PLACE_VIEWS := $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_place_$(corner).lib)
+
+$(PORT_LAYOUT)/rpa_port_place_%.lib: $(PORT_LAYOUT)/2_place.odb flow/views.tcl flow/setup.tcl $(wildcard constraints/rpa_port/*.sdc)
+	$(call layout_stage,rpa_port,views,SDC='$(abspath $(PORT_LAYOUT_SDC))' CORNER=$*,views_$*)
+
 # TOP
 # The top takes the partition's abstract from the partition's floorplan and
-# its timing view from the partition's placement.
+# its slow timing view from the partition's placement.
 TOP_MACROS := PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef'
 
 $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(PORT_LAYOUT)/1_floorplan.odb FORCE
@@ -38,11 +44,11 @@ $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(PORT_LAYOUT)/1_floorplan.odb FORCE
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/floorplan.sha
 	$(call layout_stage,rpa_top,floorplan,NETLIST='$(TOP_NETLIST)' $(TOP_MACROS))
 
-$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/2_place.odb FORCE
-	@$(call content_stamp,$(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place.lib $(wildcard constraints/rpa_top/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/rpa_top.tcl,$(LAYOUT_SETTINGS))
+$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place_SS.lib FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place_SS.lib $(wildcard constraints/rpa_top/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/rpa_top.tcl,$(LAYOUT_SETTINGS))
 
 $(TOP_LAYOUT)/2_place.odb: $(TOP_LAYOUT)/place.sha
-	$(call layout_stage,rpa_top,place,SDC='$(abspath $(TOP_LAYOUT_SDC))' $(TOP_MACROS) PARTITION_LIB='$(PORT_LAYOUT)/rpa_port_place.lib')
+	$(call layout_stage,rpa_top,place,SDC='$(abspath $(TOP_LAYOUT_SDC))' $(TOP_MACROS) PARTITION_LIB='$(PORT_LAYOUT)/rpa_port_place_SS.lib')
 
 # PICTURES
 # Written by flow/pictures.tcl from the placed DEF and cut to a 32-colour
@@ -70,11 +76,13 @@ define check_floorplan
 endef
 
 # TARGETS
-.PHONY: floorplan-port place-port floorplan-top place-top pictures check-floorplan check-floorplan-port check-floorplan-top check-floorplan-case
+.PHONY: floorplan-port place-port views-port floorplan-top place-top pictures check-floorplan check-floorplan-port check-floorplan-top check-floorplan-case
 
 floorplan-port: $(PORT_LAYOUT)/1_floorplan.odb
 
 place-port: $(PORT_LAYOUT)/2_place.odb
+
+views-port: $(PORT_PLACE_VIEWS)
 
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 

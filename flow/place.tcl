@@ -33,31 +33,51 @@ if {[llength $direct_nets] > 0} {
 }
 repair_design
 
+# SETUP REPAIR
+# repair_design buffers long nets for slew only, so long cross-die nets end up
+# as chains of small buffers. Setup repair rebuffers them for delay and sizes
+# the logic that synthesis fitted to its own wire estimate.
+repair_timing -setup
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
 set place_faults [catch {check_placement -verbose -report_file_name $reports/placement.rpt}]
 puts "place: [expr {[clock seconds] - $start}] s"
 
+# AREA
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^TAPCELL} [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+puts [format "place: cells %.1f um2 on %.1f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+
 # TIMING AT SS
 estimate_parasitics -placement
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
 report_checks -path_delay max -group_path_count $path_count -sort_by_slack -fields {slew capacitance fanout} \
   -digits 1 > $reports/place_paths.rpt
 report_tns -digits 1 >> $reports/place_paths.rpt
 report_wns -digits 1 >> $reports/place_paths.rpt
-puts [format "place: WNS %.1f ps, TNS %.1f ps" $wns $tns]
+puts [format "place: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clocks)" $wns $tns $hold_wns]
 
 global_connect
 save_stage 2_place
 write_chains $block $scan_trees $scan_first_bit $results/scan_chains.txt
-if {$level eq "rpa_port"} {
-  write_timing_model -library_name ${level}_place $results/${level}_place.lib
-}
 
 # CONGESTION
 # A global route of the saved placement, read for its overflow only.
+file delete -force $reports/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 
 # STAGE CHECKS

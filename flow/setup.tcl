@@ -39,10 +39,15 @@ if {$level eq "rpa_top"} {
 }
 
 proc read_slow_libraries {} {
+  read_corner_libraries SS
+}
+
+# The SRAM views exist at the typical corner only and serve every corner.
+proc read_corner_libraries {corner} {
   global platform flavours macro_masters
   foreach flavour $flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*] 0]
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_2*] 0]
     }
   }
   foreach master $macro_masters {

@@ -14,17 +14,23 @@ sdc = ["constraints/rpa_port/func.sdc"]
 name = "shift"
 sdc = ["constraints/rpa_port/shift.sdc"]
 
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.100]
+
 [[timing.port]]
-name = "rx_t*"
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

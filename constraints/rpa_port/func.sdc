@@ -52,20 +52,33 @@ set_input_delay {*}$rx_clock -min 0 $mac_inputs
 set_output_delay {*}$rx_clock -max 600 [get_ports rx_tready]
 set_output_delay {*}$rx_clock -min 0 [get_ports rx_tready]
 
-# Lookup, response, write-back, words and events
+# Lookup, response, write-back, words and events. The partition keeps 400 ps
+# of each boundary path, so 600 ps lie outside it.
 set core_inputs [get_ports {rsp_* word_credit}]
-set_input_delay {*}$core_clock -max 500 $core_inputs
+set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set core_outputs [get_ports {lkp_* wb_* word_valid word_data* word_flow* word_offset* word_format* word_last word_error word_byte_count* sts_idle evt_*}]
-set_output_delay {*}$core_clock -max 500 $core_outputs
+set_output_delay {*}$core_clock -max 600 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# Scan ports carry no functional data, but keep a budget so that every port
-# is timed.
-set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# SCAN PORTS
+# In functional mode scan_en is 0 by case analysis, so a scan input reaches
+# only SI pins that no flop selects, and a scan output follows a flop that
+# nothing outside samples. Each port takes the clock of its chain's tree
+# (chains 0 and 1 are on the receive tree) and is bounded by its shift budget
+# of 5.0 ns without a hold check. shift.sdc times these ports on scan_clk.
+set rx_scan_in [get_ports {scan_in[0] scan_in[1]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set rx_scan_out [get_ports {scan_out[0] scan_out[1]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay 0 -clock rx_clk $rx_scan_in
+set_input_delay 0 -clock clk_core $core_scan_in
+set_output_delay 0 -clock rx_clk $rx_scan_out
+set_output_delay 0 -clock clk_core $core_scan_out
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ASYNCHRONOUS INPUTS
 # The input delays only give these ports a clock. Each path is bounded by a

@@ -27,11 +27,11 @@ source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-# Scan chains and their enable
+# Scan chains and their enable, at the specification's 5.0 ns
 set scan_inputs [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan_clock -max 500 $scan_inputs
+set_input_delay {*}$scan_clock -max 5000 $scan_inputs
 set_input_delay {*}$scan_clock -min 0 $scan_inputs
-set_output_delay {*}$scan_clock -max 500 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 
 # MAC receive
@@ -43,9 +43,8 @@ set_output_delay {*}$scan_clock -min 0 [get_ports rx_tready]
 
 # Core interfaces, including the inputs that cross clocks in functional mode
 set core_inputs [get_ports {rsp_* word_credit cfg_enable cfg_opcode* tbl_ready rst_core_n rx_rst_n}]
-set_input_delay {*}$scan_clock -max 500 $core_inputs
+set_input_delay {*}$scan_clock -max 600 $core_inputs
 set_input_delay {*}$scan_clock -min 0 $core_inputs
 set core_outputs [get_ports {lkp_* wb_* word_valid word_data* word_flow* word_offset* word_format* word_last word_error word_byte_count* sts_idle evt_*}]
-set_output_delay {*}$scan_clock -max 500 $core_outputs
+set_output_delay {*}$scan_clock -max 600 $core_outputs
 set_output_delay {*}$scan_clock -min 0 $core_outputs
-

@@ -61,12 +61,33 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 set_output_delay {*}$apb_clock -max 4500 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# Scan ports carry no functional data, but keep a budget so that every port
-# is timed.
-set_input_delay {*}$core_clock -max 500 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# SCAN PORTS
+# In functional mode scan_en is 0 by case analysis, so a scan input reaches
+# only SI pins that no flop selects, and a scan output follows a flop that
+# nothing outside samples. Each port takes the clock of its chain's tree and
+# is bounded by its shift budget of 4.0 ns without a hold check. shift.sdc
+# times these ports on scan_clk.
+foreach port {0 1 2 3} {
+    set first [expr {8 * $port}]
+    foreach bit [list $first [expr {$first + 1}]] {
+        set_input_delay 0 -clock rx${port}_clk [get_ports "scan_in\[$bit\]"]
+        set_output_delay 0 -clock rx${port}_clk [get_ports "scan_out\[$bit\]"]
+    }
+    for {set bit [expr {$first + 2}]} {$bit < $first + 8} {incr bit} {
+        set_input_delay 0 -clock clk_core [get_ports "scan_in\[$bit\]"]
+        set_output_delay 0 -clock clk_core [get_ports "scan_out\[$bit\]"]
+    }
+}
+set_input_delay 0 -clock pclk [get_ports {scan_in[32]}]
+set_output_delay 0 -clock pclk [get_ports {scan_out[32]}]
+for {set bit 33} {$bit < 40} {incr bit} {
+    set_input_delay 0 -clock clk_core [get_ports "scan_in\[$bit\]"]
+    set_output_delay 0 -clock clk_core [get_ports "scan_out\[$bit\]"]
+}
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 4000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ASYNCHRONOUS INPUTS
 # The input delays only give these ports a clock. Each path is bounded by a
@@ -77,9 +98,14 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 foreach port {0 1 2 3} {
     set_input_delay 0 -clock rx${port}_clk [get_ports rx${port}_rst_n]
 }
-set reset_inputs [get_ports {rst_core_n presetn rx*_rst_n}]
-set_max_delay 500 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set local_resets [get_ports {presetn rx*_rst_n}]
+set_max_delay 500 -ignore_clock_latency -from $local_resets
+set_false_path -hold -from $local_resets
+# rst_core_n enters at the southwest corner and runs to every partition. One
+# core period bounds that route, and each partition's synchronizer takes the
+# release on its own edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # APB TO CORE CROSSINGS
 # The request and each port enable enter two-flop synchronizers in clk_core.
@@ -108,13 +134,18 @@ set_false_path -hold -from $result_bundle -to [get_clocks pclk]
 
 # PARTITION INPUTS THAT CROSS CLOCKS
 # Each partition synchronizes cfg_enable into clk_core and tbl_ready into its
-# receive clock, and its reset inputs clear reset synchronizers.
+# receive clock, and its reset inputs clear reset synchronizers. The bound is
+# one core period from the driver to the partition's first synchronizer stage,
+# because a partition's timing view counts its own share into these pins.
 set partition_syncs [get_pins {u_port*/cfg_enable u_port*/tbl_ready u_port*/rst_core_n u_port*/rx_rst_n}]
-set_max_delay 500 -ignore_clock_latency -to $partition_syncs
+set_max_delay 1000 -ignore_clock_latency -to $partition_syncs
 set_false_path -hold -to $partition_syncs
 
-# cfg_opcode changes only while every port is disabled and idle, so it is
-# static while the parsers read it. The bound only keeps its wires short.
+# cfg_opcode changes only while every port is disabled and idle, and a port
+# is enabled again at the earliest one APB write (2 pclk cycles) and a
+# synchronizer later, so it is static while the parsers read it. Two core
+# periods bound the whole path to the parser's flops, of which each partition
+# takes up to one.
 set opcode_pins [get_pins u_port*/cfg_opcode*]
-set_max_delay 1000 -ignore_clock_latency -to $opcode_pins
+set_max_delay 2000 -ignore_clock_latency -to $opcode_pins
 set_false_path -hold -to $opcode_pins

@@ -27,11 +27,11 @@ source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-# Scan chains and their enable
+# Scan chains and their enable, at the specification's 4.0 ns
 set scan_inputs [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan_clock -max 500 $scan_inputs
+set_input_delay {*}$scan_clock -max 4000 $scan_inputs
 set_input_delay {*}$scan_clock -min 0 $scan_inputs
-set_output_delay {*}$scan_clock -max 500 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 
 # MAC receive and the receive resets
