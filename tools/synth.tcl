@@ -13,6 +13,12 @@ set rtl_options [list -top $top]
 foreach box $::env(SYNTH_BLACKBOX) {
     lappend rtl_options -blackbox $box
 }
+# Parameter overrides of the top, as NAME=VALUE words
+if {[info exists ::env(SYNTH_PARAMS)]} {
+    foreach parameter $::env(SYNTH_PARAMS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # SETTINGS

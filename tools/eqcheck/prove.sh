@@ -29,12 +29,8 @@ gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out \
     || { tail -n 20 "$work/ref.log"; exit 1; }
 
 # CANDIDATE
-perl -0pe 's/,\s*scan_out(\s*\)\s*;)/$1/; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;/wire $1scan_out;/' \
-    "$netlist" > "$work/in/net.v"
-if grep -qE '^\s*output\s+(\[[0-9]+:[0-9]+\]\s+)?scan_out\s*;' "$work/in/net.v"; then
-    echo "scan_out is still an output of the candidate copy" >&2
-    exit 1
-fi
+source "$(dirname "$0")/scan_out.sh"
+drop_scan_out "$netlist" "$work/in/net.v"
 hints=""
 if [ -n "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
