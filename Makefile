@@ -183,13 +183,43 @@ signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth
 	done; \
 	exit $$failed
 
+# FUNCTION SIGN-OFF
+# Lock, design, bench and mutants of both levels, side by side, each in its
+# own report folder. The partition is tested where it stands, by the top's
+# bench. Only an exit code of 0 with the verdict PARTIAL or PASS passes.
+FUNCTION := $(BUILD)/signoff_function
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_THREADS ?= 6
+
+signoff-function:
+	@rm -rf $(FUNCTION)
+	@mkdir -p $(FUNCTION)
+	@for level in rpa_port rpa_top; do \
+	  { signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out $(FUNCTION)/$$level -j $(FUNCTION_THREADS) \
+	    > $(FUNCTION)/$$level.log 2>&1; echo $$? > $(FUNCTION)/$$level.status; } & \
+	done; \
+	wait; \
+	failed=0; \
+	for level in rpa_port rpa_top; do \
+	  status=$$(cat $(FUNCTION)/$$level.status); \
+	  verdict=$$(grep -E '^SIGNOFF ' $(FUNCTION)/$$level.log | tail -n 1); \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(FUNCTION)/$$level.log; \
+	  echo "function sign-off of $$level: exit $$status, $$verdict"; \
+	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|PASS) '; then \
+	    grep -E '^ +(fail|error) ' $(FUNCTION)/$$level.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # CONTINUOUS INTEGRATION
 # Synthesis and placement of the partition with the stage checks, the placed
 # netlist against the RTL, the floorplan check on the placement and on its
-# bad case, and the early sign-off of both levels.
-.PHONY: signoff-early ci
+# bad case, the early sign-off of both levels, then the bench and mutants.
+.PHONY: signoff-early signoff-function ci
 
 ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signoff-early
+	$(MAKE) signoff-function
 	@echo "ci: every step passed"
 
 # SIMULATION CHECKS

@@ -449,8 +449,7 @@ module hdr_parse (
   logic         held_last;         // the held beat itself carries tlast
   logic         held_claim_end;    // the claimed payload ends in this beat
   logic [5:0]   held_claim_bytes;  // claimed payload bytes in this beat
-  logic [7:0]   held_tail_bytes;   // payload bytes if this beat carries tlast, signed
-  logic [7:0]   held_trim_base;    // payload bytes if the next beat carries tlast, less that beat's count
+  logic [7:0]   held_tail_bytes;   // payload bytes up to this beat's end less the ICRC, signed
   logic         held_late;         // claimed end passed, waiting for tlast
   logic         held_ready;
   logic         held_release;
@@ -649,34 +648,69 @@ module hdr_parse (
     held_claim_end <= (state == HEADER) ? header_claim_end : payload_claim_end;
     held_claim_bytes <= (state == HEADER) ? header_claim_bytes : payload_claim_bytes;
     held_tail_bytes <= 8'(beat_count) - 8'd4 - 8'(load_lane);
-    held_trim_base <= 8'd28 - 8'(load_lane);
   end
 
   // RELEASE
   // The payload of a beat cut by tlast ends 4 bytes before the packet does,
   // possibly before its first payload lane.
-  logic signed [7:0] end_bytes;
-  logic signed [7:0] kept_bytes;
-  logic              release_cut;
-  logic              release_final;
-  logic        [5:0] release_bytes;
-  logic              release_error;
-  logic        [2:0] short_count;
+  logic       release_cut;
+  logic       release_final;
+  logic [5:0] release_bytes;
+  logic       release_error;
+  logic [2:0] short_count;
 
   assign short_count = beat_keep[3] ? 3'd4 : beat_keep[2] ? 3'd3 : beat_keep[1] ? 3'd2 : {2'd0, beat_keep[0]};
 
-  // A next beat of more than 4 bytes puts the actual end past every claim.
-  always_comb begin
-    if (held_last) begin
-      end_bytes = signed'(held_tail_bytes);
-    end else if (beat_short) begin
-      end_bytes = signed'(held_trim_base + 8'(short_count));
-    end else begin
-      end_bytes = 8'sd63;
+  // END CASES
+  // The frame ends in the held beat when it carries tlast, else 0 to 4 bytes
+  // into a short next beat. The end is counted from the held beat's own bytes,
+  // not from a full beat, because a frame may close with a zero-byte tlast beat
+  // behind a short one. Each case is compared with the claim from the held
+  // registers alone, so that the next beat's keep only selects one.
+  logic [5:0] case_bytes [5];
+  logic [4:0] case_exact;
+
+  for (genvar extra = 0; extra < 5; extra++) begin : g_end_case
+    logic signed [7:0] end_bytes;
+    logic signed [7:0] claim_bytes;
+
+    assign end_bytes = signed'(held_tail_bytes + 8'(extra));
+    assign claim_bytes = signed'({2'b00, held_claim_bytes});
+    assign case_exact[extra] = end_bytes == claim_bytes;
+
+    always_comb begin
+      if (end_bytes < 0) begin
+        case_bytes[extra] = 6'd0;
+      end else if (end_bytes < claim_bytes) begin
+        case_bytes[extra] = end_bytes[5:0];
+      end else begin
+        case_bytes[extra] = held_claim_bytes;
+      end
     end
   end
 
-  assign kept_bytes = (end_bytes < signed'(8'(held_claim_bytes))) ? end_bytes : signed'(8'(held_claim_bytes));
+  // A next beat of more than 4 bytes puts the actual end past every claim,
+  // which selects no case.
+  logic [4:0] case_select;
+  logic [5:0] final_bytes;
+  logic       final_exact;
+
+  for (genvar extra = 0; extra < 5; extra++) begin : g_case_select
+    if (extra == 0) begin : g_own_end
+      assign case_select[extra] = held_last | (beat_short & (short_count == 3'd0));
+    end else begin : g_next_end
+      assign case_select[extra] = ~held_last & beat_short & (short_count == 3'(extra));
+    end
+  end
+
+  always_comb begin
+    final_bytes = (|case_select) ? 6'd0 : held_claim_bytes;
+    for (int extra = 0; extra < 5; extra++) begin
+      final_bytes = final_bytes | ({6{case_select[extra]}} & case_bytes[extra]);
+    end
+  end
+
+  assign final_exact = |(case_select & case_exact);
   assign release_cut = ~held_last & (held_late | beat_abort);
   assign release_final = held_last | (~held_late & ~beat_abort & beat_last & (beat_short | held_claim_end));
 
@@ -685,8 +719,8 @@ module hdr_parse (
       release_bytes = held_claim_bytes;
       release_error = 1'b1;
     end else if (release_final) begin
-      release_bytes = (kept_bytes < 0) ? 6'd0 : kept_bytes[5:0];
-      release_error = ~held_claim_end | (end_bytes != signed'(8'(held_claim_bytes)));
+      release_bytes = final_bytes;
+      release_error = ~held_claim_end | ~final_exact;
     end else begin
       release_bytes = held_claim_bytes;
       release_error = 1'b0;

@@ -190,13 +190,39 @@ module payload_align #(
     end
   end
 
+  // HEAD SELECT
+  // The array does not fill the pointer's range. A pointer past the last
+  // entry, which never occurs, reads entry 0, so that no index leaves the array.
+  logic [255:0] head_data;
+  logic [5:0]   head_bytes;
+  logic         head_sop;
+  logic         head_eop;
+  logic         head_error;
+
+  always_comb begin
+    head_data = array_data[0];
+    head_bytes = array_bytes[0];
+    head_sop = array_sop[0];
+    head_eop = array_eop[0];
+    head_error = array_error[0];
+    for (int i = 1; i < ARRAY_DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_data = array_data[i];
+        head_bytes = array_bytes[i];
+        head_sop = array_sop[i];
+        head_eop = array_eop[i];
+        head_error = array_error[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (array_read) begin
-      chunk_data <= array_data[read_pointer];
-      chunk_bytes <= array_bytes[read_pointer];
-      chunk_sop <= array_sop[read_pointer];
-      chunk_eop <= array_eop[read_pointer];
-      chunk_error <= array_error[read_pointer];
+      chunk_data <= head_data;
+      chunk_bytes <= head_bytes;
+      chunk_sop <= head_sop;
+      chunk_eop <= head_eop;
+      chunk_error <= head_error;
     end else if (bypass) begin
       chunk_data <= aligned_data;
       chunk_bytes <= aligned_bytes;

@@ -147,11 +147,17 @@ module rpa_cluster (
   logic [7:0]  access_flow;
   logic [33:0] access_entry;
 
+  // The write bit reaches the SRAM chip enables, so it is reset here rather
+  // than loaded through the gated clock with the other fields.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      access_is_write <= 1'b0;
     end else begin
       access_valid <= access_strobe;
+      if (access_strobe) begin
+        access_is_write <= access_write;
+      end
     end
   end
 
@@ -166,7 +172,6 @@ module rpa_cluster (
 
   always_ff @(posedge access_clk) begin
     access_is_counter <= access_counter;
-    access_is_write <= access_write;
     access_flow <= access_index;
     access_entry <= access_data;
   end

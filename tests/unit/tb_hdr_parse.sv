@@ -182,7 +182,7 @@ module tb_hdr_parse;
     int extra;            // bytes added to (or, negative, removed from) the normal total
     logic [7:0] byte0;    // reduction header byte 0
     int fault;            // see apply_fault
-    bit zero_tail;        // a last beat with no bytes when the total is a multiple of 32
+    bit zero_tail;        // a last beat with no bytes after the frame's bytes
     int abort_beats;      // 0: none, else beats sent before the abort beat
     int cut;              // >0: total length forced
   } packet_spec_t;
@@ -309,6 +309,7 @@ module tb_hdr_parse;
 
   task automatic send_packet(input packet_spec_t spec, input int flow, input int seq);
     int total;
+    int header_bytes;
     int beats;
     int received;
     logic [255:0] data;
@@ -317,10 +318,15 @@ module tb_hdr_parse;
     build(spec, packet_bytes, flow, seq);
     total = packet_bytes.size();
     beats = (total + 31) / 32;
-    if (spec.zero_tail && total % 32 == 0) begin
+    // The zero-byte beat follows a full beat, or a short one that holds the
+    // whole header and more than the ICRC. Behind a beat of ICRC bytes alone
+    // the parser takes the frame as a late tlast.
+    header_bytes = 14 + 4 * spec.tags + (spec.ipv6 ? 68 : 48);
+    if (spec.zero_tail && (total % 32 == 0 || (total % 32 > 4 && total >= header_bytes))) begin
       beats++;
     end
-    if (spec.abort_beats >= beats) begin
+    // An abort takes the place of a later beat and follows full beats only.
+    if (spec.abort_beats >= beats || spec.abort_beats > total / 32) begin
       spec.abort_beats = 0;
     end
     received = spec.abort_beats > 0 ? 32 * spec.abort_beats : total;
