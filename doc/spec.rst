@@ -524,12 +524,14 @@ Clocking
      - ``scan_clk``
      - on ``clk_core`` in shift mode
      - 100 MHz
-     - 30 / 10 ps
+     - 100 / 10 ps
      - southwest corner
 
 The receive clocks and ``pclk`` are asynchronous to all other clocks. No
-uncertainty is given for ``scan_clk``, and we use the core clock's figures
-because it runs through the same trees. Functional clocks run freely during
+uncertainty is given for ``scan_clk``. We take 100 ps for setup, because its
+edge passes the root multiplexers and trees built for other clocks, and 10 ps
+for hold, as for every other clock. At a 10 ns period the setup figure costs
+nothing. Functional clocks run freely during
 reset.
 
 The block has two modes. In ``func`` all clocks but ``scan_clk`` exist and
