@@ -31,7 +31,7 @@ status column records the result of that run.
        start, so F still hits.
      - ``credit_starve`` with the merge-start assertion, ``make model``
        (pipeline model at depth 4 with five flows)
-     - planned
+     - passed at 4c2e30c; the pipeline model finds the stale merge without the hold
    * - R2
      - The flow table has one port. An untagged IPv6 packet followed by an
        untagged IPv4 one puts lookups two cycles apart, so the first update
@@ -44,7 +44,7 @@ status column records the result of that run.
      - ``ip_alternate`` with the assertion that the table never sees a read
        and a write in one cycle and an APB read-back, ``make model`` (gaps of
        2 and 3)
-     - planned
+     - passed at 4c2e30c; the pipeline model finds the collision without the register
    * - R3
      - The UDP length claims 4,096 payload bytes but ``tlast`` comes after
        1,024. The table moved the offset by 4,096 at lookup and about 25 words
@@ -57,7 +57,7 @@ status column records the result of that run.
        first-flag packet.
      - ``tlast`` (``tlast`` one beat early and one beat late in mid-vector,
        then the next packet and a restart)
-     - planned
+     - passed at 4c2e30c (failed at 21f636d on a frame ending in an empty beat, fixed in the parser)
    * - R4
      - Flow 9's cache entry holds 7 bytes when a packet is lost and the sender
        restarts with the first flag. The top answers offset 0, but the cache
@@ -68,7 +68,7 @@ status column records the result of that run.
        The cache is cleared while the port is disabled (and idle, see S2).
      - ``restart`` with the merge-start assertion, ``make model`` (message
        model with a table write and a disable)
-     - planned
+     - passed at 4c2e30c; the message model finds the stale entry without the clear
    * - R5
      - A receive reset alone with the read pointer at 5 sends the write
        pointer from Gray 0111 to 0000, three bits at once. The core side sees
@@ -80,7 +80,7 @@ status column records the result of that run.
        the write side then discards up to the next ``tlast``.
      - ``resets``, ``reset_sweep`` (each reset alone at its minimum length,
        in each cycle of a transfer and at each fill level)
-     - planned
+     - passed at 4c2e30c; the FIFO unit bench catches a one-sided pointer clear
    * - R6
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so twelve
        ungated SRAMs draw about 32 mW rather than 14.4 mW. A partition near
@@ -92,7 +92,7 @@ status column records the result of that run.
        0.5% in a partition and 2.5% at the top.
      - ``signoff run`` power and IR drop on both levels with the sustained
        workload's activity, after layout
-     - planned
+     - open: needs a routed layout
    * - R7
      - The drop counters on ``pclk`` count pulses from ``clk_core``. Minimum
        packets to a wrong UDP port are dropped every 3.84 ns, and at most one
@@ -102,7 +102,7 @@ status column records the result of that run.
        the APB handshake.
      - ``counters`` (1,000 such packets on each port, each counter reads
        1,000)
-     - planned
+     - passed at 4c2e30c
    * - R8
      - With three flows a 4-entry cache never evicts, so the planned pipeline
        model checks the miss path only at depth 2, and without credit stalls
@@ -112,7 +112,7 @@ status column records the result of that run.
        credit stalls in any cycle and lookup gaps of 2 and 3.
      - ``make model`` (its counterexamples without the R1 and R2 fixes
        become testbench runs)
-     - planned
+     - passed (make model, both configurations)
    * - S1
      - A core reset alone clears the caches and write buffers but leaves the
        flow table's open vectors. The flow's next packet is accepted at its
@@ -121,7 +121,7 @@ status column records the result of that run.
      - After a core reset each table is written with format 3, one entry
        per cycle, and ``rx_tready`` stays low until that is done.
      - ``resets``
-     - planned
+     - passed at 4c2e30c
    * - S2
      - A port is disabled while accepted packets of a flow are still in
        flight. Clearing the cache at once removes the leftover that the next
@@ -130,7 +130,7 @@ status column records the result of that run.
      - Packets already started finish. The cache is cleared only while the
        port is disabled and idle.
      - ``restart``
-     - planned
+     - passed at 4c2e30c
    * - S3
      - A receive reset alone in mid-packet clears the FIFO, and the core side
        joins the next packet's beats to the cut one.
@@ -138,7 +138,7 @@ status column records the result of that run.
      - The read side delivers an abort beat, and the parser ends the cut
        packet as a length mismatch.
      - ``resets``
-     - planned
+     - passed at 4c2e30c
    * - S4
      - The reset synchronizer's output asserts at once on the raw input, so
        the synchronously reset flops see it inside a setup window and some
@@ -149,7 +149,7 @@ status column records the result of that run.
        release reach the logic on clock edges. Their latency is included in
        the minimum reset lengths.
      - the reset synchronizer's structure, ``resets``, ``reset_sweep``
-     - planned
+     - passed at 4c2e30c; the wrapper unit bench checks assertion after 2 edges and release after 4 or 5
    * - S5
      - A packet of flow F ends with a length mismatch after a younger
        first-flag packet of F has already passed its lookup. The late
@@ -161,7 +161,7 @@ status column records the result of that run.
        earlier. The cache entry is still marked broken, and the first-flag
        packet takes it over.
      - ``tlast``, ``make model``
-     - planned
+     - passed at 4c2e30c; both models find the closed restart without the suppression
    * - S6
      - A broken-flow write and a lookup update arrive at the one-entry table
        write register for the same edge, and one of them is lost.
@@ -172,7 +172,7 @@ status column records the result of that run.
        is written after it. No lookup leaves in the cycle of a broken
        write-back or in the 2 cycles after it.
      - ``table_collide``, ``make model``
-     - planned
+     - passed at 4c2e30c; the pipeline model finds the lost write without the queue
 
 The review also checked, and found sound, the five fetch cycles at SS with
 OCV, the merge loop in one cycle, the receive FIFO depth, the partition's

@@ -490,6 +490,44 @@ Both check ownership of each flow's state, the data merged, the order of
 updates and freedom from deadlock. Each counterexample becomes a testbench
 run.
 
+The models pass with every rule of this section in place. Each rule, taken
+out, gives a counterexample, and the traces are kept with the models:
+
+* Without the lookup hold, depth 4: lookups of F, G, H, I, J and F at cycles
+  0, 2, 5, 7, 10 and 12, with F's first packet waiting for credits from
+  cycle 5. Its write-back leaves at cycle 13, one cycle after F's second
+  lookup read the store, and G to J evict F. F's second packet misses and
+  starts from count 0 where the offset gives 16 (``credit_starve``).
+* Without the table write register: lookups at cycles 0 and 2, and the first
+  update written in cycle 3, the cycle of the second read (``ip_alternate``).
+* Without the write-back suppression: packet A of F (first flag, early
+  ``tlast``) at cycle 0 and packet B of F (first flag) at cycle 2. A's
+  broken-flow write closes F after B restarted it (``tlast``).
+* Without the broken-write queue: A's broken-flow write meets B's lookup
+  update in the one-entry register and one of them is lost
+  (``table_collide``).
+* Without the cache clear on disable: a stale 16-byte entry survives an APB
+  rewrite of the flow (``restart``).
+
+Writing the models settled three rules that the first statement of the plan
+left open:
+
+* A broken-flow write that arrives in the same edge as a lookup update of its
+  flow is younger than the update and is not cancelled by it.
+* A table access over APB waits until the cluster's write register, broken
+  queue and the write-back in flight are empty. The APB write of the residual
+  store goes through the store's write buffer behind any buffered write-back.
+  Disabled and idle alone leave a one-cycle race in which the APB write lands
+  before the last write-back.
+* The store's forwarding compares at the SRAM read edge, so a write-back that
+  leaves the partition in the cycle of a lookup is seen by it.
+
+The message model has two flows and the pipeline model one payload length,
+no sequence gaps and no resets. The depth-4 configuration carries no
+restarts, last flags or length errors, so the broken-flow paths are checked
+at depth 2 only. These cuts keep each run under five minutes; the model
+notes give the state counts.
+
 Clocking
 --------
 
