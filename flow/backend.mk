@@ -1,0 +1,61 @@
+# PARTITION BACK END
+# Clock tree, hold, routing, fill and GDS, and the hand-off views, each
+# stage redone when the content of its inputs changes.
+include tools/backend.mk
+
+PORT_SHIFT_SDC ?= constraints/rpa_port/shift.sdc
+PYTHON_EXE ?= python3
+
+BACKEND_COMMON := flow/backend.mk tools/backend.mk $(BACKEND_HOOKS) flow/setup.tcl flow/scan.tcl flow/backend.tcl flow/rpa_port.tcl
+BACKEND_SDC := $(wildcard constraints/rpa_port/*.sdc) $(SDC_INCLUDES)
+PORT_BACKEND_ENV := SDC='$(abspath $(PORT_LAYOUT_SDC))' SHIFT_SDC='$(abspath $(PORT_SHIFT_SDC))'
+PORT_VIEWS := $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_$(corner).lib)
+
+# CLOCK TREE AND HOLD
+$(PORT_LAYOUT)/cts.sha: $(PORT_LAYOUT)/2_place.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/2_place.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
+
+$(PORT_LAYOUT)/4_hold.odb: $(PORT_LAYOUT)/cts.sha
+	$(call backend_stage,rpa_port,cts,cts,$(PORT_BACKEND_ENV))
+	$(call backend_stage,rpa_port,hold,hold_func,$(PORT_BACKEND_ENV) HOLD_STEP=func)
+	$(call backend_stage,rpa_port,hold,hold_shift,$(PORT_BACKEND_ENV) HOLD_STEP=shift)
+	$(call backend_stage,rpa_port,hold,hold_setup,$(PORT_BACKEND_ENV) HOLD_STEP=setup)
+
+# ROUTING
+$(PORT_LAYOUT)/route.sha: $(PORT_LAYOUT)/4_hold.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/4_hold.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/route.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
+
+$(PORT_LAYOUT)/5_route.odb: $(PORT_LAYOUT)/route.sha
+	$(call backend_stage,rpa_port,route,route,$(PORT_BACKEND_ENV))
+	$(call backend_stage,rpa_port,hold,hold_routed_func,$(PORT_BACKEND_ENV) HOLD_STEP=routed_func)
+	$(call backend_stage,rpa_port,hold,hold_routed_shift,$(PORT_BACKEND_ENV) HOLD_STEP=routed_shift)
+	$(call backend_stage,rpa_port,hold,hold_routed_setup,$(PORT_BACKEND_ENV) HOLD_STEP=routed_setup)
+
+# FILL, CHECKS AND GDS
+$(PORT_LAYOUT)/finish.sha: $(PORT_LAYOUT)/5_route.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/5_route.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
+
+$(PORT_LAYOUT)/6_final.odb $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds &: $(PORT_LAYOUT)/finish.sha
+	$(call backend_stage,rpa_port,finish,finish,$(PORT_BACKEND_ENV) FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')
+	$(call backend_stage,rpa_port,finish,finish_shift,$(PORT_BACKEND_ENV) FINISH_STEP=shift)
+
+# HAND-OFF VIEWS
+# One session a corner. The slow one also writes the abstract and netlist.
+$(PORT_LAYOUT)/handoff.sha: $(PORT_LAYOUT)/6_final.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/6_final.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/handoff.tcl,$(LAYOUT_SETTINGS))
+
+$(PORT_LAYOUT)/rpa_port_%.lib $(PORT_LAYOUT)/rpa_port_%.spef: $(PORT_LAYOUT)/handoff.sha
+	$(call backend_stage,rpa_port,handoff,handoff_$*,$(PORT_BACKEND_ENV) VIEW_CORNER=$*)
+
+$(PORT_LAYOUT)/rpa_port_final.lef $(PORT_LAYOUT)/rpa_port_final.v: $(PORT_LAYOUT)/rpa_port_SS.lib
+
+# TARGETS
+.PHONY: cts-port route-port finish-port views-port
+
+cts-port: $(PORT_LAYOUT)/4_hold.odb
+
+route-port: $(PORT_LAYOUT)/5_route.odb
+
+finish-port: $(PORT_LAYOUT)/final.gds
+
+views-port: $(PORT_VIEWS) $(PORT_LAYOUT)/rpa_port_final.lef
