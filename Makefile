@@ -224,3 +224,7 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 
 # SIMULATION CHECKS
 -include tools/sim.mk
+
+# BACK END AND OWN SIGN-OFF CHECKS
+-include flow/backend.mk
+-include checks/checks.mk
