@@ -18,13 +18,8 @@ With that step mended, the direct proof against the RTL (registers free, the
 synthesis hints given) ran out of ideas on a checkout whose RTL matched the
 netlist. The same proof of the synthesized netlist passes in 8 s.
 
-::
-
-    eqcheck rpa_port: exit 2 after 547 s
-    diagnosis: no trace: runs made paired registers differ, but no port
-    showed it; 3821 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-    registers was found
+The checker ended after 547 s with no answer (exit 2): 3,821 registers of
+the RTL stayed unrelated. The log lines are kept with the tool layer.
 
 Fix
 ---
@@ -34,13 +29,9 @@ proved equal to the synthesized netlist register by register, and the
 synthesized netlist equal to the RTL. Both proofs must pass, and together
 they prove the placed netlist equal to the RTL.
 
-::
-
-    eqcheck rpa_port: exit 0 after 8 s
-    eqcheck rpa_port against synth.v: exit 0 after 1 s
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register,
-    assuming inputs held at constants: scan_en=0; ...
-    instances dropped: 0 in the golden, 1235 in the candidate
+Both proofs ended with exit 0, in 8 s and 1 s, register by register with
+scan_en held at 0. The checker dropped 1,235 instances of the placed netlist
+and none of the synthesized one. The log lines are kept with the tool layer.
 
 The 1,235 dropped instances are the tap cells. A copy of the placed netlist
 with one NAND2 changed to an AND2 failed the register-by-register proof
