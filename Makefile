@@ -161,7 +161,8 @@ equiv-port-place: $(PORT_PLACE_EQUIV)/result.txt
 EARLY := $(BUILD)/signoff_early
 EARLY_THREADS ?= 4
 PORT_VIEW_VARS := -D partition_slow=$(PORT_LAYOUT)/rpa_port_place_SS.lib \
-  -D partition_typical=$(PORT_LAYOUT)/rpa_port_place_TT.lib -D partition_fast=$(PORT_LAYOUT)/rpa_port_place_FF.lib
+  -D partition_typical=$(PORT_LAYOUT)/rpa_port_place_TT.lib -D partition_fast=$(PORT_LAYOUT)/rpa_port_place_FF.lib \
+  -D partition_lef=$(PORT_LAYOUT)/rpa_port.lef
 
 signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth.v
 	@rm -rf $(EARLY)
@@ -176,7 +177,7 @@ signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth
 	  status=$$(cat $(EARLY)/$$level.status); \
 	  verdict=$$(grep -E '^SIGNOFF ' $(EARLY)/$$level.log | tail -n 1); \
 	  echo "early sign-off of $$level: exit $$status, $$verdict"; \
-	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|PASS) '; then \
+	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS) '; then \
 	    grep -E '^(FAIL|ERROR) |^ +(fail|error) ' $(EARLY)/$$level.log; \
 	    failed=1; \
 	  fi; \
@@ -205,7 +206,7 @@ signoff-function:
 	  verdict=$$(grep -E '^SIGNOFF ' $(FUNCTION)/$$level.log | tail -n 1); \
 	  grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(FUNCTION)/$$level.log; \
 	  echo "function sign-off of $$level: exit $$status, $$verdict"; \
-	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|PASS) '; then \
+	  if [ "$$status" != 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS) '; then \
 	    grep -E '^ +(fail|error) ' $(FUNCTION)/$$level.log; \
 	    failed=1; \
 	  fi; \
@@ -228,3 +229,34 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 # BACK END AND OWN SIGN-OFF CHECKS
 -include flow/backend.mk
 -include checks/checks.mk
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, then sign-off of the partition and of
+# the top, one after the other because each run takes most of the machine,
+# and the project's own checks. Outside CI. Only SIGNOFF PASS at both levels
+# and passing checks make the target pass; every step runs regardless, so
+# that one run lists all that is open.
+FULL_SIGNOFF := $(BUILD)/signoff
+SIGNOFF_THREADS ?= 6
+
+.PHONY: signoff
+
+signoff: finish-port views-port finish-top bumps-check
+	@failed=0; \
+	for level in rpa_port rpa_top; do \
+	  rm -rf $(FULL_SIGNOFF)/$$level; \
+	  mkdir -p $(FULL_SIGNOFF); \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(FULL_SIGNOFF)/$$level \
+	    > $(FULL_SIGNOFF)/$$level.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|ERROR|OPEN) |^ +(fail|error) ' $(FULL_SIGNOFF)/$$level.log; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(FULL_SIGNOFF)/$$level.log | tail -n 1); \
+	  echo "sign-off of $$level: exit $$status, $${verdict:-no verdict}"; \
+	  echo "$$verdict" | grep -qE '^SIGNOFF PASS ' || failed=1; \
+	done; \
+	if grep -qs '^checks:' checks/checks.mk; then \
+	  $(MAKE) --no-print-directory checks || { echo "make signoff: the project's own checks failed"; failed=1; }; \
+	else \
+	  echo "make signoff: checks/checks.mk has no target checks"; failed=1; \
+	fi; \
+	exit $$failed

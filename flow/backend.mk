@@ -13,7 +13,7 @@ PORT_VIEWS := $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_$(corner).lib)
 
 # CLOCK TREE AND HOLD
 $(PORT_LAYOUT)/cts.sha: $(PORT_LAYOUT)/2_place.odb FORCE
-	@$(call content_stamp,$(PORT_LAYOUT)/2_place.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/cts.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
+	@$(call content_stamp,$(PORT_LAYOUT)/2_place.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/cts.tcl flow/cts_port.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
 
 $(PORT_LAYOUT)/4_hold.odb: $(PORT_LAYOUT)/cts.sha
 	$(call backend_stage,rpa_port,cts,cts,$(PORT_BACKEND_ENV))
@@ -44,13 +44,58 @@ $(PORT_LAYOUT)/6_final.odb $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds &: 
 $(PORT_LAYOUT)/handoff.sha: $(PORT_LAYOUT)/6_final.odb FORCE
 	@$(call content_stamp,$(PORT_LAYOUT)/6_final.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/handoff.tcl,$(LAYOUT_SETTINGS))
 
-$(PORT_LAYOUT)/rpa_port_%.lib $(PORT_LAYOUT)/rpa_port_%.spef: $(PORT_LAYOUT)/handoff.sha
+$(PORT_LAYOUT)/rpa_port_%.lib $(PORT_LAYOUT)/rpa_port_%.spef $(PORT_LAYOUT)/rpa_port_%.latency &: $(PORT_LAYOUT)/handoff.sha
 	$(call backend_stage,rpa_port,handoff,handoff_$*,$(PORT_BACKEND_ENV) VIEW_CORNER=$*)
 
 $(PORT_LAYOUT)/rpa_port_final.lef $(PORT_LAYOUT)/rpa_port_final.v: $(PORT_LAYOUT)/rpa_port_SS.lib
 
+# TOP BACK END
+# The top takes the partition's final abstract, its timing views and clock
+# latency at each corner, and its GDS for the merge.
+TOP_SHIFT_SDC ?= constraints/rpa_top/shift.sdc
+TOP_BACKEND_SDC := $(wildcard constraints/rpa_top/*.sdc) $(SDC_INCLUDES)
+TOP_BACKEND_COMMON := $(BACKEND_COMMON) flow/rpa_top.tcl
+PORT_FINAL := $(PORT_VIEWS) $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_$(corner).latency) \
+  $(PORT_LAYOUT)/rpa_port_final.lef $(PORT_LAYOUT)/final.gds
+TOP_BACKEND_ENV := SDC='$(abspath $(TOP_LAYOUT_SDC))' SHIFT_SDC='$(abspath $(TOP_SHIFT_SDC))' \
+  PARTITION_LEF='$(PORT_LAYOUT)/rpa_port_final.lef' PARTITION_VIEWS='$(PORT_LAYOUT)/rpa_port' \
+  PARTITION_GDS='$(PORT_LAYOUT)/final.gds'
+
+$(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/2_place.odb $(PORT_FINAL) FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/2_place.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/cts.tcl flow/cts_top.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
+
+$(TOP_LAYOUT)/4_hold.odb: $(TOP_LAYOUT)/cts.sha
+	$(call backend_stage,rpa_top,cts,cts,$(TOP_BACKEND_ENV))
+	$(call backend_stage,rpa_top,hold,hold_sram,$(TOP_BACKEND_ENV) HOLD_STEP=sram)
+	$(call backend_stage,rpa_top,hold,hold_func,$(TOP_BACKEND_ENV) HOLD_STEP=func)
+	$(call backend_stage,rpa_top,hold,hold_shift,$(TOP_BACKEND_ENV) HOLD_STEP=shift)
+	$(call backend_stage,rpa_top,hold,hold_setup,$(TOP_BACKEND_ENV) HOLD_STEP=setup)
+
+$(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_hold.odb FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/4_hold.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/route.tcl flow/hold.tcl,$(LAYOUT_SETTINGS))
+
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
+	$(call backend_stage,rpa_top,route,route,$(TOP_BACKEND_ENV))
+	$(call backend_stage,rpa_top,hold,hold_routed_sram,$(TOP_BACKEND_ENV) HOLD_STEP=routed_sram)
+	$(call backend_stage,rpa_top,hold,hold_routed_func,$(TOP_BACKEND_ENV) HOLD_STEP=routed_func)
+	$(call backend_stage,rpa_top,hold,hold_routed_shift,$(TOP_BACKEND_ENV) HOLD_STEP=routed_shift)
+	$(call backend_stage,rpa_top,hold,hold_routed_setup,$(TOP_BACKEND_ENV) HOLD_STEP=routed_setup)
+
+$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/5_route.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
+
+$(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds &: $(TOP_LAYOUT)/finish.sha
+	$(call backend_stage,rpa_top,finish,finish,$(TOP_BACKEND_ENV) FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')
+	$(call backend_stage,rpa_top,finish,finish_shift,$(TOP_BACKEND_ENV) FINISH_STEP=shift)
+
 # TARGETS
-.PHONY: cts-port route-port finish-port views-port
+.PHONY: cts-port route-port finish-port views-port cts-top route-top finish-top
+
+cts-top: $(TOP_LAYOUT)/4_hold.odb
+
+route-top: $(TOP_LAYOUT)/5_route.odb
+
+finish-top: $(TOP_LAYOUT)/final.gds
 
 cts-port: $(PORT_LAYOUT)/4_hold.odb
 
@@ -58,4 +103,21 @@ route-port: $(PORT_LAYOUT)/5_route.odb
 
 finish-port: $(PORT_LAYOUT)/final.gds
 
-views-port: $(PORT_VIEWS) $(PORT_LAYOUT)/rpa_port_final.lef
+views-port: $(PORT_VIEWS) $(PORT_LAYOUT)/rpa_port_final.lef $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_$(corner).latency)
+
+# SUPPLY BUMPS
+# The top's bumps as sign-off's feed points, written from its final layout
+# into signoff/rpa_top.bumps.toml.
+TOP_BUMPS := $(TOP_LAYOUT)/bumps.toml
+
+$(TOP_BUMPS): $(TOP_LAYOUT)/6_final.odb flow/bumps.tcl
+	$(call backend_stage,rpa_top,bumps,bumps,$(TOP_BACKEND_ENV) BUMPS='$@')
+
+.PHONY: bumps bumps-check
+
+bumps: $(TOP_BUMPS)
+	cp $< signoff/rpa_top.bumps.toml
+
+bumps-check: $(TOP_BUMPS)
+	@cmp -s $< signoff/rpa_top.bumps.toml \
+	  || { echo "signoff/rpa_top.bumps.toml differs from the final layout's straps: run make bumps"; exit 1; }

@@ -21,6 +21,10 @@ proc read_timing_corners {corners} {
     foreach master $macro_masters {
       lappend files $platform/lib/NLDM/$master.lib
     }
+    # The partition has a timing view of its own at each corner.
+    if {[info exists ::env(PARTITION_VIEWS)]} {
+      lappend files $::env(PARTITION_VIEWS)_$tag.lib
+    }
     foreach file $files {
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $file
@@ -40,11 +44,54 @@ proc set_wire_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
+# CLOCK ROOTS
+# The nets from a clock port through its buffers to the first cell behind
+# it that is no buffer, and that cell: the root multiplexer of a tree.
+proc clock_root {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set nets {}
+  while {1} {
+    lappend nets $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] != 1} {
+      error "$port reaches [llength $loads] cells through [$net getName], expected its root alone"
+    }
+    set inst [lindex $loads 0]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $nets $inst]
+    }
+    set net [[$inst getFirstOutput] getNet]
+  }
+}
+
+proc receive_root {} {
+  return [clock_root rx_clk]
+}
+
 # FIXED STRUCTURE
-# The SDC finds the receive root as the cell on the rx_clk net, so that net
-# keeps no buffer. Every other port keeps the buffer that placement gave it.
+# The port buffer of rx_clk and its wire to the receive root keep their
+# shape, because the receive tree starts at the root. The top's clock trunk
+# keeps its cells and wires. Every other port keeps the buffer that
+# placement gave it.
 proc keep_port_structure {} {
-  set_dont_touch [get_nets rx_clk]
+  global level
+  if {$level eq "rpa_port"} {
+    foreach net [lindex [receive_root] 0] {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  set trunk_cells [get_cells -quiet {clock_trunk* clock_tap*}]
+  if {[llength $trunk_cells] > 0} {
+    set_dont_touch $trunk_cells
+    set_dont_touch [get_nets -quiet {clock_trunk* clock_tap*}]
+  }
   keep_port_buffers
 }
 
@@ -87,13 +134,14 @@ proc row_area {} {
   return $area
 }
 
-# Utilization as sign-off counts it: cells, taps and macros over the core.
+# Utilization of the rows: cells and taps over the row area. Macros stand
+# outside the rows.
 proc utilization {} {
   set block [ord::get_db_block]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -118,20 +166,34 @@ proc hold_endpoints {corner bound} {
   return $found
 }
 
-# Clock arrival at the register clock pins of one clock at one corner,
-# midway between early and late, as a dict of pin and ps. Clock gates are no
-# sinks of the tree and are left out.
+# Clock arrival at a pin at one corner, midway between early and late, in
+# ps, or an empty string where the clock does not reach it. A session with
+# one corner alone names none.
+proc pin_arrival {clock corner pin} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  # The database escapes brackets in names, the timer does not.
+  set pin [string map {\\ {}} $pin]
+  with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Clock arrival at the register clock pins of one clock at one corner, as a
+# dict of pin and ps. Clock gates are no sinks of the tree and are left out,
+# and so are the partitions, whose registers lie behind their pins.
 proc clock_arrivals {clock corner} {
   set found {}
-  set head "($clock ^) r "
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+    if {[regexp {^(ICG|rpa_port)} [get_property [get_property $pin instance] ref_name]]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+    set arrival [pin_arrival $clock $corner $pin]
+    if {$arrival ne ""} {
+      dict set found [get_full_name $pin] $arrival
     }
   }
   return $found
@@ -196,17 +258,20 @@ proc report_stage {stage} {
 }
 
 # TARGETS
-# The plan's targets that sign-off does not judge: skew within the partition,
-# core insertion inside it and the share of hold cells. Each figure is printed
+# The plan's targets that sign-off does not judge. In the partition: skew,
+# core insertion and the share of hold cells. At the top: insertion to every
+# register and SRAM pin, the partitions' registers included through their
+# pins and the latency of their timing views, skew across the hierarchy, the
+# lead of the SRAM clocks and the share of hold cells. Each figure is printed
 # against its limit as met or missed.
 proc target {name value relation limit unit} {
   set met [expr "\$value $relation \$limit"]
-  puts [format "target: %-34s %8.2f %s, limit %s %s, %s" $name $value $unit $relation $limit [expr {$met ? "met" : "MISSED"}]]
+  puts [format "target: %-38s %8.2f %s, limit %s %s, %s" $name $value $unit $relation $limit [expr {$met ? "met" : "MISSED"}]]
   return $met
 }
 
 proc report_targets {} {
-  global corners clocks_of_stage
+  global level clocks_of_stage
   set missed 0
   foreach clock $clocks_of_stage {
     foreach corner {ss ff} {
@@ -217,16 +282,47 @@ proc report_targets {} {
         continue
       }
       lassign $figures count mean earliest latest skew
-      if {$clock ne "scan_clk"} {
-        incr missed [expr {![target "$clock skew at $corner" $skew <= 80 ps]}]
-      }
-      if {$clock eq "clk_core"} {
-        incr missed [expr {![target "$clock insertion at $corner" $latest <= 220 ps]}]
+      if {$level eq "rpa_port"} {
+        if {$clock ne "scan_clk"} {
+          incr missed [expr {![target "$clock skew at $corner" $skew <= 80 ps]}]
+        }
+        if {$clock eq "clk_core"} {
+          incr missed [expr {![target "$clock insertion at $corner" $latest <= 220 ps]}]
+        }
+      } elseif {$clock eq "clk_core"} {
+        incr missed [top_clock_targets $corner $mean $earliest $latest]
       }
     }
   }
+  set limit [expr {$level eq "rpa_port" ? 8 : 10}]
   set share [expr {100 * [cell_area hold_*] / [cell_area]}]
-  incr missed [expr {![target "hold cells in cell area" $share < 8 %]}]
+  incr missed [expr {![target "hold cells in cell area" $share < $limit %]}]
+  return $missed
+}
+
+proc top_clock_targets {corner mean earliest latest} {
+  global corner_tags macro_masters
+  set missed 0
+  set file [open $::env(PARTITION_VIEWS)_[dict get $corner_tags $corner].latency]
+  lassign [gets $file] name partition_mean partition_earliest partition_latest
+  close $file
+  set lowest $earliest
+  set highest $latest
+  foreach inst [get_cells -quiet -filter "ref_name == rpa_port" *] {
+    set pin_arrival [pin_arrival clk_core $corner [get_full_name $inst]/clk_core]
+    set lowest [expr {min($lowest, $pin_arrival + $partition_earliest)}]
+    set highest [expr {max($highest, $pin_arrival + $partition_latest)}]
+  }
+  incr missed [expr {![target "clk_core insertion at $corner" $highest <= 600 ps]}]
+  incr missed [expr {![target "clk_core skew across levels at $corner" [expr {$highest - $lowest}] <= 100 ps]}]
+  set leads {}
+  foreach inst [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
+    lappend leads [expr {$mean - [pin_arrival clk_core $corner [get_full_name $inst]/clk]}]
+  }
+  if {[llength $leads] > 0} {
+    incr missed [expr {![target "SRAM clock lead, least, at $corner" [tcl::mathfunc::min {*}$leads] >= 0 ps]}]
+    incr missed [expr {![target "SRAM clock lead, most, at $corner" [tcl::mathfunc::max {*}$leads] <= 40 ps]}]
+  }
   return $missed
 }
 
@@ -257,7 +353,7 @@ proc endpoint_class {endpoints} {
       return shift
     }
     set inst [$block findInst [file dirname $endpoint]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in $::macro_masters} {
       return sram
     }
   }

@@ -31,7 +31,7 @@ read_constraints $::env(SDC)
 keep_port_structure
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set clocks_of_stage {clk_core rx_clk}
+set clocks_of_stage $functional_clocks
 set misses {}
 
 # FILL
@@ -50,11 +50,13 @@ if {[catch {check_placement -verbose -report_file_name $reports/final_placement.
 set placed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock]} {
+    set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
 }
 set unfilled [expr {[row_area] - $placed}]
 puts [format "finish: %.3f um2 of the rows left without a cell" $unfilled]
-if {$unfilled > 0.01} {
+if {abs($unfilled) > 0.01} {
   lappend misses [format "%.3f um2 of the rows unfilled" $unfilled]
 }
 
@@ -89,8 +91,18 @@ foreach flavour $flavours {
   lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   lappend cell_layouts $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
+# The top merges the partition's own GDS, and its SRAMs stream as black
+# boxes.
+foreach master $macro_masters {
+  lappend lefs $platform/lef/$master.lef
+}
+if {[info exists ::env(PARTITION_LEF)]} {
+  lappend lefs $::env(PARTITION_LEF)
+  lappend cell_layouts $::env(PARTITION_GDS)
+}
 exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py --def $results/final.def --tech $platform/KLayout/asap7.lyt \
-  --lef {*}$lefs --gds {*}$cell_layouts --top $level --out $results/final.gds >@ stdout 2>@ stderr
+  --lef {*}$lefs --gds {*}$cell_layouts --top $level --out $results/final.gds --black-boxes {*}$macro_masters \
+  >@ stdout 2>@ stderr
 
 # TIMING
 extracted_timing $rules $results/6_final.spef

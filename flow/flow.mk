@@ -60,11 +60,27 @@ $(LAYOUT)/pictures/%_place.sha: $(LAYOUT)/%/2_place.odb FORCE
 
 doc/images/%_place.png: $(LAYOUT)/pictures/%_place.sha
 	mkdir -p $(@D) $(LAYOUT)/pictures
-	LEVEL='$*' RESULTS='$(LAYOUT)/$*' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=1 $(TOP_MACROS) \
+	LEVEL='$*' RESULTS='$(LAYOUT)/$*' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=1 $(TOP_MACROS) PICTURE_STAGE=2_place \
 	PICTURE='$(LAYOUT)/pictures/$*_place.png' PICTURE_WIDTH=$(if $(filter rpa_top,$*),1200,700) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/pictures.tcl > $(LAYOUT)/pictures/$*.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/pictures/$*.log; exit 1; }
 	convert $(LAYOUT)/pictures/$*_place.png -colors 32 PNG8:$@
+
+# The routed levels, from their final DEF. The top reads the partition's
+# final abstract.
+.PRECIOUS: $(LAYOUT)/pictures/%_final.sha
+
+$(LAYOUT)/pictures/%_final.sha: $(LAYOUT)/%/final.def FORCE
+	@$(call content_stamp,$(LAYOUT)/$*/final.def flow/pictures.tcl flow/setup.tcl flow/rpa_port.tcl flow/rpa_top.tcl,$(PLATFORM_DIR))
+
+doc/images/%_final.png: $(LAYOUT)/pictures/%_final.sha
+	mkdir -p $(@D) $(LAYOUT)/pictures
+	LEVEL='$*' RESULTS='$(LAYOUT)/$*' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=1 PICTURE_STAGE=final \
+	PARTITION_LEF='$(PORT_LAYOUT)/rpa_port_final.lef' \
+	PICTURE='$(LAYOUT)/pictures/$*_final.png' PICTURE_WIDTH=$(if $(filter rpa_top,$*),1200,700) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/pictures.tcl > $(LAYOUT)/pictures/$*_final.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/pictures/$*_final.log; exit 1; }
+	convert $(LAYOUT)/pictures/$*_final.png -colors 32 PNG8:$@
 
 # CHECKS
 # $(call check_floorplan,LEVEL,DEF)
@@ -88,7 +104,7 @@ floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 
 place-top: $(TOP_LAYOUT)/2_place.odb
 
-pictures: doc/images/rpa_port_place.png doc/images/rpa_top_place.png
+pictures: doc/images/rpa_port_place.png doc/images/rpa_top_place.png doc/images/rpa_port_final.png doc/images/rpa_top_final.png
 
 check-floorplan: check-floorplan-port check-floorplan-top
 

@@ -23,6 +23,15 @@ extracted_timing $platform/rcx_patterns.rules $results/${level}_$tag.spef
 write_timing_model -library_name ${level}_$tag $results/${level}_$tag.lib
 puts [format "views: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" $level $corner [worst_slack -max] [worst_slack -min]]
 
+# CLOCK LATENCY
+# The mean arrival of the core registers behind clk_core, without a driver
+# at the pin, as the view counts it. The top balances its own registers to it.
+lassign [clock_figures clk_core ""] count mean earliest latest
+set latency [open $results/${level}_$tag.latency w]
+puts $latency [format "clk_core %.1f %.1f %.1f" $mean $earliest $latest]
+close $latency
+puts [format "views: clk_core at %s, %d registers, mean %.1f ps, %.1f to %.1f ps" $corner $count $mean $earliest $latest]
+
 # ABSTRACT AND NETLIST
 # Written once, with the slow corner. The abstract closes every layer that
 # the partition routes over its whole outline.

@@ -3,22 +3,27 @@ source $flow_dir/scan.tcl
 source $flow_dir/backend.tcl
 source $::env(BACKEND_HOOKS)
 
-# Hold is repaired in three named passes: functional paths, SRAM inputs and
+# Hold is repaired in three named passes: SRAM inputs, functional paths and
 # scan shift paths. The timer holds one mode at a time, so each mode has a
 # session of its own, and the last one repairs setup in functional mode
-# again. The steps run once on placement estimates, after the tree, and once
-# on extracted wires, after routing.
+# again. The SRAM pass has a session of its own too, in which every other
+# endpoint is left out of hold. The steps run once on placement estimates,
+# after the tree, and once on extracted wires, after routing.
 set step $::env(HOLD_STEP)
-set steps {
-  func          {3_cts     4_1_hold  func}
-  shift         {4_1_hold  4_2_hold  shift}
-  setup         {4_2_hold  4_hold    func}
-  routed_func   {5_1_route 5_2_route func}
-  routed_shift  {5_2_route 5_3_route shift}
-  routed_setup  {5_3_route 5_route   func}
-}
-lassign [dict get $steps $step] input output mode
 set routed [string match routed_* $step]
+set pass [string map {routed_ {}} $step]
+set index [lsearch -exact $hold_steps $pass]
+if {$index < 0} {
+  error "hold: step $step is not among the steps of $level ($hold_steps)"
+}
+if {$routed} {
+  set input [expr {$index == 0 ? "5_1_route" : "5_[expr {$index + 1}]_route"}]
+  set output [expr {$index == [llength $hold_steps] - 1 ? "5_route" : "5_[expr {$index + 2}]_route"}]
+} else {
+  set input [expr {$index == 0 ? "3_cts" : "4_${index}_hold"}]
+  set output [expr {$index == [llength $hold_steps] - 1 ? "4_hold" : "4_[expr {$index + 1}]_hold"}]
+}
+set mode [expr {$pass eq "shift" ? "shift" : "func"}]
 
 # DESIGN
 set corners {ss tt ff}
@@ -31,7 +36,7 @@ set_wire_estimates
 keep_port_structure
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set clocks_of_stage [expr {$mode eq "shift" ? "scan_clk" : "clk_core rx_clk"}]
+set clocks_of_stage [expr {$mode eq "shift" ? "scan_clk" : $functional_clocks}]
 keep_hold_cells
 set hold_listing $reports/hold_cells_$step.tsv
 file delete -force $hold_listing
@@ -48,23 +53,49 @@ if {$routed} {
 # hold inside a block reads 4 to 6 ps worse in flat timing with the top.
 set hold_margin [expr {$routed ? 10 : 5}]
 
-# FUNCTIONAL AND SRAM PASSES
-if {$mode eq "func" && ![string match *setup $step]} {
+# SRAM PASS
+# Every endpoint but the SRAM inputs is left out of hold in this session, so
+# that the pass pads the SRAM inputs alone. The SRAM views ask 50 ps of hold
+# at every corner.
+if {$pass eq "sram"} {
+  set others {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property [get_property $pin instance] ref_name] ni $macro_masters} {
+      lappend others $pin
+    }
+  }
+  set_false_path -hold -to $others
+  set_false_path -hold -to [all_outputs]
+  foreach inst [get_cells -quiet -filter "ref_name == $partition_master" *] {
+    set_false_path -hold -to [get_pins -of_objects $inst -filter "direction == input"]
+  }
+  set strays {}
+  foreach endpoint [dict keys [worst_hold_endpoints $hold_margin]] {
+    if {[endpoint_class [list $endpoint]] ne "sram"} {
+      lappend strays $endpoint
+    }
+  }
+  if {[llength $strays] > 0} {
+    error "hold: [llength $strays] endpoints other than SRAM inputs are left in the SRAM pass, such as [lindex $strays 0]"
+  }
+  if {$routed} {
+    hold_pass sram $hold_margin [list repair_routed_hold $hold_margin $rules]
+  } else {
+    hold_pass sram $hold_margin
+  }
+}
+
+# FUNCTIONAL PASS
+if {$pass eq "func"} {
   if {$routed} {
     hold_pass func $hold_margin [list repair_routed_hold $hold_margin $rules]
   } else {
     hold_pass func $hold_margin
   }
-
-  set macros [lsearch -all -inline [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 1]
-  if {[llength $macros] > 0} {
-    error "hold: $level holds [llength $macros] macros, and the SRAM input pass is written for a level without them"
-  }
-  puts "hold: sram pass, no SRAM in $level, 0 cells inserted"
 }
 
 # SHIFT PASS
-if {$mode eq "shift"} {
+if {$pass eq "shift"} {
   if {$routed} {
     hold_pass shift $hold_margin [list repair_routed_hold $hold_margin $rules]
   } else {
@@ -75,7 +106,7 @@ if {$mode eq "shift"} {
 # SETUP AFTER HOLD
 # Setup repair may insert hold buffers of its own, which take the class of
 # their endpoints.
-if {[string match *setup $step]} {
+if {$pass eq "setup"} {
   if {$routed} {
     set strays [track_hold_cells "" $hold_margin [list repair_routed_setup 5 $rules]]
   } else {

@@ -14,7 +14,7 @@ set_wire_estimates
 keep_port_structure
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set clocks_of_stage {clk_core rx_clk}
+set clocks_of_stage $functional_clocks
 keep_hold_cells
 set hold_listing $reports/hold_cells_route.tsv
 file delete -force $hold_listing

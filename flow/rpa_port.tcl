@@ -21,12 +21,16 @@ set south_groups {
 # POWER
 set supply_pin_layer M6
 set rail_layers {M1 M2}
-set strap_m5 {width 0.12 spacing 0.072 pitch 8.64 offset 4.32}
+set strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 4.32}
 set strap_m6 {width 0.288 spacing 0.096 pitch 8.64 offset 4.32}
 
 # SCAN
 set scan_trees {rx_clk 2 clk_core 6}
 set scan_first_bit 0
+
+# BACK END
+set functional_clocks {clk_core rx_clk}
+set hold_steps {func shift setup}
 
 # PLACEMENT
 set signal_layers M2-M6

@@ -44,6 +44,31 @@ set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
 set scan_trees {pclk 1 clk_core 7}
 set scan_first_bit 32
 
+# CLOCK TREES
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set root_cell OA222x2_ASAP7_75t_L        ;# the core root multiplexer
+set trunk_cell BUFx24_ASAP7_75t_L
+set tap_cell BUFx16f_ASAP7_75t_L
+set trunk_spacing 90.0              ;# most wire between two trunk buffers
+set cluster_cell BUFx12f_ASAP7_75t_L
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set register_gate_cell ICGx2_ASAP7_75t_L
+set trunk_layers M6-M7
+set tree_skew 50
+set tree_root_cell BUFx16f_ASAP7_75t_L
+set delay_cell BUFx12f_ASAP7_75t_L
+set delay_stages_max 12
+set cluster_tolerance 15.0          ;# ps a cluster's tree may come out late
+set sram_lead 20.0                  ;# ps, within the 40 ps that the SRAM clock may lead
+set sram_trials 6
+set gate_tolerance 10.0             ;# ps off the target before a gate is moved
+set gate_wire_cost 0.1              ;# ps a micron of wire to a gate's new net
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# BACK END
+set functional_clocks {clk_core pclk}
+set hold_steps {sram func shift setup}
+
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7

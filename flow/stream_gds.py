@@ -9,6 +9,7 @@ parser.add_argument("--tech", required=True, help="the kit's KLayout technology 
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True, help="the cells' layouts")
 parser.add_argument("--top", required=True)
+parser.add_argument("--black-boxes", nargs="*", default=[], help="masters that stream as empty cells")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -40,9 +41,13 @@ for cell in list(layout.top_cells()):
 
 # CHECKS
 # A placed cell without a layout would stream as an empty cell.
+# The kit's SRAMs have no layout and stay black boxes.
 empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()})
+missing = [name for name in empty if name not in arguments.black_boxes]
+if missing:
+    sys.exit(f"stream: cells without a layout: {', '.join(missing)}")
 if empty:
-    sys.exit(f"stream: cells without a layout: {', '.join(empty)}")
+    print(f"stream: black boxes {', '.join(empty)}")
 
 pins = 0
 labels = 0

@@ -1,18 +1,25 @@
 Runs
 ====
 
-Every run below went through synthesis, floorplan, scan swap, global
-placement with chain stitching, repair and detailed placement, and ended
-with a global route for congestion. Timing is at SS with 5% OCV, the
-specification's uncertainty, scan flops and clock gates, in functional mode
-and with ideal clocks. The top times each partition through the partition's
-placed timing view. Overflow is that of the global route after its own
-repair rounds. No run reached detailed routing, so no DRC count exists.
+Runs 1 to 7 went through synthesis, floorplan, scan swap, global placement
+with chain stitching, repair and detailed placement, and ended with a global
+route for congestion. Timing is at SS with 5% OCV, the specification's
+uncertainty, scan flops and clock gates, in functional mode and with ideal
+clocks. The top times each partition through the partition's placed timing
+view. Overflow is that of the global route after its own repair rounds.
+
+Runs 8 and later went on through clock trees, the three hold passes,
+routing, fill and GDS. Their timing is on extracted wires with propagated
+clocks, setup at SS, and hold is the worst of SS, TT and FF, at FF in each
+of them. The top times each partition through the partition's final views.
+Overflow is that of the last global route, and DRC counts the router's own
+checker on the final layout.
 
 The partition core is its whole row area. At the top, utilization is the
-cell area over the rows outside the partitions, the SRAMs and their halos.
-RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
-``rtl/`` that were not yet committed when the run read it.
+cell area over the rows outside the partitions, the SRAMs and their halos,
+and cell area leaves out taps, fillers and macros. RTL is the last commit
+that changed ``rtl/``. A plus sign marks edits to ``rtl/`` that were not yet
+committed when the run read it.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +35,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - DRC
      - core (um)
      - utilization
+     - cell area (um2)
      - RTL
    * - 1
      - 2026-12-25 01:16
@@ -40,6 +48,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 94.554 x 95.040
      - 56.4%
+     - not reported
      - 1ea2576
    * - 1
      - 2026-12-25 01:17
@@ -52,6 +61,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.79 x 212.22
      - not reported
+     - not reported
      - 1ea2576
    * - 2
      - 2026-12-25 01:19
@@ -64,6 +74,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 94.554 x 95.040
      - 56.3%
+     - not reported
      - 1ea2576
    * - 2
      - 2026-12-25 01:19
@@ -76,6 +87,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.79 x 212.22
      - 14.2%
+     - not reported
      - 1ea2576
    * - 3
      - 2026-12-25 01:20
@@ -88,6 +100,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.79 x 212.22
      - 14.1%
+     - not reported
      - 1ea2576
    * - 4
      - 2026-12-25 01:21
@@ -100,6 +113,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.79 x 212.22
      - 14.0%
+     - not reported
      - 1ea2576
    * - 5
      - 2026-12-25 01:52
@@ -112,6 +126,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 94.392 x 94.500
      - 56.6%
+     - not reported
      - 1ea2576+
    * - 6
      - 2026-12-25 02:07
@@ -124,6 +139,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 94.554 x 95.040
      - 56.3%
+     - not reported
      - 1ea2576
    * - 6
      - 2026-12-25 02:11
@@ -136,6 +152,7 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.79 x 212.22
      - 14.0%
+     - not reported
      - 1ea2576
    * - 7
      - 2026-12-25 02:11
@@ -148,7 +165,73 @@ RTL is the last commit that changed ``rtl/``. A plus sign marks edits to
      - n/a
      - 452.63 x 211.68
      - 14.0%
+     - not reported
      - 1ea2576+
+   * - 8
+     - 2026-12-25 02:40
+     - rpa_port
+     - final
+     - 26.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.554 x 95.040
+     - 60.2%
+     - 5335.3
+     - 4c2e30c
+   * - 9
+     - 2026-12-25 03:00
+     - rpa_port
+     - final
+     - 49.2
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.554 x 95.040
+     - 59.3%
+     - 5251.6
+     - 4c2e30c
+   * - 10
+     - 2026-12-25 03:38
+     - rpa_port
+     - final
+     - 18.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 59.2%
+     - 5246.6
+     - 4c2e30c
+   * - 11
+     - 2026-12-25 03:58
+     - rpa_top
+     - final
+     - 66.6
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 18.0%
+     - 6716.6
+     - 4c2e30c
+   * - 12
+     - 2026-12-25 04:55
+     - rpa_top
+     - final
+     - 89.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.1%
+     - 5588.8
+     - 4c2e30c
 
 Records:
 
@@ -161,3 +244,11 @@ Records:
 Runs 5 and 7 placed the partition and the top on RTL edits in progress, with
 the scripts of run 6. Run 6 is the CI target on a clean checkout of the
 committed RTL, from an empty build folder, followed by the top's placement.
+
+Run 8 is the partition as it stood before the work of runs 9 and 10, on the
+same scripts and RTL. Run 12 is the top as committed, from the placement of
+its floorplan run, with the partition of run 10 in its final views.
+
+- Runs 8 and 9: ``port_rx_clk_buffer.rst``
+- Runs 9 and 10: ``port_supply_straps.rst``
+- The top's clock tree, and runs 11 and 12: ``top_clock_tree.rst``

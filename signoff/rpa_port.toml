@@ -37,3 +37,36 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray", "u_rx_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_enable"]
+to = ["u_enable_sync.stage1"]
+reason = "port enable from the APB clock at the top, into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tbl_ready"]
+to = ["u_rx_fifo.u_table_ready_sync.stage1"]
+reason = "table-ready flag from clk_core at the top, into a two-flop synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a reset synchronizer in every clock that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].row_value"]
+reason = "FIFO rows written on rx_clk and read on clk_core only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_opcode"]
+reason = "opcode register at the top, written only while every port is disabled and idle"

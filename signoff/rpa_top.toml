@@ -1,12 +1,14 @@
-include = "signoff/rpa_top.limits.toml"
+include = ["signoff/rpa_top.limits.toml", "signoff/rpa_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# Early runs before the partition is routed point these at its placed view.
+# Early runs before the partition is routed point these at its placed views.
 [vars]
 partition_slow = "build/layout/rpa_port/rpa_port_SS.lib"
 partition_typical = "build/layout/rpa_port/rpa_port_TT.lib"
 partition_fast = "build/layout/rpa_port/rpa_port_FF.lib"
+partition_report = "build/signoff/rpa_port/report.json"
+partition_lef = "build/layout/rpa_port/rpa_port_final.lef"
 
 [files]
 synth = "build/synth/rpa_top/synth.v"
@@ -29,9 +31,10 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "rpa_port"
-lef = "build/layout/rpa_port/rpa_port.lef"
+lef = "$partition_lef"
 gds = "build/layout/rpa_port/final.gds"
 lib = { slow = "$partition_slow", typical = "$partition_typical", fast = "$partition_fast" }
+report = "$partition_report"
 
 [[timing.clock]]
 name = "scan_clk"
@@ -78,3 +81,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_core.acknowledge", "u_apb_regs.cfg_enable", "u_cluster*.port_idle", "u_cluster*.u_flow_table.table_ready", "u_cluster*.u_event_counters.flag_length_error", "u_cluster*.u_event_counters.flag_sequence_drop"]
+to = ["u_apb_core.u_request_sync.stage1", "u_apb_regs.u_acknowledge_sync.stage1", "u_cluster*.u_enable_sync.stage1", "u_apb_regs.u_status_sync.stage1"]
+reason = "the APB handshake, the port enables and the status and interrupt flags, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_*"]
+reason = "command bundle, held while the request is high and read on clk_core only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.result_*"]
+reason = "result bundle, held while the acknowledge is high and read on pclk only after the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+to = ["u_core_reset_sync.u_sync.stage1", "u_core_reset_sync.u_sync.stage2", "u_apb_reset_sync.u_sync.stage1", "u_apb_reset_sync.u_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous resets of the top's own clocks, each released through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rx*_rst_n", "u_cluster*.u_flow_table.table_ready"]
+to = ["u_port*.rst_core_n", "u_port*.rx_rst_n", "u_port*.tbl_ready"]
+modes = ["func"]
+reason = "partition inputs that each partition synchronizes inside, where its own sign-off checks the crossing"
+
+[[crossing]]
+scheme = "static"
+from = ["u_apb_regs.cfg_opcode"]
+to = ["u_port*.cfg_opcode"]
+reason = "opcode register, written only while every port is disabled and idle"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, which reach only scan inputs of flops that no flop selects while scan_en is 0"

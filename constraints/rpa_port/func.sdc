@@ -18,23 +18,37 @@ set_case_analysis 0 [get_ports scan_mode]
 # Clock gates follow their enables and no flop shifts.
 set_case_analysis 0 [get_ports scan_en]
 
-# The receive tree root is a hazard-free multiplexer whose cell also reads
-# clk_core, for the term that holds the output while both clocks agree, so
-# case analysis alone leaves clk_core on the receive tree. Disable every arc
-# into the root cell but those from rx_clk. Synthesis has no root cell yet
-# when it reads this file, so clk_core is also stopped at the pins that the
-# root drives.
-set rx_root_cells [get_cells -of_objects [get_pins -of_objects [get_nets rx_clk] -filter "direction == input"]]
+# The receive tree root is found from the rx_clk port through the port's
+# buffers, because the layout buffers every port.
+set rx_root_net [get_nets rx_clk]
+set rx_root_cells [get_cells -of_objects [get_pins -of_objects $rx_root_net -filter "direction == input"]]
+while {[llength $rx_root_cells] == 1 && [string match BUF* [get_property $rx_root_cells ref_name]]} {
+    set rx_root_net [get_nets -of_objects [get_pins -of_objects $rx_root_cells -filter "direction == output"]]
+    set rx_root_cells [get_cells -of_objects [get_pins -of_objects $rx_root_net -filter "direction == input"]]
+}
 set rx_root_others {}
 foreach pin [get_pins -of_objects $rx_root_cells -filter "direction == input"] {
-    if {[get_full_name [get_nets -of_objects $pin]] ne "rx_clk"} {
+    if {[get_full_name [get_nets -of_objects $pin]] ne [get_full_name $rx_root_net]} {
         lappend rx_root_others $pin
     }
 }
+# The root is a hazard-free multiplexer whose cell also reads clk_core, for
+# the term that holds the output while both clocks agree, so case analysis
+# alone leaves clk_core on the receive tree. Every arc into the root but
+# those from rx_clk is disabled.
 set_disable_timing $rx_root_others
 set rx_root [get_pins -of_objects $rx_root_cells -filter "direction == output"]
-set rx_tree [get_pins -of_objects [get_nets -of_objects $rx_root] -filter "direction == input"]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $rx_tree
+# Synthesis reads this file before the root is a cell of the kit and times
+# clk_core through it, so there clk_core is stopped at the pins that the root
+# drives. The tree builder takes a pin where a clock stops for a leaf of
+# every tree, so in the layout clk_core is stopped at the root's other inputs.
+if {[string match *_ASAP7_* [get_property [lindex $rx_root_cells 0] ref_name]]} {
+    set rx_clock_stops $rx_root_others
+} else {
+    set rx_clock_stops [get_pins -of_objects [get_nets -of_objects $rx_root] -filter "direction == input"]
+}
+# clk_core stops short of the receive tree.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $rx_clock_stops
 
 source [file join [file dirname [info script]] common.sdc]
 
