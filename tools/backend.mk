@@ -2,7 +2,7 @@
 # $(call backend_stage,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs flow/SCRIPT.tcl for
 # one level in the router, with its results and LOG.log under
 # build/layout/LEVEL, and prints the figures that the script reports.
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 BACKEND_HOOKS := tools/backend_hooks.tcl
 
 define backend_stage

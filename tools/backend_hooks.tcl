@@ -9,6 +9,18 @@ proc build_clock_trees {skew root_cell cells} {
   clock_tree_synthesis -max_skew $skew -root_buf $root_cell -buf_list $cells
 }
 
+# Nets that the routers keep to a range of layers.
+proc route_nets_on {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Repairs buffer no net against the switching of its neighbours, which no
+# limit of sign-off asks for and which took 13,000 buffers over and into the
+# partitions at the top.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
 # Repairs leave every port its buffer.
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
