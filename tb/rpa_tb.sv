@@ -322,9 +322,11 @@ module rpa_tb;
         break;
       end
       cycles++;
-      if (cycles > 2000) begin
+
+      // A slave that holds pready low this long will not recover, so end the run.
+      if (cycles > 100) begin
         fail($sformatf("APB access to 0x%03h never completed", address));
-        break;
+        finish_bench();
       end
     end
     read_data = apb_prdata;
@@ -1097,11 +1099,19 @@ module rpa_tb;
     send(port, packet);
     send(port, flow_packet(port, 77, 30, 0, 0));
 
-    // Frames that end on a beat with no bytes, or on a beat of ICRC alone
-    packet = flow_packet(port, 78, 60, 0, 0, FORMAT_FP8);
+    // Frames whose full last data beat is followed by a tlast beat with no
+    // bytes, one of them short of its claim, or that end on a beat of ICRC alone
+    packet = flow_packet(port, 78, 62, 0, 0, FORMAT_FP8);
     packet.empty_last_beat = 1;
     send(port, packet);
-    packet = flow_packet(port, 78, 90, 1, 0);
+    packet = flow_packet(port, 78, 58, 0, 1);
+    packet.empty_last_beat = 1;
+    send(port, packet);
+    packet = flow_packet(port, 78, 94, 1, 0);
+    packet.empty_last_beat = 1;
+    send(port, packet);
+    packet = flow_packet(port, 69, 100, 0, 0, FORMAT_FP8);
+    packet.length_change = -38;
     packet.empty_last_beat = 1;
     send(port, packet);
     send(port, flow_packet(port, 79, 60, 0, 0, FORMAT_FP8));
@@ -1124,8 +1134,8 @@ module rpa_tb;
     drain();
     for (int p = 0; p < PORTS; p++) begin
       check_counters(p);
-      check(scoreboard[p].model.counter[LENGTH_ERROR] == 7,
-            $sformatf("port %0d: %0d length errors, the run makes 7", p, scoreboard[p].model.counter[LENGTH_ERROR]));
+      check(scoreboard[p].model.counter[LENGTH_ERROR] == 8,
+            $sformatf("port %0d: %0d length errors, the run makes 8", p, scoreboard[p].model.counter[LENGTH_ERROR]));
     end
     check_interrupts();
   endtask
@@ -1250,6 +1260,7 @@ module rpa_tb;
 
   // Each reset alone in mid-traffic, at its minimum length.
   task automatic run_resets();
+    realtime reset_time;
     rpa_packet long_packet;
     logic [31:0] data;
     bit error;
@@ -1329,6 +1340,39 @@ module rpa_tb;
       resync_senders(p);
     end
     check(scoreboard[0].model.counter[DROP_SEQUENCE] > 0, "port 0: the stale packet was not rejected");
+
+    // Interrupt clear in flight when the core reset arrives. The ready bits
+    // that refuse it follow the core within 4 pclk cycles, and we allow 3 more
+    // for the reset to reach the core logic and for the access to end.
+    start_background(600);
+    core_cycles(300);
+    fork
+      begin
+        @(posedge apb_penable);
+        #3.0;
+        core_reset_begin();
+        reset_time = $realtime;
+        #(CORE_RESET_NS);
+        core_reset_end(0);
+      end
+      apb_write(REG_IRQ_STATUS, 32'hFF, error);
+    join
+    check(error, "interrupt clear in flight across a core reset was not refused");
+    check($realtime - reset_time <= 7 * PCLK_PERIOD_NS,
+          $sformatf("interrupt clear ended %0.1f ns after the core reset", $realtime - reset_time));
+    apb_write(REG_IRQ_STATUS, 32'hFF, error);
+    check(error, "interrupt clear right after the core reset was not refused");
+    apb_read(REG_ID, data, error);
+    check(!error && data == BLOCK_ID, $sformatf("ID reads 0x%08h, pslverr %0d, right after the core reset", data, error));
+    wait_status(8'hF0, 8'hF0, "every port ready");
+    clear_interrupts();
+    core_cycles(300);
+    stop_background();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      resync_senders(p);
+    end
 
     // APB reset, whose first access after it must complete normally
     apb_write_ok(REG_IRQ_ENABLE, 32'hA5);
@@ -1568,13 +1612,122 @@ module rpa_tb;
     wait_sent(port);
   endtask
 
+  // Packet with a length mismatch and no payload, which leaves only its error word.
+  function automatic rpa_packet empty_mismatch(int port, int flow);
+    rpa_packet packet = flow_packet(port, flow, 64, 0, 0, FORMAT_FP8);
+    packet.length_change = -64;
+    sender_open[port][flow] = 0;
+    return packet;
+  endfunction
+
+  // Flow 94 takes every credit and flow 95's error word waits for the next
+  // one, so the packets behind it wait in the merge with their lookups held.
+  // Once the credits return, flow 95's broken-flow write holds the next lookup
+  // for a fixed time, and the words of flow 100 then set where the following
+  // write-backs fall against the lookups behind them. Which count lines them
+  // up exactly depends on the pipeline, so each case tries several.
+  task automatic hold_merge(int port, int spacing_words);
+    wait_sent(port);
+    core_cycles(100);
+    while (alu[port].owed > 0) begin
+      @(posedge clk_core);
+    end
+    core_cycles(20);
+    alu[port].withhold = 1;
+    sender_open[port][94] = 0;
+    sender_open[port][100] = 0;
+    send(port, flow_packet(port, 94, INITIAL_CREDITS * WORD_BYTES, 0, 0, FORMAT_FP8));
+    send(port, empty_mismatch(port, 95));
+    send(port, flow_packet(port, 100, spacing_words * WORD_BYTES + 8, 0, 0, FORMAT_FP8));
+  endtask
+
+  // Some packets may still wait at the MAC when the receive FIFO fills, so the
+  // credits return after at most 200 cycles either way.
+  task automatic release_merge(int port);
+    for (int cycle = 0; cycle < 200 && mac[port].busy(); cycle++) begin
+      @(posedge clk_core);
+    end
+    core_cycles(60);
+    alu[port].withhold = 0;
+    core_cycles(60);
+  endtask
+
+  // Flows 102 to 106 push every earlier flow out of the residual cache.
+  task automatic evict_cache(int port);
+    for (int flow = 102; flow < 107; flow++) begin
+      send(port, flow_packet(port, flow, 8, 0, 0, FORMAT_FP8));
+    end
+  endtask
+
+  // Broken-flow writes of flows 91, 92 and 93 queue behind the table updates of
+  // flows 93 and 90. Every one must close its flow, so that the next packet in
+  // sequence is rejected once the flow has left the cache.
+  task automatic broken_queue_port(int port);
+    for (int round = 0; round < 12; round++) begin
+      hold_merge(port, round % 6);
+      for (int flow = 91; flow < 94; flow++) begin
+        send(port, empty_mismatch(port, flow));
+      end
+      send(port, flow_packet(port, 90, 8, 0, round / 6, FORMAT_FP8));
+      release_merge(port);
+      evict_cache(port);
+      for (int flow = 91; flow < 94; flow++) begin
+        send(port, make_packet(port, flow, sender_seq[port][flow], sender_format[port][flow], 0, 0, 40, 0));
+      end
+    end
+  endtask
+
+  // The next packet of flow 91 looks up while the flow's broken-flow write
+  // still waits in the table's queue. A first-flag restart must stand, and a
+  // packet in sequence must be rejected and must not reopen the flow.
+  task automatic broken_lookup_port(int port);
+    int seq;
+
+    for (int round = 0; round < 24; round++) begin
+      hold_merge(port, round % 6);
+      send(port, empty_mismatch(port, 91));
+      seq = sender_seq[port][91];
+      send(port, flow_packet(port, 92, 8, 0, 0, FORMAT_FP8));
+      send(port, flow_packet(port, 93, 8, 0, 0, FORMAT_FP8));
+      send(port, flow_packet(port, 90, 8, 0, (round / 6) % 2, FORMAT_FP8));
+      if (round < 12) begin
+        send(port, flow_packet(port, 91, 8, 0, 0, FORMAT_FP8));
+        release_merge(port);
+        send(port, flow_packet(port, 91, 40, 0, 0));
+        evict_cache(port);
+        send(port, flow_packet(port, 91, 40, 0, 0));
+      end else begin
+        send(port, make_packet(port, 91, seq, FORMAT_FP8, 0, 0, 8, 0));
+        release_merge(port);
+        evict_cache(port);
+        send(port, make_packet(port, 91, seq + 1, FORMAT_FP8, 0, 0, 40, 0));
+      end
+    end
+  endtask
+
   task automatic run_table_collide();
     start_block();
     fork
-      table_collide_port(0);
-      table_collide_port(1);
-      table_collide_port(2);
-      table_collide_port(3);
+      begin
+        table_collide_port(0);
+        broken_lookup_port(0);
+        broken_queue_port(0);
+      end
+      begin
+        table_collide_port(1);
+        broken_lookup_port(1);
+        broken_queue_port(1);
+      end
+      begin
+        table_collide_port(2);
+        broken_lookup_port(2);
+        broken_queue_port(2);
+      end
+      begin
+        table_collide_port(3);
+        broken_lookup_port(3);
+        broken_queue_port(3);
+      end
     join
     drain();
     for (int p = 0; p < PORTS; p++) begin
@@ -1584,6 +1737,9 @@ module rpa_tb;
     wait_status(8'h0F, 8'h0F, "every port idle");
     for (int p = 0; p < PORTS; p++) begin
       for (int flow = 60; flow < 69; flow++) begin
+        check_table(p, flow);
+      end
+      for (int flow = 90; flow < 94; flow++) begin
         check_table(p, flow);
       end
     end

@@ -97,15 +97,7 @@ package rpa_tb_pkg;
     int truncate = 0;          // frame cut to this many bytes when above zero
     bit empty_last_beat = 0;   // tlast on an extra beat with no bytes
 
-    function int header_length();
-      return 14 + 4 * tags.size() + (ip_version == 6 ? 40 : 20) + 28;
-    endfunction
-
-    function int beats();
-      int size = header_length() + claimed + ICRC_BYTES + length_change;
-      if (truncate > 0) begin
-        size = truncate;
-      end
+    function int beats(int size);
       return (size + WORD_BYTES - 1) / WORD_BYTES + (empty_last_beat ? 1 : 0);
     endfunction
 
@@ -740,7 +732,7 @@ package rpa_tb_pkg;
         current = queue.pop_front();
         current.build(current_bytes);
         beat = 0;
-        beat_count = current.beats();
+        beat_count = current.beats(current_bytes.size());
       end
       if (current == null) begin
         valid = 0;
@@ -765,6 +757,10 @@ package rpa_tb_pkg;
         keep[lane] = 1;
       end
       last = beat == beat_count - 1;
+      if (!last && count != WORD_BYTES) begin
+        fail($sformatf("port %0d packet %0d: beat %0d of %0d holds %0d bytes without tlast",
+                       port, current.id, beat, beat_count, count));
+      end
     endfunction
 
     // One receive clock edge, with tready as sampled at the edge.
