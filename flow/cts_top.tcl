@@ -267,8 +267,52 @@ foreach inst [$block getInsts] {
 # from each cluster root and from the root of the APB tree. Built in one
 # call, the trees behind clock gates are balanced against the rest, which
 # they are not when the cluster roots are named as the nets to build on.
-build_clock_trees $tree_skew $tree_root_cell $tree_buffers
+build_clock_trees $tree_skew $tree_root_cell $tree_buffers $tree_sink_slew
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
+
+# FENCED CLOCK BUFFERS
+# The column's registers are held to regions that admit only their group, so
+# the tree builder leaves their buffers outside, up to 50 um from the
+# registers. A clock buffer whose loads lie in one region moves to their
+# centre and joins that region's group.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $joined clock buffers moved into the column's regions"
 set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement

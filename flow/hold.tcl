@@ -49,9 +49,9 @@ if {$routed} {
 }
 
 # The margin on top of the 10 ps uncertainty covers the step from placement
-# estimates to extracted wires. On the routed design it is 10 ps, because
-# hold inside a block reads 4 to 6 ps worse in flat timing with the top.
-set hold_margin [expr {$routed ? 10 : 5}]
+# estimates to extracted wires. On the routed design each level sets its own
+# for each mode (routed_hold_margin).
+set hold_margin [expr {$routed ? [dict get $routed_hold_margin $mode] : 5}]
 
 # SRAM PASS
 # Every endpoint but the SRAM inputs is left out of hold in this session, so

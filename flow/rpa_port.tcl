@@ -30,6 +30,7 @@ set scan_first_bit 0
 
 # BACK END
 set functional_clocks {clk_core rx_clk}
+set routed_hold_margin {func 10 shift 10}  ;# ps; hold inside a block reads 4 to 6 ps worse in flat timing
 set hold_steps {func shift setup}
 
 # PLACEMENT

@@ -55,6 +55,7 @@ set sram_gate_cell ICGx4_ASAP7_75t_L
 set register_gate_cell ICGx2_ASAP7_75t_L
 set trunk_layers M6-M7
 set tree_skew 50
+set tree_sink_slew 50                ;# ps at SS, for sign-off's 60 ps at TT after routing
 set tree_root_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx12f_ASAP7_75t_L
 set delay_stages_max 12
@@ -67,6 +68,7 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 
 # BACK END
 set functional_clocks {clk_core pclk}
+set routed_hold_margin {func 10 shift 20}  ;# ps; sign-off read shift hold 12 ps worse than the flow at FF
 set hold_steps {sram func shift setup}
 
 # PLACEMENT

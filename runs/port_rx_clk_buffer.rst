@@ -71,5 +71,5 @@ tree. The hold cells fell too, from the routed functional pass (1,583 cells
 against 2,088); we have not traced why.
 
 Run 9's full sign-off then failed ``ir`` (0.509% on VSS against 0.5%), which
-``port_supply_straps.rst`` covers, and checks of the bench and the netlists
+the record Partition: M5 supply straps covers, and checks of the bench and the netlists
 that are listed in ``signoff/pending``.

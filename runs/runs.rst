@@ -232,6 +232,45 @@ committed when the run read it.
      - 15.1%
      - 5588.8
      - 4c2e30c
+   * - 13
+     - 2026-12-25 05:56
+     - rpa_top
+     - final
+     - 79.7
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5577.8
+     - 4c2e30c
+   * - 14
+     - 2026-12-25 06:20
+     - rpa_top
+     - final
+     - 79.3
+     - 0
+     - 20.0
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.4%
+     - 5729.1
+     - 4c2e30c
+   * - 15
+     - 2026-12-25 06:30
+     - rpa_top
+     - final
+     - 79.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.2%
+     - 5644.1
+     - 4c2e30c
 
 Records:
 
@@ -246,9 +285,11 @@ the scripts of run 6. Run 6 is the CI target on a clean checkout of the
 committed RTL, from an empty build folder, followed by the top's placement.
 
 Run 8 is the partition as it stood before the work of runs 9 and 10, on the
-same scripts and RTL. Run 12 is the top as committed, from the placement of
-its floorplan run, with the partition of run 10 in its final views.
+same scripts and RTL. Runs 12 and 13 are the top from the placement of its
+floorplan run, with the partition of run 10 in its final views. Run 15 is
+the top as committed.
 
 - Runs 8 and 9: ``port_rx_clk_buffer.rst``
 - Runs 9 and 10: ``port_supply_straps.rst``
-- The top's clock tree, and runs 11 and 12: ``top_clock_tree.rst``
+- The top's clock tree, and runs 11 to 13: ``top_clock_tree.rst``
+- The top's MAC inputs and shift hold, runs 13 to 15: ``top_mac_inputs.rst``

@@ -99,7 +99,36 @@ Run 12 turns that repair off at the top (``tools/backend_hooks.tcl``).
      - 0, 0, 0
      - 0, 0, 0
 
-Final clock figures of run 12
+Sign-off of run 12
+------------------
+
+The full sign-off of run 12 passed slack (setup 95.1 ps at SS, hold 0.15 ps
+at FF in shift mode), drc, lvs, routing, grid, ir (1.17% on VDD, 1.44% on
+VSS), placement, macros, power, bench, equiv and rtl. Of the checks that the
+layout decides, three failed::
+
+    FAIL  crossings    3 of 4 items passed, 1694 s
+            fail unlisted/func: 238 crossings with no [[crossing]] entry: ...
+    FAIL  electrical   12 of 13 items passed, 1882 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: alu0_credit, ..., scan_en
+    FAIL  clocks       11 of 13 items passed, 2780 s
+            fail slew/func/TT: 62.561 ps (at most 60), u_edge0.alu_data[148]$_DFF_P_/CLK; 42 of 8389 pins over
+
+- The crossings of the top now have entries in ``signoff/rpa_top.toml``.
+- Placement buffers no input under case analysis (``scan_en``) and none that
+  is kept from repair (``alu*_credit``). The tree stage now buffers every
+  input that meets more than one buffer, the clock ports among them.
+- The column's registers are held to regions that admit only their group,
+  so the tree builder had left their leaf buffers in the north margin, 50 um
+  from the registers. The tree stage now moves each clock buffer whose loads
+  lie in one region to their centre and adds it to the region's group, and
+  asks the tree builder for 50 ps at most at register pins at SS.
+
+Run 13 has these changes. On its final layout the clock pins read 42.5 ps at
+most at TT, with none over 60 ps (our own reading, in a session of its own
+with the final parasitics).
+
+Final clock figures of run 13
 -----------------------------
 
 On extracted wires of the final layout:
@@ -111,41 +140,36 @@ On extracted wires of the final layout:
      - SS
      - FF
    * - partition ``clk_core`` pins
-     - 356 to 366 ps
-     - 231 to 239 ps
+     - 358 to 369 ps
+     - 232 to 241 ps
    * - partition registers (pin plus view latency)
-     - 494 to 521 ps
-     - 313 to 335 ps
+     - 496 to 524 ps
+     - 315 to 336 ps
    * - top registers and SRAM clock pins
-     - 475 to 539 ps, mean 514 ps
-     - 297 to 349 ps, mean 327 ps
+     - 475 to 554 ps, mean 512 ps
+     - 296 to 344 ps, mean 325 ps
    * - SRAM clock pins
      - 475 to 498 ps
-     - 297 to 319 ps
-   * - skew across the hierarchy
-     - 63.8 ps
-     - 52.1 ps
+     - 296 to 317 ps
    * - ``pclk`` registers
      - 223 to 226 ps
      - 128 to 134 ps
 
-The flow's targets: insertion 538.5 ps at SS and 349.3 ps at FF (at most
-600), skew across the levels 63.8 and 52.1 ps (at most 100), SRAM clock lead
-15.7 to 38.9 ps at SS and 7.8 to 29.5 ps at FF (0 to 40), hold cells 5.08%
-(under 10%).
+The flow's targets: insertion 554.3 ps at SS and 343.6 ps at FF (at most
+600), skew across the levels 79.4 and 47.6 ps (at most 100), SRAM clock
+lead 14.0 to 37.4 ps at SS and 8.2 to 29.1 ps at FF (0 to 40), hold cells
+4.77% (under 10%).
 
 Open
 ----
 
-- The partitions' pins arrive at 356 to 366 ps at SS against the plan's
-  200 ps, so their registers come at 494 to 521 ps against the plan's 420 ps.
+- The partitions' pins arrive at 358 to 369 ps at SS against the plan's
+  200 ps, so their registers come at 496 to 524 ps against the plan's 420 ps.
   The trunk from the root multiplexer to a tap is about 470 um and took
   0.4 ps a micron at SS, and the port buffer and root multiplexer take
   83 ps. All stays under the 600 ps limit.
-- 2,300 of the top's 2,866 functional hold cells sit on ``rx*_tdata`` and
-  ``rx*_tkeep``. The top has no receive registers of its own, so its MAC
-  input delays count from the clock at the port, while the partition
-  samples them behind its receive tree (about 130 ps at FF). The locked
-  limits allow no positive minimum input delay, so the buffers stay.
+- Hold padding of the MAC inputs made flat timing miss setup on them by
+  113 ps at SS on run 12. The record Top: MAC inputs and shift hold covers
+  it.
 - The flow's skew and lead figures are taken at SS and FF; TT is not
   computed.
