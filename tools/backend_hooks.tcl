@@ -4,9 +4,13 @@
 # BACKEND_HOOKS.
 
 # Clock trees under a skew bound, which the tree builder otherwise spends on
-# data paths.
-proc build_clock_trees {skew root_cell cells} {
-  clock_tree_synthesis -max_skew $skew -root_buf $root_cell -buf_list $cells
+# data paths, and where given a bound on the slew at register clock pins.
+proc build_clock_trees {skew root_cell cells {sink_slew ""}} {
+  set options [list -max_skew $skew -root_buf $root_cell -buf_list $cells]
+  if {$sink_slew ne ""} {
+    lappend options -max_sink_slew $sink_slew
+  }
+  clock_tree_synthesis {*}$options
 }
 
 # Nets that the routers keep to a range of layers.
