@@ -15,6 +15,15 @@ module rpa_tb;
   localparam real RX_RESET_NS = 16.0;
   localparam real APB_RESET_NS = 60.0;
 
+  // Inputs change this long after the edge that launches them, so that no
+  // register behind a clock multiplexer or clock gate can take them early.
+  localparam real DRIVE_NS = 0.05;
+
+  // The power-up reset reaches every register within two edges of the
+  // slowest clock (pclk). Until then the state is undefined, so neither the
+  // RTL assertions nor the ALU words are judged.
+  localparam real POWER_UP_NS = 30.0;
+
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 'h000;
   localparam bit [11:0] REG_CTRL = 'h004;
@@ -54,7 +63,8 @@ module rpa_tb;
   logic alu_last [PORTS];
   logic alu_error [PORTS];
   logic [5:0] alu_byte_count [PORTS];
-  logic alu_credit [PORTS] = '{default: 0};
+  logic alu_credit [PORTS];
+  logic [PORTS-1:0] credit_drive = '0;
 
   // APB
   logic [11:0] apb_paddr = '0;
@@ -169,6 +179,7 @@ module rpa_tb;
   longint core_cycle = 0;
   longint last_word_cycle = 0;
   bit core_held = 0;                   // link must stay idle
+  bit powered_up = 0;
   int sender_seq [PORTS][NUM_FLOWS];
   bit sender_open [PORTS][NUM_FLOWS];
   int sender_format [PORTS][NUM_FLOWS];
@@ -200,7 +211,14 @@ module rpa_tb;
       alu[p] = new(p);
       alu[p].reset_begin();
     end
+    $assertoff;
     fork
+      begin
+        #(POWER_UP_NS);
+        powered_up = 1;
+        core_held = !rst_core_n;
+        $asserton;
+      end
       #0.5 forever #(period_ns / 2.0) clk_core = ~clk_core;
       #0.31 forever #(RX_PERIOD_NS / 2.0) rx_clk[0] = ~rx_clk[0];
       #0.57 forever #(RX_PERIOD_NS / 2.0) rx_clk[1] = ~rx_clk[1];
@@ -216,10 +234,10 @@ module rpa_tb;
     always @(posedge rx_clk[p]) begin
       if (mac[p] != null) begin
         mac[p].clock(rx_tready[p], $realtime);
-        rx_tvalid[p] <= mac[p].valid;
-        rx_tdata[p] <= mac[p].data;
-        rx_tkeep[p] <= mac[p].keep;
-        rx_tlast[p] <= mac[p].last;
+        rx_tvalid[p] <= #(DRIVE_NS) mac[p].valid;
+        rx_tdata[p] <= #(DRIVE_NS) mac[p].data;
+        rx_tkeep[p] <= #(DRIVE_NS) mac[p].keep;
+        rx_tlast[p] <= #(DRIVE_NS) mac[p].last;
       end
     end
   end
@@ -227,10 +245,11 @@ module rpa_tb;
   // ALU SIDE
   always @(posedge clk_core) begin
     rpa_word word;
+    logic [PORTS-1:0] credit_next;
 
     core_cycle++;
     for (int p = 0; p < PORTS; p++) begin
-      if (alu_valid[p]) begin
+      if (alu_valid[p] && powered_up) begin
         if (core_held) begin
           fail($sformatf("port %0d: aluP_valid high while the core is in reset", p));
         end
@@ -246,8 +265,16 @@ module rpa_tb;
         alu[p].word_seen();
         scoreboard[p].observe(word);
       end
-      alu_credit[p] <= alu[p] != null ? alu[p].credit() : 1'b0;
+      credit_next[p] = alu[p] != null ? alu[p].credit() : 1'b0;
     end
+
+    // A delayed assignment inside the loop would take its index when it
+    // lands, so the credits move as one vector.
+    credit_drive <= #(DRIVE_NS) credit_next;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : credit_lines
+    assign alu_credit[p] = credit_drive[p];
   end
 
   // WATCHDOG
@@ -308,14 +335,14 @@ module rpa_tb;
     int cycles = 0;
 
     @(posedge pclk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? write_data : 32'h0;
-    apb_pstrb <= write ? strobe : 4'h0;
+    apb_psel <= #(DRIVE_NS) 1;
+    apb_penable <= #(DRIVE_NS) 0;
+    apb_pwrite <= #(DRIVE_NS) write;
+    apb_paddr <= #(DRIVE_NS) address;
+    apb_pwdata <= #(DRIVE_NS) write ? write_data : 32'h0;
+    apb_pstrb <= #(DRIVE_NS) write ? strobe : 4'h0;
     @(posedge pclk);
-    apb_penable <= 1;
+    apb_penable <= #(DRIVE_NS) 1;
     forever begin
       @(posedge pclk);
       if (apb_pready) begin
@@ -331,8 +358,8 @@ module rpa_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 0;
-    apb_penable <= 0;
+    apb_psel <= #(DRIVE_NS) 0;
+    apb_penable <= #(DRIVE_NS) 0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error,
