@@ -70,3 +70,8 @@ reason = "FIFO rows written on rx_clk and read on clk_core only after the write 
 scheme = "static"
 from = ["cfg_opcode"]
 reason = "opcode register at the top, written only while every port is disabled and idle"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_offset[0]", "rsp_offset[1]", "rsp_offset[2]", "rsp_offset[3]", "rsp_offset[4]"]
+reason = "the vector offset's low five bits always equal rsp_count, which the partition reads instead; the interface keeps the whole byte offset, and an RTL assertion in merge checks the two agree"
