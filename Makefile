@@ -185,11 +185,11 @@ signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth
 	exit $$failed
 
 # FUNCTION SIGN-OFF
-# Lock, design, bench and mutants of both levels, side by side, each in its
+# Lock, design, bench, coverage and mutants of both levels, side by side, each in its
 # own report folder. The partition is tested where it stands, by the top's
 # bench. Only an exit code of 0 with the verdict PARTIAL or PASS passes.
 FUNCTION := $(BUILD)/signoff_function
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 6
 
 signoff-function:
@@ -216,7 +216,8 @@ signoff-function:
 # CONTINUOUS INTEGRATION
 # Synthesis and placement of the partition with the stage checks, the placed
 # netlist against the RTL, the floorplan check on the placement and on its
-# bad case, the early sign-off of both levels, then the bench and mutants.
+# bad case, the early sign-off of both levels, then the bench, coverage and
+# mutants.
 .PHONY: signoff-early signoff-function ci
 
 ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signoff-early
