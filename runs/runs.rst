@@ -293,3 +293,5 @@ the top as committed.
 - Runs 9 and 10: ``port_supply_straps.rst``
 - The top's clock tree, and runs 11 to 13: ``top_clock_tree.rst``
 - The top's MAC inputs and shift hold, runs 13 to 15: ``top_mac_inputs.rst``
+- The shift-mode MAC budgets, trial run 16 at four threads, not kept:
+  ``shift_budget.rst``

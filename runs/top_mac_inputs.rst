@@ -91,3 +91,12 @@ inputs need hold in shift mode at all is for the test plan to say. If they
 do not, exempting them in both levels' shift constraints, with that reason,
 is the next step, and needs a new partition and a new top. Run 15's own
 sign-off of timing is in the table of runs.
+
+Measured later on run 15 (record Flat setup on the MAC inputs and the
+shift-mode budgets), the top's shift passes put no cell on a MAC input,
+since through the partition views the MAC pins relate to ``rx_clk``, which
+carries no clock in shift mode. Of the 2,668 cells of run 15's routed shift
+pass, 2,509 serve scan inputs (``SI``).
+The first cause above holds for the functional pass only, and the gated
+FIFO rows are not late against the receive registers, of which they are
+nearly all.
