@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] layout_setup.tcl]
 # The hold passes name each cell hold_CLASS_CORNER_N, where CLASS is func,
 # sram or shift and CORNER is the corner with the worst slack at its endpoint
 # before the pass, or none where the pass itself made the miss. A hold cell
-# under any other name cannot be assigned, so it fails the check.
+# under any other name cannot be assigned, so it fails the check. Delay
+# cells under other names count as port buffers.
 set budget [dict get {rpa_port 8.0 rpa_top 10.0} $level]
 set cell_area 0.0
 set cell_count 0
@@ -26,6 +27,13 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match hold* $name]} {
     lappend strays $name
+  } elseif {[string match HB* [$master getName]]} {
+    # Port buffers that hold repair sized up to delay cells keep their own
+    # names, so their class is taken from the master.
+    dict update figures "port none" entry {
+      lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count sum
+      set entry [list [incr count] [expr {$sum + $area}]]
+    }
   }
 }
 

@@ -1,7 +1,7 @@
 set figure_files [lassign $argv report_file build_folder]
 set levels {rpa_port rpa_top}
 set budgets {rpa_port 8 rpa_top 10}
-set class_names {func "functional" sram "SRAM pin" shift "scan shift"}
+set class_names {func "functional" sram "SRAM pin" shift "scan shift" port "port buffer"}
 set corner_names {ss SS tt TT ff FF none none}
 
 # FIGURES
@@ -68,6 +68,9 @@ puts $channel "cells by their class and by the corner that had the worst hold sl
 puts $channel "cell's endpoint before the pass. A cell marked none served an endpoint that"
 puts $channel "met hold before the pass and was missed only by the repair itself. The"
 puts $channel "figures below are read from those names in the final layout of each level."
+puts $channel "Hold repair also sizes some input buffers at the ports up to delay cells,"
+puts $channel "which keep their own names. They are counted as port buffers, whose corner"
+puts $channel "is not known."
 puts $channel "Cell area leaves out fill, taps, decaps and macros, and the budget is the"
 puts $channel "specification's: under 8% of the cell area of a partition and under 10% at"
 puts $channel "the top, where the top's own cells are counted."
