@@ -33,6 +33,32 @@ proc read_timing_corners {corners} {
       }
     }
   }
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    partition_rx_latency $corners
+  }
+}
+
+# RECEIVE LATENCY OF THE PARTITION VIEWS
+# The top's MAC budgets count from the partition's receive registers, which
+# its timing view hides behind the rx_clk pin. The SDC adds their mean
+# latency behind that pin: the least of the loaded corners to the -min
+# delays and the most to the -max delays.
+proc partition_rx_latency {corners} {
+  global corner_tags
+  set means {}
+  foreach corner $corners {
+    set file [open $::env(PARTITION_VIEWS)_[dict get $corner_tags $corner].latency]
+    while {[gets $file line] >= 0} {
+      if {[lindex $line 0] eq "rx_clk"} {
+        lappend means [lindex $line 1]
+      }
+    }
+    close $file
+  }
+  if {[llength $means] != [llength $corners]} {
+    error "partition views: no rx_clk latency for every corner of $corners"
+  }
+  set ::partition_rx_latency [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # ESTIMATES

@@ -26,11 +26,15 @@ puts [format "views: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps" $level $corn
 # CLOCK LATENCY
 # The mean arrival of the core registers behind clk_core, without a driver
 # at the pin, as the view counts it. The top balances its own registers to it.
-lassign [clock_figures clk_core ""] count mean earliest latest
+# The receive registers' line serves the top's MAC budgets, which the view
+# hides behind the rx_clk pin.
 set latency [open $results/${level}_$tag.latency w]
-puts $latency [format "clk_core %.1f %.1f %.1f" $mean $earliest $latest]
+foreach clock {clk_core rx_clk} {
+  lassign [clock_figures $clock ""] count mean earliest latest
+  puts $latency [format "%s %.1f %.1f %.1f" $clock $mean $earliest $latest]
+  puts [format "views: %s at %s, %d registers, mean %.1f ps, %.1f to %.1f ps" $clock $corner $count $mean $earliest $latest]
+}
 close $latency
-puts [format "views: clk_core at %s, %d registers, mean %.1f ps, %.1f to %.1f ps" $corner $count $mean $earliest $latest]
 
 # ABSTRACT AND NETLIST
 # Written once, with the slow corner. The abstract closes every layer that

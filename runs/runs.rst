@@ -271,6 +271,19 @@ committed when the run read it.
      - 15.2%
      - 5644.1
      - 4c2e30c
+   * - 17
+     - 2026-12-25 10:00
+     - rpa_top
+     - final
+     - 80.7
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5558.8
+     - 4c2e30c
 
 Records:
 
@@ -295,3 +308,5 @@ the top as committed.
 - The top's MAC inputs and shift hold, runs 13 to 15: ``top_mac_inputs.rst``
 - The shift-mode MAC budgets, trial run 16 at four threads, not kept:
   ``shift_budget.rst``
+- The top's MAC budgets behind the partition's ``rx_clk`` pin, run 17:
+  ``top_rx_latency.rst``
