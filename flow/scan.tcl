@@ -327,8 +327,8 @@ proc chain_loads {net {inversions 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $inst $inversions]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      set step [string match INV* $master]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set step [regexp {^(CK)?INV} $master]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_loads [$output getNet] [expr {$inversions + $step}]]
@@ -349,14 +349,14 @@ proc port_inversions {net port} {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set inversions [port_inversions [$output getNet] $port]
         if {$inversions >= 0} {
-          return [expr {$inversions + [string match INV* $master]}]
+          return [expr {$inversions + [regexp {^(CK)?INV} $master]}]
         }
       }
     }
@@ -403,6 +403,10 @@ proc write_chains {block trees first_bit file_name} {
   foreach {clock count} $trees {
     for {set chain 0} {$chain < $count} {incr chain} {
       lassign [trace_chain $block "scan_in\[$bit\]" "scan_out\[$bit\]"] flops end out_inverted
+      if {$end ne "ok"} {
+        close $out
+        error "scan: chain $bit ends $end after [llength $flops] flops"
+      }
       puts $out "chain $bit $clock [llength $flops] $out_inverted"
       foreach flop $flops {
         puts $out "[[lindex $flop 0] getName] [lindex $flop 1]"
