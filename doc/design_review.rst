@@ -92,7 +92,9 @@ status column records the result of that run.
        0.5% in a partition and 2.5% at the top.
      - ``signoff run`` power and IR drop on both levels with the sustained
        workload's activity, after layout
-     - open: needs a routed layout
+     - closed: static drop 0.27% in the partition (share 0.5%) and 1.44% at
+       the top with the bumps as sources (share 2.5%), from ``make signoff``
+       on routed runs 10 and 17
    * - R7
      - The drop counters on ``pclk`` count pulses from ``clk_core``. Minimum
        packets to a wrong UDP port are dropped every 3.84 ns, and at most one

@@ -1,8 +1,8 @@
 Dennisonite-RPA integration notes
 =================================
 
-The block is delivered as one hard macro, ``rpa_top``, of about 410 by 205 um
-(estimate until the outline is frozen at RTL freeze). It contains four
+The block is delivered as one hard macro, ``rpa_top``, with a die of 454.788
+by 213.840 um (core 452.628 by 211.680 um), frozen at RTL freeze. It contains four
 placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.

@@ -785,6 +785,26 @@ The rotate network is wire-bound, which is why the partition starts at 54%.
 The first placed partition fixes the outline, and the top's outline is frozen
 at RTL freeze.
 
+The outlines frozen at RTL freeze come from the floorplan stage of both
+levels (``make place-port`` and ``make place-top``). The core sits 1.08 um
+inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - basis
+   * - ``rpa_port``
+     - 96.552 by 96.660
+     - 94.392 by 94.500
+     - 4,809 um2 of cells with scan flops at 53.9%
+   * - ``rpa_top``
+     - 454.788 by 213.840
+     - 452.628 by 211.680
+     - four partitions with 7.13 um channels, the SRAM row and the east column
+
 The partition's pins lie on two edges. The north edge carries the MAC
 interface, ``rx_clk`` and ``rx_rst_n`` (293 pins). The south edge carries
 everything else on M3 and M5 (905 pins), with ``clk_core`` at its middle. At

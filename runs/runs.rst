@@ -310,3 +310,4 @@ the top as committed.
   ``shift_budget.rst``
 - The top's MAC budgets behind the partition's ``rx_clk`` pin, run 17:
   ``top_rx_latency.rst``
+- The full sign-off of both levels on runs 10 and 17: ``signoff_run.rst``
