@@ -25,3 +25,7 @@ uncertainty_ns = [0.010, 0.040]
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the RTL: 96.552 x 96.660 um, the partition at 54% start
+max = 9340

@@ -71,3 +71,7 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_rx_accept_permille" # accepted MAC beats per thousand offered at full line rate
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the RTL: 454.788 x 213.840 um, from the partitions at 54% and the channels
+max = 97300
