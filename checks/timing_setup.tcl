@@ -24,6 +24,9 @@ foreach master $sram_masters {
 
 # The SRAM views are typical only and serve every corner.
 define_corners {*}$corners
+# A budget that follows the receive registers' mean arrival takes the slow
+# corner's, where setup binds (constraints of the partition).
+set ::sdc_slow_corner ss
 foreach corner $corners {
   set tag [string toupper $corner]
   foreach flavour $flavours {

@@ -8,6 +8,9 @@ proc read_timing_corners {corners} {
   global platform flavours corner_tags macro_masters
   if {[llength $corners] > 1} {
     define_corners {*}$corners
+    # A budget that follows the receive registers' mean arrival takes the
+    # slow corner's, where setup binds (constraints of the partition).
+    set ::sdc_slow_corner ss
   }
   foreach corner $corners {
     set tag [dict get $corner_tags $corner]
@@ -33,32 +36,6 @@ proc read_timing_corners {corners} {
       }
     }
   }
-  if {[info exists ::env(PARTITION_VIEWS)]} {
-    partition_rx_latency $corners
-  }
-}
-
-# RECEIVE LATENCY OF THE PARTITION VIEWS
-# The top's MAC budgets count from the partition's receive registers, which
-# its timing view hides behind the rx_clk pin. The SDC adds their mean
-# latency behind that pin: the least of the loaded corners to the -min
-# delays and the most to the -max delays.
-proc partition_rx_latency {corners} {
-  global corner_tags
-  set means {}
-  foreach corner $corners {
-    set file [open $::env(PARTITION_VIEWS)_[dict get $corner_tags $corner].latency]
-    while {[gets $file line] >= 0} {
-      if {[lindex $line 0] eq "rx_clk"} {
-        lappend means [lindex $line 1]
-      }
-    }
-    close $file
-  }
-  if {[llength $means] != [llength $corners]} {
-    error "partition views: no rx_clk latency for every corner of $corners"
-  }
-  set ::partition_rx_latency [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # ESTIMATES
@@ -485,17 +462,29 @@ proc keep_hold_cells {} {
 # The delay cells (HBnxp67) carry about three times the delay of a buffer of
 # their area. The kit flow bars every fractional-drive cell for pin access,
 # so they are freed for hold passes alone, and detailed routing shows whether
-# their pins are reached.
+# their pins are reached. A level can keep them barred and bar other cells
+# during hold passes too (hold_delay_cells, hold_barred_cells).
 set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 proc hold_pass {class margin {repair ""}} {
-  global delay_cells
+  global delay_cells dont_use
   if {$repair eq ""} {
     set repair [list repair_hold $margin]
   }
+  set freed [expr {[info exists ::hold_delay_cells] ? $::hold_delay_cells : $delay_cells}]
+  set barred [expr {[info exists ::hold_barred_cells] ? $::hold_barred_cells : {}}]
   set endpoints [dict size [worst_hold_endpoints $margin]]
-  unset_dont_use $delay_cells
+  if {[llength $freed] > 0} {
+    unset_dont_use $freed
+  }
+  if {[llength $barred] > 0} {
+    set_dont_use $barred
+  }
   set count [track_hold_cells $class $margin $repair]
+  if {[llength $barred] > 0} {
+    unset_dont_use $barred
+  }
+  set_dont_use $dont_use
   set_dont_use $delay_cells
   puts "hold: $class pass, $endpoints endpoints under $margin ps, $count cells inserted"
 }

@@ -38,5 +38,14 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set unbuffered_ports {}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINV* DFFHQx4* *_SL}
 set path_count 20
+
+# HOLD
+# Hold at the MAC inputs counts from the rx_clk pin, so every MAC bit is
+# padded by about the receive tree's latency at FF (130 ps), and that delay
+# returns at SS on paths with little setup slack. Hold passes take low-Vt
+# delay cells alone, whose delay grows less from FF to SS than that of the
+# regular-Vt ones and comes nearer the receive tree's own low-Vt buffers.
+set hold_delay_cells {HB*xp67_ASAP7_75t_L}
+set hold_barred_cells {*_ASAP7_75t_R}

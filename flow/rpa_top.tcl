@@ -60,7 +60,7 @@ set tree_root_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx12f_ASAP7_75t_L
 set delay_stages_max 12
 set cluster_tolerance 15.0          ;# ps a cluster's tree may come out late
-set sram_lead 20.0                  ;# ps, within the 40 ps that the SRAM clock may lead
+set sram_lead 12.0                  ;# ps, within the 40 ps that the SRAM clock may lead
 set sram_trials 6
 set gate_tolerance 10.0             ;# ps off the target before a gate is moved
 set gate_wire_cost 0.1              ;# ps a micron of wire to a gate's new net
@@ -76,5 +76,5 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set unbuffered_ports {alu*}         ;# the link output registers drive these pins
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINV* DFFHQx4* *_SL}
 set path_count 20
