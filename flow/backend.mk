@@ -31,9 +31,38 @@ $(PORT_LAYOUT)/5_route.odb: $(PORT_LAYOUT)/route.sha
 	$(call backend_stage,rpa_port,hold,hold_routed_shift,$(PORT_BACKEND_ENV) HOLD_STEP=routed_shift)
 	$(call backend_stage,rpa_port,hold,hold_routed_setup,$(PORT_BACKEND_ENV) HOLD_STEP=routed_setup)
 
+# ECO ON THE ROUTED DESIGN
+# OpenSTA lists the pins over 90% of the slew limit on extracted wires, the
+# ECO resizes their drivers and routes again, and the result must have no pin
+# over the limit itself.
+# $(call slew_listing,LEVEL,STAGE,MARGIN_PCT,LISTING,ENVIRONMENT)
+define slew_listing
+	@LEVEL='$(1)' RESULTS='$(BUILD)/layout/$(1)' PLATFORM_DIR='$(PLATFORM_DIR)' ECO_STAGE=$(2) ECO_MARGIN_PCT=$(3) \
+	ECO_LISTING='$(4)' $(5) sta -no_splash -exit flow/eco_slews.tcl > $(basename $(4)).log 2>&1 \
+	  || { tail -n 5 $(basename $(4)).log; exit 1; }
+	@grep '^eco_slews:' $(basename $(4)).log
+endef
+
+# $(call eco_stage,LEVEL,ENVIRONMENT)
+define eco_stage
+	$(call slew_listing,$(1),5_route,10,$(BUILD)/layout/$(1)/eco_slews.tsv,$(2))
+	$(call backend_stage,$(1),eco,eco,$(2) ECO_LISTING='$(BUILD)/layout/$(1)/eco_slews.tsv')
+	$(call slew_listing,$(1),5_eco,0,$(BUILD)/layout/$(1)/eco_slews_left.tsv,$(2))
+	@if [ -s $(BUILD)/layout/$(1)/eco_slews_left.tsv ]; then \
+	  echo "eco of $(1): pins over the slew limit remain ($(BUILD)/layout/$(1)/eco_slews_left.tsv)"; exit 1; fi
+endef
+
+ECO_SCRIPTS := flow/eco.tcl flow/eco_slews.tcl
+
+$(PORT_LAYOUT)/eco.sha: $(PORT_LAYOUT)/5_route.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/5_route.odb $(BACKEND_SDC) $(BACKEND_COMMON) $(ECO_SCRIPTS),$(LAYOUT_SETTINGS))
+
+$(PORT_LAYOUT)/5_eco.odb: $(PORT_LAYOUT)/eco.sha
+	$(call eco_stage,rpa_port,$(PORT_BACKEND_ENV))
+
 # FILL, CHECKS AND GDS
-$(PORT_LAYOUT)/finish.sha: $(PORT_LAYOUT)/5_route.odb FORCE
-	@$(call content_stamp,$(PORT_LAYOUT)/5_route.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
+$(PORT_LAYOUT)/finish.sha: $(PORT_LAYOUT)/5_eco.odb FORCE
+	@$(call content_stamp,$(PORT_LAYOUT)/5_eco.odb $(BACKEND_SDC) $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
 
 $(PORT_LAYOUT)/6_final.odb $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds &: $(PORT_LAYOUT)/finish.sha
 	$(call backend_stage,rpa_port,finish,finish,$(PORT_BACKEND_ENV) FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')
@@ -81,25 +110,35 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	$(call backend_stage,rpa_top,hold,hold_routed_shift,$(TOP_BACKEND_ENV) HOLD_STEP=routed_shift)
 	$(call backend_stage,rpa_top,hold,hold_routed_setup,$(TOP_BACKEND_ENV) HOLD_STEP=routed_setup)
 
-$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
-	@$(call content_stamp,$(TOP_LAYOUT)/5_route.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
+$(TOP_LAYOUT)/eco.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/5_route.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) $(ECO_SCRIPTS),$(LAYOUT_SETTINGS))
+
+$(TOP_LAYOUT)/5_eco.odb: $(TOP_LAYOUT)/eco.sha
+	$(call eco_stage,rpa_top,$(TOP_BACKEND_ENV))
+
+$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_eco.odb FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/5_eco.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
 
 $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds &: $(TOP_LAYOUT)/finish.sha
 	$(call backend_stage,rpa_top,finish,finish,$(TOP_BACKEND_ENV) FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')
 	$(call backend_stage,rpa_top,finish,finish_shift,$(TOP_BACKEND_ENV) FINISH_STEP=shift)
 
 # TARGETS
-.PHONY: cts-port route-port finish-port views-port cts-top route-top finish-top
+.PHONY: cts-port route-port eco-port finish-port views-port cts-top route-top eco-top finish-top
 
 cts-top: $(TOP_LAYOUT)/4_hold.odb
 
 route-top: $(TOP_LAYOUT)/5_route.odb
+
+eco-top: $(TOP_LAYOUT)/5_eco.odb
 
 finish-top: $(TOP_LAYOUT)/final.gds
 
 cts-port: $(PORT_LAYOUT)/4_hold.odb
 
 route-port: $(PORT_LAYOUT)/5_route.odb
+
+eco-port: $(PORT_LAYOUT)/5_eco.odb
 
 finish-port: $(PORT_LAYOUT)/final.gds
 

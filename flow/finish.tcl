@@ -7,7 +7,7 @@ source $::env(BACKEND_HOOKS)
 set corners {ss tt ff}
 read_timing_corners $corners
 set step $::env(FINISH_STEP)
-read_db $results/[expr {$step eq "layout" ? "5_route" : "6_final"}].odb
+read_db $results/[expr {$step eq "layout" ? "5_eco" : "6_final"}].odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set rules $platform/rcx_patterns.rules
