@@ -35,8 +35,19 @@ the APB register file, and the clock and reset logic.
    * - top
      - ``rpa_top``
      - one
-     - 16,000 of its own
+     - 25,861 of its own (estimate 16,000)
      - 8 ``fakeram_256x128``, 4 ``fakeram7_256x34``
+
+The partition's figure is the estimate, which synthesis met (25,875 cells at
+depth 4). The top's figure is what synthesis gives for its own logic, over
+the 16,000-cell estimate because about 7,900 of its cells are inverters
+behind scan-capable flops whose only output is QN. The design is neither
+padded nor cut for either figure.
+
+Each level's size bar in the locked limits is twice its estimate, 52,000
+cells for the partition and 32,000 for the top's own logic, because
+synthesis settings alone can move a count by half. The bar is a ceiling for
+sign-off, not a planned size.
 
 The partition's parameter ``RESIDUAL_CACHE_DEPTH`` sets the number of flows
 whose leftovers it keeps in flops. It is legal from 2 to 6 and defaults to 4.
