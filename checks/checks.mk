@@ -78,13 +78,22 @@ $(CHECKS)/%/clock-tree.status: FORCE
 	echo $$status > $@
 
 # HOLD BUFFERS
+# Each hold cell is traced to its endpoints in a timing session of each
+# mode, and the layout's check then assigns it a class and a corner.
 $(CHECKS)/%/hold.status: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/hold_$*.tsv
-	@$(call layout_environment,$*,$(CHECK_DEF_$*),) \
-	  $(call router_check,checks/hold_buffers.tcl,$(@D)/hold.log); \
-	echo $$? > $@; \
-	grep -E $(CHECK_LINES) $(@D)/hold.log
+	@rm -f $(@D)/hold_$*.tsv $(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$*_$(mode).tsv)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  $(call timing_environment,$*,$$mode,$(CHECK_NETLIST_$*)) \
+	    $(call router_check,checks/hold_paths.tcl,$(@D)/hold-paths-$$mode.log) || status=1; \
+	  grep -E $(CHECK_LINES) $(@D)/hold-paths-$$mode.log; \
+	done; \
+	$(call layout_environment,$*,$(CHECK_DEF_$*),) \
+	  HOLD_PATHS='$(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$*_$(mode).tsv)' \
+	  $(call router_check,checks/hold_buffers.tcl,$(@D)/hold.log) || status=1; \
+	grep -E $(CHECK_LINES) $(@D)/hold.log; \
+	echo $$status > $@
 
 # SLVT SHARE
 $(CHECKS)/%/slvt.status: FORCE
@@ -181,13 +190,16 @@ checks: $(foreach level,$(CHECK_FINAL_LEVELS),$(foreach check,$(CHECK_NAMES),$(C
 	exit $$failed
 
 # HOLD REPORT
-# doc/hold_report.rst from the hold figures of every level whose final
-# database exists. The report is written whether or not a level meets its
-# budget.
+# doc/hold_report.rst from the hold figures of both levels' final layouts.
+# The report is written whether or not a level meets its budget, but never
+# from a level whose figures are missing or do not parse, and never from a
+# tree with uncommitted changes unless HOLD_REPORT_DRAFT=1 asks for a draft.
+HOLD_REPORT_DRAFT ?= 0
+
 hold-report: $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold.status)
 	@test "$(TOP_STAGE)" = 6_final || { echo "hold-report: the report takes final layouts only"; exit 1; }
-	tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
-	  $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold_$(level).tsv)
+	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
+	  $(foreach level,$(CHECK_LEVELS),$(CHECKS)/$(level)/hold_$(level).tsv)
 
 # BAD INPUTS
 # Every check must fail on its case of tests/cases, for the reason that the
@@ -212,11 +224,11 @@ define edited_netlist
 	  --chains $(CHECK_CHAINS_rpa_port) --case $(1) --out $(2)
 endef
 
-.PHONY: check-cases check-clock-tree-case check-hold-case check-slvt-case check-utilization-case \
-  check-flat-timing-case check-scan-case check-four-state-case
+.PHONY: check-cases check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
 
-check-cases: check-clock-tree-case check-hold-case check-slvt-case check-utilization-case \
-  check-flat-timing-case check-scan-case check-four-state-case
+check-cases: check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
 
 check-clock-tree-case:
 	$(call edited_netlist,tests/cases/clock_late_flop.txt,$(CASES)/clock_late_flop.v)
@@ -230,7 +242,23 @@ check-hold-case:
 	@$(call layout_environment,rpa_port,$(CURDIR)/tests/cases/layout_bad_port.def,) CHECK_OUT='$(CASES)' \
 	  $(call router_check,checks/hold_buffers.tcl,$(CASES)/hold.log); \
 	echo $$? > $(CASES)/hold.log.status
-	$(call expect_failure,$(CASES)/hold.log,'MISS 1 hold cells without class and corner$(comma) first hold12' 'MISS hold cells take 17.28%')
+	$(call expect_failure,$(CASES)/hold.log,'MISS 1 hold cells without class and corner$(comma) first hold12' 'MISS hold cells take 17.28%' \
+	  'MISS no readable measurement of rpa_port in func mode')
+
+# The report must refuse a layout it cannot read and a line it cannot parse.
+check-hold-report-case:
+	@mkdir -p $(CASES)
+	@printf 'input\t$(CASES)/missing/final.def\t0\n' > $(CASES)/hold_rpa_port.tsv
+	@HOLD_REPORT_DRAFT=1 tclsh checks/hold_report.tcl $(CASES)/hold_report.rst $(BUILD) $(CASES)/hold_rpa_port.tsv \
+	  > $(CASES)/hold-report-layout.log 2>&1; \
+	echo $$? > $(CASES)/hold-report-layout.log.status
+	$(call expect_failure,$(CASES)/hold-report-layout.log,'hold report: FAIL$(comma) cannot read $(CASES)/missing/final.def')
+	@printf 'total\trpa_port\t1\t1.0\ncell\thold_func_ff_0\t0.07\n' > $(CASES)/hold_rpa_port.tsv
+	@HOLD_REPORT_DRAFT=1 tclsh checks/hold_report.tcl $(CASES)/hold_report.rst $(BUILD) $(CASES)/hold_rpa_port.tsv \
+	  > $(CASES)/hold-report-line.log 2>&1; \
+	echo $$? > $(CASES)/hold-report-line.log.status
+	$(call expect_failure,$(CASES)/hold-report-line.log,'hold report: FAIL$(comma) unparsed line 2 of $(CASES)/hold_rpa_port.tsv')
+	@if [ -e $(CASES)/hold_report.rst ]; then echo "a report was written from a bad input"; exit 1; fi
 
 check-slvt-case:
 	@mkdir -p $(CASES)
