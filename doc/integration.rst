@@ -7,6 +7,12 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
+The layout figures below come from routed run 10 of the partition and run 17
+of the top, the layouts that the full sign-off read (*Full sign-off of both
+levels*). Each figure names its run or file. The release run will replace
+these layouts, and with them the pin positions, chain lengths, latencies and
+IR figures quoted here.
+
 Hand-off views
 --------------
 
@@ -54,92 +60,487 @@ The kit's SRAM Liberty exists only at the typical corner. The top's SS
 and FF figures that involve an SRAM therefore use the typical SRAM model and
 are estimates. The partition contains no SRAM.
 
-Clocks and resets at the boundary
----------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - frequency
-     - source
-     - enters
-   * - ``clk_core``
-     - 1000 MHz
-     - core PLL
-     - southwest corner
-   * - ``rx0_clk`` to ``rx3_clk``
-     - 781.25 MHz
-     - each port's recovered clock
-     - north edge, above its partition
-   * - ``pclk``
-     - 100 MHz
-     - APB clock, asynchronous
-     - southwest corner
-   * - ``scan_clk``
-     - 100 MHz
-     - tester, shift mode only
-     - southwest corner
-
-* The functional clocks must run while any reset is asserted, because each
-  reset is released through synchronizers and the FIFO pointers of the other
-  clock are cleared on edges.
-* Each reset is held at least for the minimum length of *Dennisonite-RPA
-  interface*, section Resets. The resets may be asserted and released in any
-  order and at any time.
-* After a core reset the ALU must grant its credits afresh, as *Dennisonite-RPA
-  interface*, section ALU link, states. A packet cut by a core reset gets no
-  last or error word, so we expect the ALU's per-port state to be reset with
-  ``rst_core_n``.
-* After any reset that reaches a port's receive side, the port discards up to
-  the next end of frame, so the MAC loses one frame.
-* The ALU must hold enough buffers per link to cover the credit loop that
-  *Dennisonite-RPA specification*, section Queues and buffers, estimates, to
-  take one word per cycle.
-
 Pins
 ----
 
+The counts below are read from the PINS section of each level's final DEF by
+``flow/pin_map.py`` (``make pin-map`` writes them under ``build/pin_map``).
+Positions are in um along the edge, from the west end of a north or south
+edge and from the south end of an east or west edge.
+
+.. list-table:: ``rpa_top``, final DEF of run 17
+   :header-rows: 1
+   :widths: 30 8 8 22 32
+
+   * - pins
+     - count
+     - edge
+     - layers
+     - position
+   * - ``rxP_tdata``, ``rxP_tkeep``, ``rxP_tlast``, ``rxP_tvalid``,
+       ``rxP_tready``
+     - 291 a port
+     - north
+     - M3 179, M5 112 a port
+     - port 0 from 23.82 to 112.43, port 1 from 127.50 to 216.11, port 2
+       from 231.18 to 319.79, port 3 from 334.86 to 423.47
+   * - ``rxP_clk``
+     - 1 a port
+     - north
+     - M3
+     - 105.17, 208.84, 312.52 and 416.20
+   * - ``rxP_rst_n``
+     - 1 a port
+     - north
+     - M5
+     - 104.84, 208.52, 312.20 and 415.88
+   * - ``aluP_*``
+     - 287 a port
+     - east
+     - M4 163, M6 124 (ports 0 and 1), M4 165, M6 122 (ports 2 and 3)
+     - port 0 from 155.20 to 177.56, port 1 from 104.40 to 123.61, port 2
+       from 84.16 to 103.76, port 3 from 34.62 to 52.43
+   * - ``clk_core``, ``pclk``, ``scan_clk``
+     - 3
+     - west
+     - M4
+     - 3.08, 5.10 and 7.07
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 82
+     - west
+     - M4 49, M6 33
+     - from 10.14 to 106.62
+   * - ``apb_*``
+     - 86
+     - west
+     - M4 52, M6 34
+     - from 66.49 to 74.08
+   * - ``presetn``, ``rst_core_n``
+     - 2
+     - west
+     - M6
+     - 78.80 and 103.12
+   * - VDD, VSS
+     - 42 straps each
+     - whole die
+     - M9, vertical, 1.6 um wide, 10.8 um pitch
+     -
+
+Each MAC pin stands on the same track and layer as the partition pin that it
+feeds, so a port's MAC pins lie straight above its partition. The top routes
+signals up to M7. M8 and M9 carry its power mesh, so the chip should route
+nothing across the block on those layers.
+
+.. list-table:: ``rpa_port``, final DEF of run 10
+   :header-rows: 1
+   :widths: 34 8 8 20 30
+
+   * - pins
+     - count
+     - edge
+     - layers
+     - position
+   * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tvalid``, ``rx_tready``
+     - 291
+     - north
+     - M3 179, M5 112
+     - from 2.65 to 91.26
+   * - ``rx_clk``
+     - 1
+     - north
+     - M3
+     - 84.00
+   * - ``rx_rst_n``
+     - 1
+     - north
+     - M5
+     - 83.68
+   * - ``lkp_*``
+     - 43
+     - south
+     - M3 25, M5 18
+     - from 3.50 to 5.23
+   * - ``rsp_*``
+     - 271
+     - south
+     - M3 162, M5 109
+     - from 5.80 to 33.81
+   * - ``clk_core``
+     - 1
+     - south
+     - M5
+     - 48.25, the middle of the edge
+   * - ``wb_*``
+     - 263
+     - south
+     - M3 158, M5 105
+     - from 33.85 to 61.32
+   * - ``cfg_*``, ``tbl_ready``, ``sts_idle``, ``evt_*``, ``rst_core_n``,
+       ``scan_*``
+     - 40
+     - south
+     - M3 23, M5 17
+     - from 61.39 to 65.53
+   * - ``word_*``
+     - 287
+     - south
+     - M3 169, M5 118
+     - from 65.56 to 92.41
+   * - VDD, VSS
+     - 11 straps each
+     - whole die
+     - M6, horizontal, 0.288 um wide, 8.64 um pitch
+     -
+
+The partition has 1,198 signal pins, 293 on the north edge and 905 on the
+south edge, and routes up to M6.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 22 22 14 14
+
+   * - clock
+     - frequency
+     - ``rpa_top`` pin
+     - ``rpa_port`` pin
+     - uncertainty setup / hold
+     - source
+   * - ``clk_core``
+     - 1000 MHz
+     - west edge, M4, at the southwest corner
+     - ``clk_core``, south edge, M5
+     - 30 / 10 ps
+     - core PLL
+   * - ``rx0_clk`` to ``rx3_clk``
+     - 781.25 MHz
+     - north edge, M3, above its partition's ``rx_clk``
+     - ``rx_clk``, north edge, M3
+     - 40 / 10 ps
+     - each port's recovered clock
+   * - ``pclk``
+     - 100 MHz
+     - west edge, M4, at the southwest corner
+     - none
+     - 300 / 10 ps
+     - APB clock, asynchronous
+   * - ``scan_clk``
+     - 100 MHz
+     - west edge, M4, at the southwest corner
+     - on ``clk_core`` in shift mode
+     - 100 / 10 ps
+     - tester, shift mode only
+
+The receive clocks and ``pclk`` are asynchronous to every other clock.
+
+The core tree starts at the root multiplexer beside the ``clk_core`` pin. Its
+trunk splits into a tap under each partition, which drives the partition's
+``clk_core`` pin, its cluster's tree and its SRAM clock gates, and a tap for
+the east column. The ``pclk`` tree stays in the southwest corner. The receive
+trees are local to each partition, from its ``rx_clk`` pin, and at the top
+each receive clock runs from its pin to the partition pin below it. The
+figures of run 17 below are at the top's own registers, from the flow's final
+report.
+
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - edge
-     - layers
-     - placement
-   * - ``rxP_t*``, ``rxP_clk``, ``rxP_rst_n``
-     - north
-     - vertical
-     - directly above port P's partition, port 0 at the west
-   * - ``aluP_*``
-     - east
-     - M4 and M6
-     - port 0 northmost, each port contiguous
-   * - ``clk_core``, ``pclk``, ``scan_clk``, ``rst_core_n``, ``presetn``
-     - west, at the southwest corner
-     - horizontal
-     - beside the core PLL
-   * - ``apb_*``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - horizontal
-     - south half
+   * - figure
+     - SS
+     - FF
+     - limit
+     - source
+   * - ``clk_core`` insertion at the top's registers
+     - 470.6 to 549.0 ps, mean 507.4 ps
+     - 293.2 to 340.5 ps, mean 321.8 ps
+     - 600 ps
+     - run 17, final report
+   * - ``pclk`` insertion
+     - 222.9 to 226.0 ps
+     - 128.0 to 133.8 ps
+     -
+     - run 17, final report
+   * - ``clk_core`` insertion and skew across the hierarchy
+     - 590.0 ps, 78.4 ps
+     -
+     - 600 ps, 100 ps
+     - project checks on run 17
+   * - lead of the SRAM clock pins over their cluster's registers
+     - 14.3 to 36.8 ps
+     - 8.5 to 28.6 ps
+     - 0 to 40 ps
+     - run 17, final report
 
-The block routes signals up to M7. M8 and M9 carry its power mesh, so the chip
-should route nothing across the block on those layers.
+Latency in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's Liberty views carry its internal clock latency as minimum
+and maximum clock-tree-path arcs on ``clk_core`` and ``rx_clk``, so a top
+that times the partition through them sees the tree behind each pin. Beside
+each view, ``rpa_port_CORNER.latency`` gives the mean latency of the
+registers behind each clock pin, with the least and the most. Both are
+written without the input driver that the constraints put on each port, so
+they read lower than the flow's own insertion figures for the partition.
+
+.. list-table:: ``rpa_port`` views of run 10, in ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` register mean (least, most)
+     - ``rx_clk`` register mean (least, most)
+     - ``clk_core`` clock-tree path, min / max
+     - ``rx_clk`` clock-tree path, min / max
+   * - SS
+     - 145.2 (137.6, 155.1)
+     - 223.3 (218.1, 227.3)
+     - 132.3 / 162.0
+     - 197.6 / 246.5
+   * - TT
+     - 109.1 (102.4, 117.0)
+     - 161.8 (156.7, 165.4)
+     - 98.9 / 121.7
+     - 142.6 / 178.9
+   * - FF
+     - 88.6 (82.3, 95.8)
+     - 127.6 (122.5, 131.2)
+     - 79.7 / 99.4
+     - 111.6 / 141.7
+
+The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
+and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
+arcs at zero input transition. The top balances its own registers on the SS
+``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
+145.2 ps. The view writer leaves out path exceptions given with ``-through``
+or ``-to``, so the views may be tighter than the partition's own timing.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of *Dennisonite-RPA interface*, section Ports, count from the
+mean clock arrival at the port registers, and all hold budgets are 0. The
+top's sign-off checks its ports against these windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input (hold to setup)
+     - output (hold to setup)
+   * - ``rxP_tdata``, ``rxP_tkeep``, ``rxP_tlast``, ``rxP_tvalid``
+     - ``func``
+     - 0 to 0.55 ns
+     -
+   * - ``rxP_tready``
+     - ``func``
+     -
+     - 0 to 0.55 ns
+   * - ``aluP_*``
+     - ``func``
+     - 0 to 0.5 ns
+     - 0 to 0.5 ns
+   * - ``apb_*``
+     - ``func`` and ``shift``
+     - 0 to 4.5 ns
+     - 0 to 4.5 ns
+   * - ``scan_*``
+     - ``shift``
+     - 0 to 4.0 ns
+     - 0 to 4.0 ns
+
+The top has no receive registers of its own, so the MAC inputs go straight
+to the partitions. A partition counts the hold of its MAC inputs
+(``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tvalid``) from its own
+``rx_clk`` pin. The rule is that the MAC data may arrive at the partition's
+pins no earlier than the ``rx_clk`` edge at its ``rx_clk`` pin, at every
+corner. At the top, each port's MAC inputs keep the locked budgets of input
+0 to 0.55 ns, and these are what the chip must give ``rxP_tdata``,
+``rxP_tkeep``, ``rxP_tlast`` and ``rxP_tvalid``.
+
+Corners and derates
+~~~~~~~~~~~~~~~~~~~
+
+The partition's views are written at the three corners of the hand-off
+table, one corner a view. Setup is signed off at SS and hold at SS, TT and
+FF. Both levels time with derates of 5% early and 5% late on cell and net
+delays at every corner, and the views were written under the same
+constraints. At the top the SRAM cells take 10% either way, because their
+Liberty is typical only.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block through
+a reset synchronizer in each clock that it reaches, as *Dennisonite-RPA
+specification*, section Resets, describes. The functional clocks must run
+while a reset is asserted, because the reset reaches the logic on clock
+edges and the FIFO pointers of each side are cleared in that side's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_core_n``
+     - all ``clk_core`` logic, both sides of all four receive FIFOs, the
+       credit counters, event counters and interrupt flags
+     - 16 ns
+   * - ``rxP_rst_n``
+     - port P's receive side and both sides of its FIFO
+     - 16 ns
+   * - ``presetn``
+     - the APB registers, so all ports are disabled and OPCODE reads 0x00
+     - 60 ns
+
+The minimum lengths are those of *Dennisonite-RPA interface*, section
+Resets, and are set well above the lengths that the specification derives.
+The interface gives the effect of each reset alone and sets no order between
+them. A bring-up follows these steps:
+
+1. Start the clocks and assert all three resets for at least their minimum
+   lengths.
+2. Release the resets. The core side leaves reset 4 to 5 ``clk_core`` edges
+   after ``rst_core_n`` rises and then writes format 3 into all 256 entries of
+   each flow table, one per cycle.
+3. The ALU grants its credits afresh, no earlier than 16 ``clk_core`` cycles
+   after ``rst_core_n`` rises. Earlier credits may be lost.
+4. Software waits for the ready bits of STATUS. ``rxP_tready`` rises within
+   300 ns of the release of ``rst_core_n``.
+5. Software writes OPCODE while every port is disabled, then sets the port
+   bits of CTRL.
+
+After any reset that clears a port's FIFO, the port discards the MAC's beats
+up to and including the next ``tlast``, so the MAC loses one frame. A packet
+cut by a core reset gets no last or error word, so we expect the ALU's
+per-port state to be reset with ``rst_core_n``. After a receive reset
+``rxP_tready`` stays low for at least 4 ``rxP_clk`` edges and rises within
+10 ``rxP_clk`` cycles, if the core is ready and the FIFO has room.
+
+To take one word per cycle, the ALU must hold enough buffers per link to
+cover the credit loop, at least 8 by the estimate of *Dennisonite-RPA
+specification*, section Queues and buffers.
+
+Port enable and table writes
+----------------------------
+
+Port p is enabled by bit p of CTRL (``cfg_enable``), which crosses into
+``clk_core`` through a synchronizer. A disable acts at most 4 core cycles
+after the CTRL write completes. Packets that started before it finish and
+send all their words, and later ones are dropped as ``DROP_DISABLED``. The
+port becomes idle (STATUS bit p) only when its words have left, so the ALU
+must keep returning credits for a disable to complete. The flow's table
+entry and stored leftover are kept, and the vector continues after the port
+is enabled again.
+
+* OPCODE may be changed only while all ports are disabled and idle, because
+  it crosses into ``clk_core`` as a static value.
+* A flow table is read or written through ACC_CMD, as *Dennisonite-RPA
+  interface*, section Indirect access, gives. To write a table, software
+  clears the port's CTRL bit, waits for its idle bit in STATUS, and then
+  accesses the table.
+* A table access is refused with ``apb_pslverr`` when the port is not both
+  disabled and idle as the core side takes it, while the core is in reset or
+  initialising its tables, or when a core reset arrives during the access.
+* While ``clk_core`` runs and no reset intervenes, an ACC_CMD access
+  completes within 10 ``pclk`` cycles of its setup phase.
+* A table write also sets the flow's stored leftover to bits 4 to 0 of the
+  written offset as count, with all bytes zero.
 
 Power hookup
 ------------
 
-The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in a
-staggered array, each rail on a 50 um grid, each over M9 straps of its rail
-under its 16 um pad. The chip's bump array must match this grid over the
-block, and the block's static IR-drop share (3% per rail, split between its
-levels) starts at those M9 straps. The drop of the package and the bumps is
-the chip's.
+The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
+a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
+in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
+16 um pad lies wholly on the die and is given to sign-off as three points,
+6 um apart, on every M9 strap of its rail under it. On the top of run 17
+that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
+the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
+must match this grid over the block. The block's static IR-drop share, 3% per
+rail, starts at those M9 straps, and the drop of the package and the bumps
+is the chip's.
 
-Inside, M9 and M8 form a mesh that feeds M7 straps, which land on the
-partitions' M6 supply pins, and M5 and M6 straps and an M5 grid over the
-SRAMs' M4 supply stripes.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 20 32
+
+   * - level
+     - layer
+     - width and spacing (um)
+     - pitch (um)
+     - role
+   * - both
+     - M1, M2
+     - 0.018
+     - cell rows
+     - rails
+   * - ``rpa_port``
+     - M5
+     - 0.12, 0.072
+     - 4.32
+     - straps over the rails
+   * - ``rpa_port``
+     - M6
+     - 0.288, 0.096
+     - 8.64
+     - straps, and the partition's supply pins
+   * - ``rpa_top``
+     - M5
+     - 0.12, 0.072
+     - 8.64
+     - straps where the top has cells, in phase with the partitions' M5
+   * - ``rpa_top``
+     - M5 over the SRAMs
+     - 0.12, 0.072
+     - 2.16
+     - across the SRAMs' M4 supply stripes
+   * - ``rpa_top``
+     - M6
+     - 0.288, 0.096
+     - 8.64
+     - straps where the top has cells
+   * - ``rpa_top``
+     - M7
+     - 0.544, 0.192
+     - 10.8
+     - straps across every partition, landing on its M6 pins
+   * - ``rpa_top``
+     - M8
+     - 1.6, 1.0
+     - 10.8
+     - mesh
+   * - ``rpa_top``
+     - M9
+     - 1.6, 1.0
+     - 10.8
+     - mesh, and the block's supply pins
+
+The widths and pitches are the settings of the layout scripts of each level.
+The static IR-drop figures below are those of the full sign-off on runs 10
+and 17, with the sustained workload's activity and the bumps as sources at
+the top. The release run will give new figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop
+     - share of the 3%
+     - power at TT
+     - source
+   * - ``rpa_port``
+     - 0.270% on VDD, 0.266% on VSS
+     - 0.5%
+     - 12.9 mW
+     - full sign-off, run 10
+   * - ``rpa_top``
+     - 1.44%
+     - 2.5%
+     - 79.4 mW
+     - full sign-off, run 17
 
 Modes and scan
 --------------
@@ -160,16 +561,108 @@ Modes and scan
      - 1
      - ``scan_clk`` on all flops
 
-In shift mode the block muxes ``scan_clk`` into the roots of its core and
-``pclk`` trees, and each partition muxes its core clock pin into its receive
-tree. The reset synchronizers are forced inactive, so the reset inputs have no
-effect while shifting.
+``scan_mode`` is static, and ``scan_en`` is static in each mode. In shift
+mode the top muxes ``scan_clk`` into the roots of its core and ``pclk``
+trees, and each partition muxes its ``clk_core`` pin into its receive tree.
+The reset synchronizers are forced inactive, so the reset inputs have no
+effect while shifting. Flops with an asynchronous clear are not on any
+chain, because the kit has no scan flop with one.
 
-The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits
-8p+7 to 8p belong to port p's partition (two receive-tree chains and six
-core-tree chains) and bits 39 to 32 to the top (one ``pclk`` chain and seven
-core chains). The synchronizer flops are not on any chain.
+The block has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, each on
+one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
+32 to the top. Each stage passes its bit on inverted, and on the chains
+marked below ``scan_out`` shows the complement of the bit shifted in.
+
+.. list-table:: chain lists of runs 10 and 17
+   :header-rows: 1
+
+   * - chains
+     - level
+     - tree in functional mode
+     - flops a chain
+     - ``scan_out`` inverted
+   * - 8p, 8p+1
+     - partition of port p
+     - receive (``rxP_clk``)
+     - 1,162
+     - no
+   * - 8p+2, 8p+4, 8p+6
+     - partition of port p
+     - core
+     - 994
+     - no
+   * - 8p+3, 8p+5, 8p+7
+     - partition of port p
+     - core
+     - 995
+     - yes
+   * - 32
+     - top
+     - ``pclk``
+     - 175
+     - yes
+   * - 33
+     - top
+     - core
+     - 1,172
+     - no
+   * - 34 to 39
+     - top
+     - core
+     - 1,173
+     - yes
+
+The lengths and inversions are those of the chain lists written with the
+final layouts (``final_scan_chains.txt`` of each level), which trace each
+chain through the netlist from ``scan_in`` to ``scan_out``.
 
 Only the functional and shift modes are constrained. Capture with
 ``scan_en`` low is not a timed mode, so the capture cycle and the change of
 ``scan_en`` are not checked by static timing.
+
+Open items
+----------
+
+The partition is signed off. The top passes 27 sign-off checks and fails
+slack, electrical and record, so it is not signed off yet. The open rows
+are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - item
+     - state
+     - source
+   * - MAC hold in the partition views
+     - The views of run 10 count the MAC hold from the receive registers'
+       mean arrival, about 128 ps behind the ``rx_clk`` pin at FF, so a top
+       that times through them must pad its MAC inputs for the receive tree.
+       Views written under the rule of section Port budgets are expected
+       from the release run.
+     - sign-off pending rows, ``rpa_port_FF.latency``
+   * - top hold at the MAC pins through the partition views
+     - -33.6 ps at FF, -26.8 ps at TT and -18.0 ps at SS (worst
+       ``rx1_tdata[142]``). Read flat, the same paths meet hold by 1.8 ps at
+       FF and setup by 47.1 ps at SS. Listed as a limit of the sign-off tool.
+     - sign-off of run 17, project flat timing check
+   * - slew at SS
+     - 10 pins of the top over the 0.32 ns limit, worst 0.347 ns, new on
+       run 17, for an ECO on the routed database
+     - sign-off of run 17
+   * - recorded hold slack of the top
+     - 0.15 ps, run 15's, recorded again once the hold row closes
+     - sign-off of run 17
+   * - shift hold across the partition boundary
+     - hold on the MAC inputs and on the receive chains' scan inputs in shift
+       mode is seen only by the flat check (+1.1 ps at FF on run 17)
+     - project flat timing check
+   * - cell count of the top's own logic
+     - 25,861 cells against an estimate of 16,000, about 7,900 of them
+       inverters behind scan flops whose only output is QN
+     - synthesis
+   * - zero-delay simulation
+     - the testbench drives every input 50 ps after its edge. A zero-delay
+       RTL simulation that drives inputs at the edge depends on the order in
+       which the simulator evaluates the root clock multiplexers.
+     - testbench
