@@ -139,6 +139,7 @@ depth-sweep: $(BUILD)/synth/depth_sweep.txt
 # The reference model and the layout flow add their own targets.
 -include model/model.mk
 -include flow/flow.mk
+-include flow/pin_map.mk
 
 # PLACED PARTITION EQUIVALENCE
 # The last netlist of the placement flow, with its scan chains stitched, is
@@ -234,7 +235,7 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then sign-off of the partition and of
 # the top, one after the other because each run takes most of the machine,
-# and the project's own checks. Outside CI. Only SIGNOFF PASS at both levels
+# the project's own checks and the hold report. Outside CI. Only SIGNOFF PASS at both levels
 # and passing checks make the target pass; every step runs regardless, so
 # that one run lists all that is open.
 FULL_SIGNOFF := $(BUILD)/signoff
@@ -260,4 +261,5 @@ signoff: finish-port views-port finish-top bumps-check
 	else \
 	  echo "make signoff: checks/checks.mk has no target checks"; failed=1; \
 	fi; \
+	$(MAKE) --no-print-directory hold-report || { echo "make signoff: the hold report was not written"; failed=1; }; \
 	exit $$failed
