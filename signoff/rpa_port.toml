@@ -75,3 +75,15 @@ reason = "opcode register at the top, written only while every port is disabled 
 what = "unread_input"
 names = ["rsp_offset[0]", "rsp_offset[1]", "rsp_offset[2]", "rsp_offset[3]", "rsp_offset[4]"]
 reason = "the vector offset's low five bits always equal rsp_count, which the partition reads instead; the interface keeps the whole byte offset, and an RTL assertion in merge checks the two agree"
+
+[[rebuilt]]
+committed = "handoff/rpa_port/rpa_port.lef"
+built = "build/handoff/rpa_port/rpa_port.lef"
+
+[[rebuilt]]
+committed = "handoff/rpa_port/rpa_port_*.lib"
+built = "build/handoff/rpa_port/rpa_port_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rpa_port/*.sdc"
+built = "build/handoff/rpa_port/*.sdc"

@@ -124,3 +124,11 @@ from = ["scan_in"]
 to = ["u_port*.scan_in"]
 modes = ["func"]
 reason = "scan inputs, which reach only scan inputs of flops that no flop selects while scan_en is 0"
+
+[[rebuilt]]
+committed = "handoff/rpa_top/rpa_top.lef"
+built = "build/handoff/rpa_top/rpa_top.lef"
+
+[[rebuilt]]
+committed = "handoff/rpa_top/*.sdc"
+built = "build/handoff/rpa_top/*.sdc"
