@@ -10,8 +10,14 @@ are given in *Dennisonite-RPA interface*.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout. None of them is kept in
-the repository.
+``make handoff`` gathers the views of both levels from their final layouts
+into ``build/handoff/``, with a README for the integrator, the hold report
+and a manifest of SHA-256 sums. The LEF, Liberty and constraint files and
+the manifest are also kept in the repository under ``handoff/``.
+``make handoff-commit`` renews those copies from the build, and
+``make handoff-check`` fails when one of them differs from the view just
+built. Sign-off compares the same copies in its rebuilt check. The other
+views are given in the repository by their SHA-256 in the manifest only.
 
 .. list-table::
    :header-rows: 1
@@ -19,34 +25,52 @@ the repository.
    * - view
      - ``rpa_port``
      - ``rpa_top``
+     - in the repository
      - notes
    * - GDS
      - yes
      - yes
-     - the top's GDS is merged with the partition's and the SRAMs' layouts
+     - SHA-256
+     - the top's GDS holds the partition's layout in each of its four
+       places, and the SRAMs as empty cells because the kit has no layout
+       for them
    * - LEF abstract
      - yes
      - yes
-     - pins, obstructions and the supply straps
+     - copy
+     - pins, supply pins, and every routed layer closed over the outline
    * - Liberty timing model
      - SS, TT and FF
      -
-     - functional mode, at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
+     - copy
+     - functional mode, at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C,
+       each corner written in a session of its own
+   * - clock latency
+     - SS, TT and FF
+     -
+     - SHA-256
+     - mean register arrival behind ``clk_core`` and ``rx_clk``, which the
+       top's constraints add when the partitions are timed by their Liberty
+       views
    * - netlist
      - yes
      - yes
+     - SHA-256
      - routed, with the scan chains stitched
    * - SPEF
+     - SS, TT and FF
      - yes
-     - yes
-     - from the routed layout
+     - SHA-256
+     - from the routed layout, with the kit's one set of extraction rules
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
-     - one file per mode and level
+     - copy
+     - one file per mode and level, and the common file that both source
    * - hold report
      - yes
      - yes
+     - as a document
      - hold-buffer area by class (functional, SRAM pin, scan shift) and by the
        corner that required it, against the level's budget
 
