@@ -60,9 +60,27 @@ set core_clock [at_mean_arrival clk_core]
 set rx_clock [at_mean_arrival rx_clk]
 
 # MAC receive
+# The MAC inputs count from the rx_clk pin itself, so that the partition's
+# timing view asks nothing of the top at hold: a top that gives its data no
+# earlier than the clock at the pin meets the partition's hold, at every
+# corner, and the padding that this takes is the partition's own, once for
+# each bit at its input. Counted from the receive registers' mean arrival,
+# the view's hold arcs carried the receive tree behind the pin (127.6 ps at
+# FF), which the top had to pad for. Setup still counts from the registers'
+# mean arrival at the slow corner, where it binds: the -max adds that mean to
+# the 650 ps that lie outside the partition, of which the top's port buffer
+# and wire to the partition pin take up to 100 ps behind the 550 ps that the
+# top gives the MAC. The flow loads several corners
+# in one session and names the slow one in sdc_slow_corner; sign-off reads
+# one corner a session. Before the tree the mean is 0.
 set mac_inputs [get_ports {rx_tdata* rx_tkeep* rx_tlast rx_tvalid}]
-set_input_delay {*}$rx_clock -max 600 $mac_inputs
-set_input_delay {*}$rx_clock -min 0 $mac_inputs
+if {[info exists ::sdc_slow_corner]} {
+    set rx_mean [mean_clock_arrival rx_clk $::sdc_slow_corner]
+} else {
+    set rx_mean [mean_clock_arrival rx_clk]
+}
+set_input_delay -clock rx_clk -max [expr {650 + $rx_mean}] $mac_inputs
+set_input_delay -clock rx_clk -min 0 $mac_inputs
 set_output_delay {*}$rx_clock -max 600 [get_ports rx_tready]
 set_output_delay {*}$rx_clock -min 0 [get_ports rx_tready]
 

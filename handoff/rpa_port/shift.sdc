@@ -42,9 +42,17 @@ set_output_delay {*}$scan_clock -max 600 [get_ports rx_tready]
 set_output_delay {*}$scan_clock -min 0 [get_ports rx_tready]
 
 # Core interfaces, including the inputs that cross clocks in functional mode
-set core_inputs [get_ports {rsp_* word_credit cfg_enable cfg_opcode* tbl_ready rst_core_n rx_rst_n}]
+set core_inputs [get_ports {rsp_* word_credit cfg_enable tbl_ready rst_core_n rx_rst_n}]
 set_input_delay {*}$scan_clock -max 600 $core_inputs
 set_input_delay {*}$scan_clock -min 0 $core_inputs
+
+# cfg_opcode comes from the top's APB register file, whose tree runs about
+# 135 ps at FF ahead of the partition's clk_core pin in shift mode, and the
+# capture cycles of a test sample it. The partition pads these inputs for
+# that lead, which the top cannot see through the functional timing views.
+set opcode_inputs [get_ports cfg_opcode*]
+set_input_delay {*}$scan_clock -max 600 $opcode_inputs
+set_input_delay {*}$scan_clock -min -150 $opcode_inputs
 set core_outputs [get_ports {lkp_* wb_* word_valid word_data* word_flow* word_offset* word_format* word_last word_error word_byte_count* sts_idle evt_*}]
 set_output_delay {*}$scan_clock -max 600 $core_outputs
 set_output_delay {*}$scan_clock -min 0 $core_outputs

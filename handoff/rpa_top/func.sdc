@@ -37,30 +37,21 @@ set core_clock [at_mean_arrival clk_core]
 set apb_clock [at_mean_arrival pclk]
 
 # MAC receive, straight to the partitions
-# The top has no receive registers of its own, so with the partitions as
-# timing views the budget would count from the clock at the port, ahead of
-# the partition's receive tree, and hold repair would pad every MAC input
-# for that tree. Once the tree is built, the partition's rx_clk pin, the
-# point nearest to its receive registers that the views show, is the
-# reference, and the flow gives the registers' mean latency behind it in
-# partition_rx_latency (least and most over the corners loaded), which is
-# added so that the budget counts from the registers as it does flat. Read
-# flat, the receive registers are seen and their mean arrival serves.
+# The top has no receive registers of its own. With the partitions as timing
+# views, once the tree is built, each budget counts from the partition's
+# rx_clk pin, the reference that the partition's own constraints take for
+# the hold of its MAC inputs, so the view asks nothing of the top at hold.
+# Read flat, the receive registers are seen and their mean arrival serves.
 foreach port {0 1 2 3} {
     set rx_clock [at_mean_arrival rx${port}_clk]
     set rx_pin [get_pins -quiet u_port${port}/rx_clk]
     set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-    set behind_pin {0 0}
     if {$tree_built && [llength $rx_clock] == 2 && [llength $rx_pin] == 1} {
         set rx_clock [list -clock rx${port}_clk -reference_pin $rx_pin]
-        if {[info exists ::partition_rx_latency]} {
-            set behind_pin $::partition_rx_latency
-        }
     }
-    lassign $behind_pin least most
     set mac_inputs [get_ports [list rx${port}_tdata* rx${port}_tkeep* rx${port}_tlast rx${port}_tvalid]]
-    set_input_delay {*}$rx_clock -max [expr {550 + $most}] $mac_inputs
-    set_input_delay {*}$rx_clock -min [expr {0 + $least}] $mac_inputs
+    set_input_delay {*}$rx_clock -max 550 $mac_inputs
+    set_input_delay {*}$rx_clock -min 0 $mac_inputs
     set_output_delay {*}$rx_clock -max 550 [get_ports rx${port}_tready]
     set_output_delay {*}$rx_clock -min 0 [get_ports rx${port}_tready]
 }
