@@ -98,6 +98,7 @@ $(TOP_LAYOUT)/4_hold.odb: $(TOP_LAYOUT)/cts.sha
 	$(call backend_stage,rpa_top,hold,hold_sram,$(TOP_BACKEND_ENV) HOLD_STEP=sram)
 	$(call backend_stage,rpa_top,hold,hold_func,$(TOP_BACKEND_ENV) HOLD_STEP=func)
 	$(call backend_stage,rpa_top,hold,hold_shift,$(TOP_BACKEND_ENV) HOLD_STEP=shift)
+	$(call backend_stage,rpa_top,hold,hold_outputs,$(TOP_BACKEND_ENV) HOLD_STEP=outputs)
 	$(call backend_stage,rpa_top,hold,hold_setup,$(TOP_BACKEND_ENV) HOLD_STEP=setup)
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_hold.odb FORCE
@@ -108,6 +109,7 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	$(call backend_stage,rpa_top,hold,hold_routed_sram,$(TOP_BACKEND_ENV) HOLD_STEP=routed_sram)
 	$(call backend_stage,rpa_top,hold,hold_routed_func,$(TOP_BACKEND_ENV) HOLD_STEP=routed_func)
 	$(call backend_stage,rpa_top,hold,hold_routed_shift,$(TOP_BACKEND_ENV) HOLD_STEP=routed_shift)
+	$(call backend_stage,rpa_top,hold,hold_routed_outputs,$(TOP_BACKEND_ENV) HOLD_STEP=routed_outputs)
 	$(call backend_stage,rpa_top,hold,hold_routed_setup,$(TOP_BACKEND_ENV) HOLD_STEP=routed_setup)
 
 $(TOP_LAYOUT)/eco.sha: $(TOP_LAYOUT)/5_route.odb FORCE

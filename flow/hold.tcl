@@ -23,7 +23,7 @@ if {$routed} {
   set input [expr {$index == 0 ? "3_cts" : "4_${index}_hold"}]
   set output [expr {$index == [llength $hold_steps] - 1 ? "4_hold" : "4_[expr {$index + 1}]_hold"}]
 }
-set mode [expr {$pass eq "shift" ? "shift" : "func"}]
+set mode [expr {$pass in {shift outputs} ? "shift" : "func"}]
 
 # DESIGN
 set corners {ss tt ff}
@@ -100,6 +100,25 @@ if {$pass eq "shift"} {
     hold_pass shift $hold_margin [list repair_routed_hold $hold_margin $rules]
   } else {
     hold_pass shift $hold_margin
+  }
+}
+
+# OUTPUT PASS
+# Flat timing counts the top's shift-mode output budgets from the mean of
+# every register on scan_clk, the partitions' included, which sit later than
+# the top's own. Through the partition views that mean leaves them out, so
+# the outputs get a pass of their own with the extra margin of the level,
+# and every other endpoint is left out of hold in its session.
+if {$pass eq "outputs"} {
+  set_false_path -hold -to [all_registers -data_pins]
+  foreach inst [get_cells -quiet -filter "ref_name == $partition_master" *] {
+    set_false_path -hold -to [get_pins -of_objects $inst -filter "direction == input"]
+  }
+  set output_margin [expr {$hold_margin + $output_hold_margin}]
+  if {$routed} {
+    hold_pass shift $output_margin [list repair_routed_hold $output_margin $rules]
+  } else {
+    hold_pass shift $output_margin
   }
 }
 

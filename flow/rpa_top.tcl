@@ -68,8 +68,9 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 
 # BACK END
 set functional_clocks {clk_core pclk}
-set routed_hold_margin {func 10 shift 30}  ;# ps; flat timing reads the APB outputs about 30 ps worse in shift mode, from the partitions' registers in the mean of scan_clk
-set hold_steps {sram func shift setup}
+set routed_hold_margin {func 10 shift 20}  ;# ps; sign-off read shift hold 12 ps worse than the flow at FF
+set output_hold_margin 15              ;# ps more at the outputs in shift mode, which flat timing reads about 25 ps worse
+set hold_steps {sram func shift outputs setup}
 
 # PLACEMENT
 set signal_layers M2-M7
