@@ -284,6 +284,136 @@ committed when the run read it.
      - 15.0%
      - 5558.8
      - 4c2e30c
+   * - 18
+     - 2026-12-25 13:33
+     - rpa_port
+     - final
+     - 42.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 59.9%
+     - 5304.0
+     - 4c2e30c
+   * - 18
+     - 2026-12-25 13:38
+     - rpa_top
+     - final
+     - 92.1
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5541.5
+     - 4c2e30c
+   * - 19
+     - 2026-12-25 13:49
+     - rpa_port
+     - final (hold target missed)
+     - 56.2
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 63.1%
+     - 5590.7
+     - 4c2e30c
+   * - 20
+     - 2026-12-25 14:02
+     - rpa_port
+     - final
+     - 19.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 60.8%
+     - 5386.6
+     - 4c2e30c
+   * - 20
+     - 2026-12-25 14:02
+     - rpa_top
+     - final (SRAM lead missed)
+     - 80.2
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5520.5
+     - 4c2e30c
+   * - 21
+     - 2026-12-25 14:13
+     - rpa_port
+     - final
+     - 16.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 60.8%
+     - 5388.2
+     - 4c2e30c
+   * - 21
+     - 2026-12-25 14:13
+     - rpa_top
+     - final (SRAM lead missed)
+     - 82.6
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5547.6
+     - 4c2e30c
+   * - 22
+     - 2026-12-25 14:21
+     - rpa_top
+     - final
+     - 100.4
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5562.3
+     - 4c2e30c
+   * - 23
+     - 2026-12-25 14:27
+     - rpa_top
+     - final
+     - 61.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.8%
+     - 5873.3
+     - 4c2e30c
+   * - 24
+     - 2026-12-25 14:42
+     - rpa_top
+     - final
+     - 108.7
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.3%
+     - 5689.7
+     - 4c2e30c
 
 Records:
 
@@ -311,3 +441,6 @@ the top as committed.
 - The top's MAC budgets behind the partition's ``rx_clk`` pin, run 17:
   ``top_rx_latency.rst``
 - The full sign-off of both levels on runs 10 and 17: ``signoff_run.rst``
+- The partition's MAC hold counted from its ``rx_clk`` pin, runs 18 to 24:
+  ``mac_hold.rst``. Runs 22 to 24 reuse run 21's partition.
+- The slew ECO on the routed design, runs 22 and 24: ``eco_slew.rst``
