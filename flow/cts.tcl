@@ -16,10 +16,12 @@ source $flow_dir/cts_[string map {rpa_ {}} $level].tcl
 
 # PORT BUDGETS ON THE TREE
 # The SDC is read again with the tree in place, so that the port delays count
-# from the mean clock arrival at the port registers.
+# from the mean clock arrival at the port registers. Wires are estimated
+# first, because a budget that takes the mean as a number keeps the value
+# that it had when the SDC was read.
 set ::clock_tree_built 1
-read_constraints $sdc
 estimate_parasitics -placement
+read_constraints $sdc
 report_stage cts_tree
 
 # SETUP REPAIR

@@ -9,6 +9,7 @@ read_timing_corners $corners
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+read_spef $results/5_route.spef
 read_constraints $::env(SDC)
 keep_port_structure
 set_dont_use $dont_use

@@ -17,6 +17,7 @@ set start [clock seconds]
 # The timer holds one mode at a time, so the final layout is timed in shift
 # mode in a session of its own.
 if {$step eq "shift"} {
+  read_spef $results/6_final.spef
   read_constraints $::env(SHIFT_SDC)
   set clocks_of_stage scan_clk
   extracted_timing $rules $results/6_final_shift.spef
@@ -27,6 +28,7 @@ if {$step eq "shift"} {
   exit
 }
 
+read_spef $results/5_eco.spef
 read_constraints $::env(SDC)
 keep_port_structure
 set_dont_use $dont_use

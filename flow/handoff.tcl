@@ -9,15 +9,15 @@ set corner [dict get [lreverse $corner_tags] $tag]
 read_timing_corners [list $corner]
 read_db $results/6_final.odb
 
+# PARASITICS
+extracted_timing $platform/rcx_patterns.rules $results/${level}_$tag.spef
+
 # CONSTRAINTS
 # The view writer counts the clock port's driving cell into every arc, so
 # the SDC is read without its drivers.
 set ::clock_tree_built 1
 set ::sdc_without_drivers 1
 read_constraints $::env(SDC)
-
-# PARASITICS
-extracted_timing $platform/rcx_patterns.rules $results/${level}_$tag.spef
 
 # TIMING VIEW
 write_timing_model -library_name ${level}_$tag $results/${level}_$tag.lib

@@ -31,7 +31,6 @@ read_timing_corners $corners
 read_db $results/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
 set_wire_estimates
 keep_port_structure
 set_dont_use $dont_use
@@ -47,6 +46,11 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+
+# The SDC is read once the wires are known, as sign-off reads it, because a
+# budget that takes the registers' mean arrival as a number keeps the value
+# that it had when the SDC was read (41 ps short at SS without wires).
+read_constraints [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
 
 # The margin on top of the 10 ps uncertainty covers the step from placement
 # estimates to extracted wires. On the routed design each level sets its own

@@ -9,8 +9,9 @@ read_timing_corners $corners
 read_db $results/4_hold.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 set_wire_estimates
+estimate_parasitics -placement
+read_constraints $::env(SDC)
 keep_port_structure
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
