@@ -76,6 +76,23 @@ where every other endpoint is left out of hold, with 15 ps more margin. It
 put 29 cells on 30 outputs after routing, and flat shift hold came out at
 +10.1 ps at FF with the top's hold cells at 4.23% of its cell area.
 
+Run 24's full sign-off of the partition (run 21) then missed setup at SS by
+15.3 ps, where the flow had read +16.1 ps::
+
+    fail setup/func/SS: -0.015298 ns (at least 0), rx_tvalid to u_rx_fifo.write_gray[0]$_DFF_P_/D;
+        3 of 16613 endpoints miss, by 0.02675 ns in all
+
+The data path delays agreed to the picosecond, and the input delay did not:
+849.2 ps in the flow against 890.2 ps in sign-off. The ``-max`` adds the
+receive registers' mean arrival as a number, which keeps the value that it
+had when the SDC was read, and every stage of the flow read the SDC before
+its wires were estimated or extracted, where that mean is 41 ps short at SS.
+The hold passes had padded these paths into setup slack that was not there,
+and left them 25 to 54 ps over their hold target at FF. Run 25 reads the SDC
+after the parasitics in every stage, as sign-off does. Its partition reads
++38.6 ps of setup at SS in the flow and +44.6 ps in OpenSTA on the same
+wires, with the views' MAC hold arcs still at -6.1 ps or less at FF.
+
 Results
 -------
 
@@ -89,6 +106,7 @@ Results
      - run 21
      - run 23
      - run 24
+     - run 25
    * - worst view hold arc at a MAC pin, FF
      - +48.4 ps
      - -7.8 ps
@@ -96,6 +114,7 @@ Results
      - -6.7 ps
      - -6.7 ps
      - -6.7 ps
+     - -6.1 ps
    * - partition hold cells in cell area
      - 3.36%
      - 3.88%
@@ -103,6 +122,7 @@ Results
      - 5.10%
      - 5.10%
      - 5.10%
+     - 5.08%
    * - partition setup WNS at SS (flow)
      - 34.0 ps
      - 42.3 ps
@@ -110,6 +130,7 @@ Results
      - 16.1 ps
      - 16.1 ps
      - 16.1 ps
+     - 38.6 ps
    * - top functional and shift hold cells
      - 398, 3,259
      - 473, 3,075
@@ -117,6 +138,7 @@ Results
      - 481, 3,233
      - 407, 7,943
      - 437, 3,157
+     - 482, 3,214
    * - top hold cells in cell area
      - 4.30%
      - 4.27%
@@ -124,6 +146,7 @@ Results
      - 4.42%
      - 9.24%
      - 4.23%
+     - 4.50%
    * - flat setup WNS at SS, functional
      - +47.1 ps
      - -27.2 ps
@@ -131,12 +154,14 @@ Results
      - +16.5 ps
      - +4.3 ps
      - +4.2 ps
+     - +68.8 ps
    * - flat hold WNS at FF, functional and shift
      - 1.8, 1.1 ps
      - 4.5 ps, met
      - 10.1, -35.3 ps
      - 9.8, 10.1 ps
      - 9.7, 6.2 ps
+     - 10.1, 10.1 ps
      - 10.1, 10.1 ps
 
 The view arcs are read from each partition's FF Liberty view, the flat
@@ -162,9 +187,6 @@ SRAMs spread over about 31 ps after routing.
 Open
 ----
 
-- The partition pads every MAC bit by about its receive tree's latency at FF.
-  The flat setup margin on the receive FIFO's control paths is the smallest
-  of the block.
 - Hold in shift mode across the boundary is still seen only flat.
-- The flat setup margin at SS is 4.2 ps, on the receive FIFO's control
-  paths from ``rx_tlast`` and ``rx_tvalid``.
+- The partition pads every MAC bit by about its receive tree's latency at
+  FF, which the flat setup margin at SS (+68.8 ps in run 25) pays for.

@@ -414,6 +414,32 @@ committed when the run read it.
      - 15.3%
      - 5689.7
      - 4c2e30c
+   * - 25
+     - 2026-12-25 15:03
+     - rpa_port
+     - final
+     - 38.6
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 60.8%
+     - 5385.7
+     - 4c2e30c
+   * - 25
+     - 2026-12-25 15:10
+     - rpa_top
+     - final
+     - 94.8
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5560.5
+     - 4c2e30c
 
 Records:
 
@@ -441,6 +467,7 @@ the top as committed.
 - The top's MAC budgets behind the partition's ``rx_clk`` pin, run 17:
   ``top_rx_latency.rst``
 - The full sign-off of both levels on runs 10 and 17: ``signoff_run.rst``
-- The partition's MAC hold counted from its ``rx_clk`` pin, runs 18 to 24:
-  ``mac_hold.rst``. Runs 22 to 24 reuse run 21's partition.
+- The partition's MAC hold counted from its ``rx_clk`` pin, runs 18 to 25:
+  ``mac_hold.rst``. Runs 22 to 24 reuse run 21's partition. Run 25 is the
+  released layout of both levels.
 - The slew ECO on the routed design, runs 22 and 24: ``eco_slew.rst``
