@@ -44,21 +44,26 @@ Results
    * - figure
      - run 22
      - run 24
+     - run 25
    * - pins over 0.288 ns before the ECO
      - 18 on 1 net
      - 20 on 3 nets (worst 0.333 ns)
+     - 18 on 1 net
    * - cells resized
      - 1
      - 3
+     - 1
    * - pins over 0.32 ns after the ECO
+     - 0
      - 0
      - 0
    * - router violations and wiring faults after the ECO
      - 0, 0
      - 0, 0
+     - 0, 0
 
 The partition's listing was empty in every run, so its ECO stage resized
-nothing. Sign-off's electrical check on run 24 is in the table of runs.
+nothing. Sign-off's electrical check on run 25 is in the record of the released sign-off.
 
 Open
 ----
