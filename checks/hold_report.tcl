@@ -404,8 +404,9 @@ paragraph $channel "The partition's [count $mac_bits] MAC input bits (``rx_tdata
   inserted [lindex $mac_passes 0] of them and the shift pass [lindex $mac_passes 1]. These inputs\
   are captured by the receive FIFO rows, behind the receive tree, whose\
   [count [figure $port func rx_registers]] registers sit [figure $port func rx_latency_ff] ps\
-  behind ``rx_clk`` at FF on average, and every bit is padded until its hold is met at each\
-  of its rows. On the final layout [lindex $mac_corners 0] of these cells bind at SS,\
+  behind ``rx_clk`` at FF on average. Their hold counts from the ``rx_clk`` pin, so that the\
+  partition's timing views ask nothing of the top, and every bit is padded for the whole\
+  receive tree until its hold is met at each of its rows. On the final layout [lindex $mac_corners 0] of these cells bind at SS,\
   [lindex $mac_corners 1] at TT and [lindex $mac_corners 2] at FF, $mac_shift of them in shift\
   mode. Their worst hold slack is [least $port bind_slack {$mac == 1}] ps, and the MAC endpoints\
   they serve keep [least $port setup_func {$mac == 1}] ps of setup slack at SS in functional mode.\
