@@ -238,9 +238,11 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 # the top, one after the other because each run takes most of the machine,
 # the project's own checks and the hold report. Outside CI. Only SIGNOFF PASS at both levels
 # and passing checks make the target pass; every step runs regardless, so
-# that one run lists all that is open.
+# that one run lists all that is open. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 FULL_SIGNOFF := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
@@ -249,7 +251,7 @@ signoff: finish-port views-port finish-top bumps-check
 	for level in rpa_port rpa_top; do \
 	  rm -rf $(FULL_SIGNOFF)/$$level; \
 	  mkdir -p $(FULL_SIGNOFF); \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(FULL_SIGNOFF)/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(FULL_SIGNOFF)/$$level \
 	    > $(FULL_SIGNOFF)/$$level.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(FAIL|ERROR|OPEN) |^ +(fail|error) ' $(FULL_SIGNOFF)/$$level.log; \
