@@ -61,5 +61,9 @@ print(f"stream: {top.name}, {len(list(top.each_child_cell()))} cell masters, {pi
 if pins == 0 or labels == 0:
     sys.exit("stream: the ports have no pin shapes or labels")
 
-layout.write(arguments.out)
+# Without time stamps the same layout streams to the same bytes, so that the
+# hand-off manifest's checksum of the GDS can be rebuilt.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print(f"stream: wrote {arguments.out}")
