@@ -179,13 +179,23 @@ proc routed_margin {level mode} {
 
 # COMMIT
 # A release report comes from a committed tree. With uncommitted changes
-# the report is refused, unless a draft is asked for, which says so.
+# the report is refused, unless a draft is asked for, which says so. The
+# sign-off record is exempt, because a recording sign-off run rewrites it
+# just before the report, and the report names it instead.
 set repository [file dirname [file dirname [file normalize [info script]]]]
 set commit [exec git -C $repository rev-parse --short=12 HEAD]
+set record_file runs/signoff.csv
 set changes {}
+set record_changed 0
 foreach line [split [exec git -C $repository status --porcelain] \n] {
-  if {$line ne "" && [string range $line 3 end] ne "doc/hold_report.rst"} {
-    lappend changes [string range $line 3 end]
+  set path [string range $line 3 end]
+  if {$line eq "" || $path eq "doc/hold_report.rst"} {
+    continue
+  }
+  if {$path eq $record_file} {
+    set record_changed 1
+  } else {
+    lappend changes $path
   }
 }
 set draft [expr {[info exists ::env(HOLD_REPORT_DRAFT)] && $::env(HOLD_REPORT_DRAFT) eq "1"}]
@@ -218,6 +228,9 @@ puts $channel ""
 if {[llength $changes] > 0} {
   paragraph $channel "**Draft, not for release.** These figures were taken at commit $commit with\
     uncommitted changes to [llength $changes] files, first [lindex $changes 0]."
+} elseif {$record_changed} {
+  paragraph $channel "These figures were taken at commit $commit, with no uncommitted changes\
+    but the sign-off record ($record_file) that the sign-off run had just rewritten."
 } else {
   paragraph $channel "These figures were taken at commit $commit, with no uncommitted changes."
 }
