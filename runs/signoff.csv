@@ -14,18 +14,18 @@ rpa_port,setup_slack_ns,0.046425
 rpa_port,synth_cells,25189
 rpa_port,timed_endpoints,42776
 rpa_port,wire_length_um,181599
-rpa_top,bench_cycles,11683
+rpa_top,bench_cycles,11682
 rpa_top,bench_rx_accept_permille,1000
-rpa_top,cell_area_um2,5588.81
+rpa_top,cell_area_um2,5560.52
 rpa_top,core_area_um2,95812.3
 rpa_top,die_area_um2,97251.9
 rpa_top,excepted_endpoints,528
 rpa_top,exceptions,25
-rpa_top,hold_slack_ns,0.00015
+rpa_top,hold_slack_ns,0.010238
 rpa_top,max_delays_ns,7.5
 rpa_top,period_ns,1
-rpa_top,power_mw,79.448
-rpa_top,setup_slack_ns,0.095063
+rpa_top,power_mw,81.1886
+rpa_top,setup_slack_ns,0.100436
 rpa_top,synth_cells,25513
 rpa_top,timed_endpoints,50605
-rpa_top,wire_length_um,705985
+rpa_top,wire_length_um,711535
