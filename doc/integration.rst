@@ -7,11 +7,12 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-The layout figures below come from routed run 10 of the partition and run 17
-of the top, the layouts that the full sign-off read (*Full sign-off of both
-levels*). Each figure names its run or file. The release run will replace
-these layouts, and with them the pin positions, chain lengths, latencies and
-IR figures quoted here.
+The layout figures below come from routed run 25 of both levels, the
+released layouts (*Partition: MAC hold counted from the rx_clk pin*). The
+release run rebuilt them from a clean checkout, and its hand-off manifest is
+the same, sum for sum, as the one kept under ``handoff/``. Each figure names
+its run or file. Figures that sign-off measures (slack, clock arrival, IR
+drop and power) name the sign-off that gave them.
 
 Hand-off views
 --------------
@@ -92,7 +93,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 17
+.. list-table:: ``rpa_top``, final DEF of run 25
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -105,25 +106,26 @@ edge and from the south end of an east or west edge.
        ``rxP_tready``
      - 291 a port
      - north
-     - M3 179, M5 112 a port
-     - port 0 from 23.82 to 112.43, port 1 from 127.50 to 216.11, port 2
-       from 231.18 to 319.79, port 3 from 334.86 to 423.47
+     - M3 182, M5 109 a port
+     - port 0 from 24.38 to 113.68, port 1 from 128.06 to 217.36, port 2
+       from 231.74 to 321.04, port 3 from 335.42 to 424.72
    * - ``rxP_clk``
      - 1 a port
      - north
      - M3
-     - 105.17, 208.84, 312.52 and 416.20
+     - 107.11, 210.79, 314.47 and 418.15
    * - ``rxP_rst_n``
      - 1 a port
      - north
      - M5
-     - 104.84, 208.52, 312.20 and 415.88
+     - 106.96, 210.64, 314.32 and 418.00
    * - ``aluP_*``
      - 287 a port
      - east
-     - M4 163, M6 124 (ports 0 and 1), M4 165, M6 122 (ports 2 and 3)
-     - port 0 from 155.20 to 177.56, port 1 from 104.40 to 123.61, port 2
-       from 84.16 to 103.76, port 3 from 34.62 to 52.43
+     - M4 166, M6 121 (port 0), M4 163, M6 124 (port 1), M4 164, M6 123
+       (ports 2 and 3)
+     - port 0 from 155.20 to 177.87, port 1 from 104.40 to 123.61, port 2
+       from 83.79 to 103.76, port 3 from 34.77 to 52.43
    * - ``clk_core``, ``pclk``, ``scan_clk``
      - 3
      - west
@@ -137,13 +139,13 @@ edge and from the south end of an east or west edge.
    * - ``apb_*``
      - 86
      - west
-     - M4 52, M6 34
-     - from 66.49 to 74.08
+     - M4 50, M6 36
+     - from 67.55 to 74.56
    * - ``presetn``, ``rst_core_n``
      - 2
      - west
-     - M6
-     - 78.80 and 103.12
+     - M4 and M6
+     - 79.26 and 103.12
    * - VDD, VSS
      - 42 straps each
      - whole die
@@ -155,7 +157,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 10
+.. list-table:: ``rpa_port``, final DEF of run 25
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -167,18 +169,18 @@ nothing across the block on those layers.
    * - ``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tvalid``, ``rx_tready``
      - 291
      - north
-     - M3 179, M5 112
-     - from 2.65 to 91.26
+     - M3 182, M5 109
+     - from 3.21 to 92.51
    * - ``rx_clk``
      - 1
      - north
      - M3
-     - 84.00
+     - 85.94
    * - ``rx_rst_n``
      - 1
      - north
      - M5
-     - 83.68
+     - 85.79
    * - ``lkp_*``
      - 43
      - south
@@ -197,27 +199,28 @@ nothing across the block on those layers.
    * - ``wb_*``
      - 263
      - south
-     - M3 158, M5 105
+     - M3 159, M5 104
      - from 33.85 to 61.32
    * - ``cfg_*``, ``tbl_ready``, ``sts_idle``, ``evt_*``, ``rst_core_n``,
        ``scan_*``
      - 40
      - south
-     - M3 23, M5 17
+     - M3 22, M5 18
      - from 61.39 to 65.53
    * - ``word_*``
      - 287
      - south
-     - M3 169, M5 118
-     - from 65.56 to 92.41
+     - M3 170, M5 117
+     - from 65.56 to 95.16
    * - VDD, VSS
      - 11 straps each
      - whole die
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition has 1,198 signal pins, 293 on the north edge and 905 on the
-south edge, and routes up to M6.
+The partition of run 25 has 1,198 signal pins, 293 on the north edge and 905
+on the south edge, and routes up to M6. Every figure of both pin maps is the
+same as on runs 21 and 24.
 
 Clocks
 ------
@@ -265,8 +268,10 @@ trunk splits into a tap under each partition, which drives the partition's
 the east column. The ``pclk`` tree stays in the southwest corner. The receive
 trees are local to each partition, from its ``rx_clk`` pin, and at the top
 each receive clock runs from its pin to the partition pin below it. The
-figures of run 17 below are at the top's own registers, from the flow's final
-report.
+flow aims each SRAM clock pin 12 ps ahead of its cluster's registers, low in
+the window of 0 to 40 ps, because routing spreads the twelve leads apart.
+The figures below are those of the flow's final report of each level
+(``finish.log``).
 
 .. list-table::
    :header-rows: 1
@@ -277,25 +282,42 @@ report.
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 470.6 to 549.0 ps, mean 507.4 ps
-     - 293.2 to 340.5 ps, mean 321.8 ps
+     - 482.6 to 548.7 ps, mean 513.4 ps
+     - 302.1 to 342.4 ps, mean 325.8 ps
      - 600 ps
-     - run 17, final report
+     - run 25
    * - ``pclk`` insertion
-     - 222.9 to 226.0 ps
-     - 128.0 to 133.8 ps
+     - 224.0 to 229.1 ps
+     - 130.1 to 135.5 ps
      -
-     - run 17, final report
-   * - ``clk_core`` insertion and skew across the hierarchy
-     - 590.0 ps, 78.4 ps
-     -
-     - 600 ps, 100 ps
-     - project checks on run 17
+     - run 25
+   * - ``clk_core`` skew across both levels
+     - 66.1 ps
+     - 40.3 ps
+     - 100 ps
+     - run 25
    * - lead of the SRAM clock pins over their cluster's registers
-     - 14.3 to 36.8 ps
-     - 8.5 to 28.6 ps
+     - 18.2 to 30.8 ps
+     - 10.3 to 23.7 ps
      - 0 to 40 ps
-     - run 17, final report
+     - run 25
+   * - ``clk_core`` insertion behind the partition pin
+     - 173.1 to 185.7 ps, mean 178.1 ps
+     - 100.2 to 110.8 ps, mean 104.5 ps
+     - 220 ps, skew 80 ps
+     - run 25
+   * - ``rx_clk`` insertion behind the partition pin
+     - 233.0 to 245.0 ps, mean 239.5 ps
+     - 135.6 to 145.3 ps, mean 141.0 ps
+     - skew 80 ps
+     - run 25
+
+The project's clock-tree check reads the same trees with the constraints'
+late derate of 5% and their input driver on each clock pin, so its figures
+are higher. On run 25 it gives 592.2 ps as the worst ``clk_core`` insertion
+at SS (571.5 ps on ``scan_clk`` in shift mode), at an event counter of the
+top, and 66.0 ps of skew across both levels, within the limits of 600 and
+100 ps. That leaves 7.8 ps of the insertion limit.
 
 Latency in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +330,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 10, in ps
+.. list-table:: ``rpa_port`` views of run 25, in ps
    :header-rows: 1
 
    * - corner
@@ -317,27 +339,28 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 145.2 (137.6, 155.1)
-     - 223.3 (218.1, 227.3)
-     - 132.3 / 162.0
-     - 197.6 / 246.5
+     - 147.9 (142.9, 155.6)
+     - 233.4 (226.9, 238.9)
+     - 137.3 / 162.9
+     - 206.0 / 258.2
    * - TT
-     - 109.1 (102.4, 117.0)
-     - 161.8 (156.7, 165.4)
-     - 98.9 / 121.7
-     - 142.6 / 178.9
+     - 112.1 (107.7, 117.9)
+     - 172.2 (166.5, 176.9)
+     - 103.9 / 122.8
+     - 152.1 / 190.5
    * - FF
-     - 88.6 (82.3, 95.8)
-     - 127.6 (122.5, 131.2)
-     - 79.7 / 99.4
-     - 111.6 / 141.7
+     - 92.3 (88.0, 98.6)
+     - 138.3 (132.9, 142.5)
+     - 85.2 / 101.7
+     - 121.9 / 153.0
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-145.2 ps. The view writer leaves out path exceptions given with ``-through``
-or ``-to``, so the views may be tighter than the partition's own timing.
+147.9 ps (run 25, ``cts.log``). The view writer leaves out path exceptions
+given with ``-through`` or ``-to``, so the views may be tighter than the
+partition's own timing.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -377,11 +400,33 @@ top's sign-off checks its ports against these windows.
 The top has no receive registers of its own, so the MAC inputs go straight
 to the partitions. A partition counts the hold of its MAC inputs
 (``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tvalid``) from its own
-``rx_clk`` pin. The rule is that the MAC data may arrive at the partition's
-pins no earlier than the ``rx_clk`` edge at its ``rx_clk`` pin, at every
-corner. At the top, each port's MAC inputs keep the locked budgets of input
-0 to 0.55 ns, and these are what the chip must give ``rxP_tdata``,
-``rxP_tkeep``, ``rxP_tlast`` and ``rxP_tvalid``.
+``rx_clk`` pin at every corner, and pads each bit for its receive tree
+itself. The MAC data may therefore arrive at the partition's pins as early
+as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
+this rule. In the views of run 25 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -26.3 ps at SS, -13.4 ps at TT and -6.1 ps at FF
+(``rx_tdata[91]``), read from the ``hold_rising`` tables of
+``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
+partitions as views, the top counts its MAC budgets from each receive
+clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
+inputs. The chip must give ``rxP_tdata``, ``rxP_tkeep``, ``rxP_tlast`` and
+``rxP_tvalid`` the locked budgets of input 0 to 0.55 ns.
+
+Setup at the MAC inputs still counts from the receive registers' mean
+arrival at SS. The partition takes 650 ps of the path as lying outside it,
+which covers the 550 ps given to the MAC and up to 100 ps for the top's port
+buffer and its wire to the partition pin. The constraints add the mean to
+the 650 ps as a number, fixed when they are read, so every stage of the flow
+reads them after its parasitics, as sign-off does. Read before the wires,
+the mean comes out short, and the flow closes against a smaller budget than
+sign-off.
+
+The partition of run 25 meets setup at SS by 46.4 ps, worst on a MAC input
+(``rx_tdata[198]`` into the receive FIFO), and hold at FF by 8.9 ps
+(sign-off in the release run). Read flat, the block of run 25 meets setup at SS by 68.8 ps,
+worst on port 3's receive FIFO, and hold at FF by 10.1 ps in both modes
+(project flat timing check). The padding on each MAC bit, about the receive
+tree's latency at FF, is paid for out of that setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
@@ -480,7 +525,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 17
+6 um apart, on every M9 strap of its rail under it. On the top of run 25
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -543,9 +588,9 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop figures below are those of the full sign-off on runs 10
-and 17, with the sustained workload's activity and the bumps as sources at
-the top. The release run will give new figures.
+The static IR-drop and power figures below are those of the sign-off in
+the release run, on run 25 of both levels, with the sustained workload's
+activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -556,15 +601,15 @@ the top. The release run will give new figures.
      - power at TT
      - source
    * - ``rpa_port``
-     - 0.270% on VDD, 0.266% on VSS
+     - 0.27% (1.9 mV)
      - 0.5%
-     - 12.9 mW
-     - full sign-off, run 10
+     - 13.4 mW
+     - sign-off, release run
    * - ``rpa_top``
-     - 1.44%
+     - 1.49% (10.4 mV)
      - 2.5%
-     - 79.4 mW
-     - full sign-off, run 17
+     - 81.2 mW
+     - sign-off, release run
 
 Modes and scan
 --------------
@@ -597,7 +642,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of runs 10 and 17
+.. list-table:: chain lists of run 25
    :header-rows: 1
 
    * - chains
@@ -647,9 +692,8 @@ Only the functional and shift modes are constrained. Capture with
 Open items
 ----------
 
-The partition is signed off. The top passes 27 sign-off checks and fails
-slack, electrical and record, so it is not signed off yet. The open rows
-are these.
+Both levels pass sign-off in the release run (SIGNOFF PASS), and no sign-off
+row is listed as pending. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -658,29 +702,24 @@ are these.
    * - item
      - state
      - source
-   * - MAC hold in the partition views
-     - The views of run 10 count the MAC hold from the receive registers'
-       mean arrival, about 128 ps behind the ``rx_clk`` pin at FF, so a top
-       that times through them must pad its MAC inputs for the receive tree.
-       Views written under the rule of section Port budgets are expected
-       from the release run.
-     - sign-off pending rows, ``rpa_port_FF.latency``
-   * - top hold at the MAC pins through the partition views
-     - -33.6 ps at FF, -26.8 ps at TT and -18.0 ps at SS (worst
-       ``rx1_tdata[142]``). Read flat, the same paths meet hold by 1.8 ps at
-       FF and setup by 47.1 ps at SS. Listed as a limit of the sign-off tool.
-     - sign-off of run 17, project flat timing check
-   * - slew at SS
-     - 10 pins of the top over the 0.32 ns limit, worst 0.347 ns, new on
-       run 17, for an ECO on the routed database
-     - sign-off of run 17
-   * - recorded hold slack of the top
-     - 0.15 ps, run 15's, recorded again once the hold row closes
-     - sign-off of run 17
    * - shift hold across the partition boundary
-     - hold on the MAC inputs and on the receive chains' scan inputs in shift
-       mode is seen only by the flat check (+1.1 ps at FF on run 17)
-     - project flat timing check
+     - The top times its partitions through their functional views, so hold
+       in shift mode on the MAC inputs, on the receive chains' scan inputs
+       and on ``cfg_opcode`` is seen only by the flat check. The partition
+       pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
+       clock runs about 135 ps ahead of the partition's ``clk_core`` pin at
+       FF. Flat shift hold is +10.1 ps at FF.
+     - project flat timing check on run 25
+   * - slew on long nets
+     - The placement and routed repairs take the driver's slew at every
+       load of a net, so a long net is first caught by the slew ECO stage
+       after the last hold step (*Top: slew ECO on the routed design*). On
+       the top of run 25 that stage found 18 pins over 0.288 ns at SS, all
+       on one branch of the ``scan_en`` net (worst 0.405 ns, over the
+       0.32 ns limit itself). It resized their one driver, ``rebuffer450``,
+       from BUFx2 to BUFx4, after which no pin was over the limit. The
+       partition's stage found no pin.
+     - run 25, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
      - 25,861 cells against an estimate of 16,000, about 7,900 of them
        inverters behind scan flops whose only output is QN
