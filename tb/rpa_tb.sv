@@ -857,6 +857,31 @@ module rpa_tb;
                                              p, mac[p].ready_low, CACHE_DEPTH));
       check(mac[p].accepted == 1800, $sformatf("port %0d: %0d beats accepted of 1800", p, mac[p].accepted));
     end
+
+    // Five-beat packets at line rate leave lookups 6 to 7 cycles apart, past
+    // the point where the spacing count saturates.
+    wait_all_sent();
+    core_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].measuring = 1;
+      mac[p].offered = 0;
+      mac[p].accepted = 0;
+      mac[p].ready_low = 0;
+    end
+    for (int index = 0; index < 400; index++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, flow_packet(p, 100 + index % 4, random.range(63, 94), 0, 0));
+      end
+    end
+    wait_all_sent();
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].measuring = 0;
+      $display("port %0d: rx_tready low in %0d of %0d receive cycles with a five-beat packet offered",
+               p, mac[p].ready_low, mac[p].offered);
+      check(mac[p].ready_low == 0, $sformatf("port %0d: rx_tready low in %0d cycles of five-beat traffic",
+                                             p, mac[p].ready_low));
+      check(mac[p].accepted == 2000, $sformatf("port %0d: %0d beats accepted of 2000", p, mac[p].accepted));
+    end
     drain();
     for (int p = 0; p < PORTS; p++) begin
       check_counters(p);
@@ -877,6 +902,7 @@ module rpa_tb;
                       FAULT_IP4_PROTOCOL, FAULT_IP4_LENGTH, FAULT_IP6_VERSION, FAULT_IP6_NEXT, FAULT_IP6_LENGTH,
                       FAULT_UDP_PORT, FAULT_UDP_LENGTH, FAULT_OPCODE, FAULT_RH_VERSION, FAULT_RH_FORMAT,
                       FAULT_RH_RESERVED, FAULT_RH_EMPTY, FAULT_RH_LONG, FAULT_RH_ODD};
+    int shape_stacks[6] = '{0, 1, 3, 7, 8, 10};
     rpa_packet packet;
     int stack;
     int claimed;
@@ -895,6 +921,18 @@ module rpa_tb;
       claimed = faults[index] == FAULT_RH_LONG ? MAX_PAYLOAD + 4 : (faults[index] == FAULT_RH_ODD ? 6 : 64);
       send(port, fault_packet(port, 50, faults[index], claimed, stack));
       send(port, flow_packet(port, 50, 4 * random.range(1, 20), 0, index % 14));
+    end
+
+    // Claims that are not whole elements, at every header shape
+    send(port, flow_packet(port, 55, 40, 0, 0, FORMAT_BF16));
+    foreach (shape_stacks[index]) begin
+      send(port, fault_packet(port, 55, FAULT_RH_ODD, 2 * random.range(1, 40) + 1, shape_stacks[index]));
+      send(port, flow_packet(port, 55, 2 * random.range(1, 40), 0, shape_stacks[index]));
+    end
+    send(port, flow_packet(port, 56, 40, 0, 0, FORMAT_FP32));
+    foreach (shape_stacks[index]) begin
+      send(port, fault_packet(port, 56, FAULT_RH_ODD, 4 * random.range(1, 20) + 2, shape_stacks[index]));
+      send(port, flow_packet(port, 56, 4 * random.range(1, 20), 0, shape_stacks[index]));
     end
 
     // Short packets
