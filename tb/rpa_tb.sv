@@ -242,6 +242,36 @@ module rpa_tb;
     end
   end
 
+  // RECEIVE READY AFTER A RESET
+  // Out of reset, with the tables ready and fewer beats taken than the FIFO
+  // holds, rx_tready has no reason to fall again once it has risen.
+  for (genvar p = 0; p < PORTS; p++) begin : ready_watch
+    bit watching = 1;
+    bit rose = 0;
+    int taken = 0;
+
+    always @(posedge rx_clk[p]) begin
+      if (!rx_rst_n[p] || !rst_core_n) begin
+        watching = 1;
+        rose = 0;
+        taken = 0;
+      end else if (watching && powered_up) begin
+        if (rx_tready[p] === 1'b1) begin
+          rose = 1;
+        end else if (rose) begin
+          fail($sformatf("port %0d: rx_tready fell after a reset with %0d beats taken", p, taken));
+          watching = 0;
+        end
+        if (rx_tvalid[p] && rx_tready[p] === 1'b1) begin
+          taken++;
+        end
+        if (taken >= 6) begin
+          watching = 0;
+        end
+      end
+    end
+  end
+
   // ALU SIDE
   always @(posedge clk_core) begin
     rpa_word word;
