@@ -1,0 +1,139 @@
+Surviving mutants
+=================
+
+The full sign-off of rpa_port on c716950 left six survivors in ``u_port0``.
+The rpa_top sign-off on the same commit left three more. Both passed their
+bars, but we gave each survivor a closer look and a test where one could
+catch it. The bench still has its twelve runs, so the new checks sit in
+existing runs. Each kill was shown on a copy of the RTL outside the
+repository with the one change applied, built into the bench with the
+simulator and run next to the unchanged RTL. Every one of the twelve runs
+passes on the unchanged RTL.
+
+Port survivors
+--------------
+
+* Survivor 0 turns ``format == 2'd1`` into ``format == 2'd0`` in the RH
+  element check, so a BF16 packet with an odd claim passes. No run sent one,
+  because the odd-claim fault only went out on an FP32 flow. ``headers`` now
+  sends BF16 packets with odd claims and FP32 packets with claims of 2 mod 4
+  through all six header shapes, each followed by a good packet of its flow.
+  With the mutant, the odd packets are merged and all four ports report
+  mismatched words (71 errors).
+* Survivor 18 lets the lookup spacing count wrap from 3 to 0 instead of
+  saturating. Lookups far apart then meet a false gap of 0 or 1 and wait a
+  cycle or two. Three-beat packets leave lookups about 4 cycles apart, which
+  never reaches the wrap. ``min_flows`` now has a second phase of five-beat
+  packets (lookups 6 to 7 cycles apart) at line rate and requires rx_tready
+  high throughout, as the line-rate section of the specification asks. By
+  our count the mutant loses about 1.5 cycles a packet against 1.4 spare
+  (estimate), and it drops rx_tready in 28 to 29 receive cycles on each
+  port.
+* Survivor 15 makes the header-end beat wait for ``lkp_req_ready`` even when
+  no request is pending. The request register then fills a cycle later.
+  This only delays a lookup by one cycle when the lookup is not ready (2 cycles
+  after another lookup, under the lookup hold, or next to a broken-flow
+  write). A header beat is at least 2 beats behind the previous lookup, so
+  at line rate the delay fits in the spare cycles. Even a FIFO drain of
+  alternating tagged and untagged packets takes 7 cycles a pair against
+  7.68 for the line. The words, their order and the counters are unchanged,
+  and no timing that the top can see is specified tightly enough to check.
+  Not killed.
+* Survivor 95 holds ``held_sop`` at 1. ``raw_sop`` then marks every beat,
+  and only the merge's start-flag assertion reads it further on. The assertion is
+  not part of the mutated netlist. The flag also steers the payload align's
+  fold of an empty end beat. Such a beat needs a non-full beat before
+  ``tlast``, which the MAC stream rules exclude. The held-beat release term
+  ``held_sop & lkp_req_valid`` sees no change either, because a request is
+  pending only while its own first payload beat is held. The mutant is
+  equivalent for every stream that the interface allows. Not killed. With
+  the RTL assertions compiled in, 11 of the 12 runs stop on "merge: chunk
+  start flag out of step".
+* Survivor 91 holds the lookup queue's ``empty`` at 1 in the port's idle
+  term. Every packet with a lookup in flight still has a beat in the parser or
+  the payload align, or keeps the merge busy, until the cycle in which the
+  queue pops it. ``lookup_empty`` is therefore implied by the other terms
+  and the mutant cannot change ``sts_idle`` or the cache clear. Not killed
+  (equivalent).
+* Survivor 8 drops the good write-back of packet A of flow F when a younger
+  first-flag lookup of F has already left. The write-back only updates the
+  residual store. The younger packet's own write-back follows A's in merge
+  order and overwrites the entry. Until then, a later packet of F merges
+  from the cache (lookup hold rule), and a first-flag packet starts with
+  count 0. The store entry that is lost is never read, so no output of the
+  top changes, although ``wb_valid`` of the partition does. Not killed.
+
+The mutants of survivors 8, 15 and 91 pass all twelve runs of the new bench
+in the same setup.
+
+Top survivors
+-------------
+
+* Survivor 4 (``u_port3.u_rx_fifo.u_table_ready_sync.stage2`` without its
+  reset) keeps the synchronized table-ready flag through a receive reset.
+  At the first receive edge after the write side leaves reset, rx_tready
+  rises for one cycle and falls again before it rises for good. The bench
+  now watches every port from the release of its resets. Once rx_tready
+  has risen, it may not fall before six beats have been taken, because
+  neither reset, table initialisation nor a full FIFO can explain it.
+  With the stage left without reset in each port's table-ready
+  synchronizer, ``resets``, ``reset_sweep`` and ``apb`` fail. Port 3 fails
+  in ``resets``.
+* Survivor 9 reads the older of two buffered store writes of one flow. A
+  lookup that finds two writes of its flow in the buffer follows two packets
+  of the flow still between merge and store, so by the lookup hold its merge
+  takes the cache, not the store. Not killed.
+* Survivor 21 loses the reset of ``stage_valid`` and ``word_credit`` in
+  cluster 2's link stage. Both registers copy their inputs every cycle,
+  and those inputs are low or held in reset by the time the bench judges
+  the ALU link, so we expect a difference of at most one cycle as the
+  reset is asserted. This was not simulated. Not killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - test that catches it
+     - seen failing
+   * - port 0
+     - BF16 packet with an odd claim accepted
+     - ``headers``, odd claims at every shape
+     - yes
+   * - port 8
+     - good write-back dropped behind a first-flag lookup
+     - none, the lost store entry is never read
+     - no
+   * - port 15
+     - lookup one cycle later when it is not ready
+     - none, absorbed by the spare cycles
+     - no
+   * - port 18
+     - spacing count wraps, lookups wait 1 or 2 cycles
+     - ``min_flows``, five-beat phase
+     - yes
+   * - port 91
+     - idle without the lookup queue term
+     - none, equivalent
+     - no
+   * - port 95
+     - start flag on every payload beat
+     - none, equivalent for legal streams
+     - no
+   * - top 4
+     - rx_tready pulses high right after a reset
+     - ready watch in every run, fails ``resets``, ``reset_sweep``, ``apb``
+     - yes
+   * - top 9
+     - older buffered store write forwarded
+     - none, the merge takes the cache
+     - no
+   * - top 21
+     - link stage not reset
+     - none
+     - no
+
+Sign-off runs
+-------------
+
+SIGNOFF_RUNS
