@@ -136,4 +136,23 @@ Top survivors
 Sign-off runs
 -------------
 
-SIGNOFF_RUNS
+We ran ``signoff run signoff/rpa_port.toml --only bench,coverage,mutants``
+on 5c472e9, which has the ``headers`` and ``min_flows`` changes but not yet
+the ready watch. It ended with ``SIGNOFF PARTIAL rpa_port (not signed off):
+3 passed``, and these are its lines.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1713 s
+   PASS  coverage     3 of 3 items passed, 1714 s
+   PASS  mutants      2 of 2 items passed, 1815 s
+   all      93.333 % (at least 85), 28 of 30 caught
+   control  90 % (at least 70), 18 of 20 caught
+
+Survivors 0 and 18 are now caught by ``test=headers`` and ``test=min_flows``.
+Survivors 8, 15, 91 and 95 remain. The twelve runs took 6.6 s of simulation
+in that run (``rtl_simulation_s``), well inside the 40 s bar. The ready
+watch (07705ce) was run only in our own build of all twelve runs on the
+unchanged RTL, where every run passed.
+
+TOP_RUN
