@@ -153,6 +153,15 @@ Survivors 0 and 18 are now caught by ``test=headers`` and ``test=min_flows``.
 Survivors 8, 15, 91 and 95 remain. The twelve runs took 6.6 s of simulation
 in that run (``rtl_simulation_s``), well inside the 40 s bar. The ready
 watch (07705ce) was run only in our own build of all twelve runs on the
-unchanged RTL, where every run passed.
+unchanged RTL, where every run passed, and in the bench check of the top
+run below.
 
-TOP_RUN
+``signoff run signoff/rpa_top.toml --only bench,coverage,mutants`` on
+07705ce, with the ready watch, passed its bench and coverage checks. Its
+mutant check had not finished when this record was written, so the top's
+percentages with the new bench are unchecked.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1248 s
+   PASS  bench        21 of 21 items passed, 1249 s
