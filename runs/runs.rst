@@ -471,3 +471,7 @@ the top as committed.
   ``mac_hold.rst``. Runs 22 to 24 reuse run 21's partition. Run 25 is the
   released layout of both levels.
 - The slew ECO on the routed design, runs 22 and 24: ``eco_slew.rst``
+- The release runs of ``make signoff`` from clean checkouts, which rebuilt
+  run 25 of both levels bit for bit: ``release.rst``
+- The surviving mutants of the first release run and the tests that answer
+  them: ``mutants.rst``
