@@ -165,3 +165,20 @@ percentages with the new bench are unchecked.
 
    PASS  coverage     3 of 3 items passed, 1248 s
    PASS  bench        21 of 21 items passed, 1249 s
+
+Release run
+-----------
+
+The full ``make signoff`` run on 4f435d7 (``release.rst``) holds all three
+bench changes. The partition's mutants came out as in the run on 5c472e9,
+28 of 30 and 18 of 20, with survivors 8, 15, 91 and 95. The top's came out
+as before the changes, 27 of 30 and 20 of 20, with survivors 4, 9 and 21.
+
+.. code-block:: text
+
+   note: survivor 4 (all): rtl/rpa_sync.sv:14: u_port3.u_rx_fifo.u_table_ready_sync.stage2 is never reset
+
+The ready watch therefore did not catch survivor 4 in sign-off's runs,
+although it caught the same change in our own build. We have not found why.
+Sign-off simulates the RTL as Yosys reads it, and its start values may
+differ from those of our build, so the mutant stays listed as a survivor.

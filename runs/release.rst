@@ -1,0 +1,126 @@
+Release 1.0: make signoff from clean checkouts
+==============================================
+
+Release 1.0 was built twice by ``make signoff``, each time on a clean clone
+with an empty build folder and an empty ``HOME``. Each run synthesized both
+levels, built them to GDS through the routed ECO, built the hand-off views,
+ran the sign-off command in full on the partition and then on the top, ran
+the project's own checks and wrote the hold report. Both runs gave run 25
+of both levels again, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - first
+     - c716950
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - 2026-12-25 17:01 to 18:52 (110.6 min)
+     - both levels SIGNOFF PASS, own checks passed, hold report refused
+   * - second
+     - 4f435d7
+     - ``make signoff``
+     - 2026-12-25 19:49 to 21:43 (113.6 min)
+     - both levels SIGNOFF PASS with the record check, own checks passed, hold report written
+
+First run
+---------
+
+The first run recorded the figures of both levels in ``runs/signoff.csv``.
+Its hand-off manifest came out equal, sum for sum, to the one kept under
+``handoff/``, GDS included, so the flow rebuilt the layouts of run 25
+exactly. Sign-off passed at both levels::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The hold report then refused to run, because the recording had just
+rewritten ``runs/signoff.csv`` and the report asks for a clean tree::
+
+    hold report: FAIL, the tree has uncommitted changes (runs/signoff.csv and 0 more), commit them or ask for a draft (HOLD_REPORT_DRAFT=1)
+    make signoff: the hold report was not written
+
+The report now exempts the sign-off record, which a recording run rewrites,
+and names it in its first paragraph instead. With the record committed, the
+second run did not record, so its record check compared its figures with the
+first run's.
+
+Second run
+----------
+
+The second run took the bench's new checks (``runs/mutants.rst``), the
+hold report's exemption and the first run's record. It did not record, so
+the record check ran and compared every figure with the first run's. Its
+hand-off manifest equals the first run's, and its sign-off figures equal
+the first run's but for the partition's mutant share and the simulation
+time::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 31 passed; not applicable: frozen, antenna, faults
+    hold report: rpa_port, 281.61 um2 of hold buffers, 5.23% of cell area
+    hold report: rpa_top, 261.70 um2 of hold buffers, 4.71% of cell area
+    hold report: wrote doc/hold_report.rst at commit 4f435d7d5524
+
+All fourteen of the project's own checks passed, seven at each level. The
+top's survivors 4, 9 and 21 remain in this run. Survivor 4 was caught by
+the ready watch in our own build of the bench, but not in sign-off's.
+
+Figures
+-------
+
+Both runs gave these figures. Slack, IR drop, power, coverage and mutants
+are from the sign-off command, and the rest from the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rpa_port``
+     - ``rpa_top``
+   * - setup at SS (sign-off)
+     - +46.4 ps, ``rx_tdata[198]`` into a receive FIFO row
+     - +100.4 ps
+   * - hold, worst corner (sign-off)
+     - +8.9 ps at FF, both modes
+     - +10.2 ps at FF (+11.7 ps in shift mode)
+   * - static IR drop
+     - 0.27% (1.9 mV)
+     - 1.49% (10.4 mV)
+   * - power at TT, sustained workload
+     - 13.38 mW
+     - 81.19 mW
+   * - lines and branches covered
+     - 99.2% and 99.0%
+     - 98.9% and 98.3%
+   * - mutants caught, all and control
+     - 26 of 30 and 18 of 20 (first run), 28 of 30 and 18 of 20 (second run)
+     - 27 of 30 and 20 of 20 in both runs
+   * - flat timing, setup at SS and hold at FF
+     - +38.6 ps and +10.1 ps
+     - +68.8 ps and +10.1 ps, both modes
+   * - worst ``clk_core`` insertion at SS and skew
+     - 203.9 ps and 12.7 ps
+     - 592.2 ps and 66.0 ps across both levels
+   * - hold buffers
+     - 5.23% of cell area (budget 8%)
+     - 4.71% of cell area (budget 10%)
+   * - slew over 0.32 ns after the ECO
+     - 0 pins (none over 0.288 ns before it)
+     - 0 pins (18 pins over 0.288 ns before it, on one net)
+
+The partition's flat figures are those of the partition alone, read by the
+same check as the top.
+
+Not checked
+-----------
+
+* The committed hold report and the manifest's entry for it come from the
+  second run, and name its commit. The commit that holds them is the one
+  after, so a rebuild on that commit writes a report that differs from the
+  committed one in its commit line alone.
+* The SRAMs are black boxes in the top's GDS and in its DRC, because the kit
+  has no layout for them.
