@@ -178,7 +178,15 @@ as before the changes, 27 of 30 and 20 of 20, with survivors 4, 9 and 21.
 
    note: survivor 4 (all): rtl/rpa_sync.sv:14: u_port3.u_rx_fifo.u_table_ready_sync.stage2 is never reset
 
-The ready watch therefore did not catch survivor 4 in sign-off's runs,
-although it caught the same change in our own build. We have not found why.
-Sign-off simulates the RTL as Yosys reads it, and its start values may
-differ from those of our build, so the mutant stays listed as a survivor.
+The ready watch therefore did not catch survivor 4 in sign-off's runs. By
+our reading, our own build made a different change. It dropped the clear's
+assignment to ``stage2``, so that ``stage2`` held its old value through the
+reset and released a one-cycle ready pulse. Sign-off's mutant is a flop
+without its clear, which still takes ``stage1`` at every receive edge, and
+``stage1`` is held clear through the reset. Since the receive clock runs
+through every reset and a reset lasts at least 16 ns (*Dennisonite-RPA
+interface*, section Resets), that flop is clear before the reset ends, and
+the mutant changes nothing for the resets that the interface allows. Its
+sign-off run of ``resets`` (``+verilator+rand+reset+1``) passed. We did not
+simulate a reset shorter than a receive cycle, and the mutant stays listed
+as a survivor.

@@ -67,7 +67,8 @@ time::
 
 All fourteen of the project's own checks passed, seven at each level. The
 top's survivors 4, 9 and 21 remain in this run. Survivor 4 was caught by
-the ready watch in our own build of the bench, but not in sign-off's.
+the ready watch in our own build of the bench, in a different form from
+sign-off's (``mutants.rst``).
 
 Figures
 -------
