@@ -18,6 +18,7 @@
     "rtl/rpa_cluster.sv",
     "rtl/rpa_port.sv",
     "rtl/rpa_reset_sync.sv",
+    "rtl/rpa_revision.sv",
     "rtl/rpa_sram_256x128.sv",
     "rtl/rpa_sram_256x34.sv",
     "rtl/rpa_sync.sv",

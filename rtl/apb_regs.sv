@@ -46,7 +46,8 @@ module apb_regs (
   localparam logic [11:0] ADDR_ACC_CMD = 12'h020;
   localparam logic [11:0] ADDR_ACC_DATA0 = 12'h024;
   localparam logic [11:0] ADDR_ACC_DATA1 = 12'h028;
-  localparam logic [31:0] BLOCK_ID = 32'h5250_4101;
+  localparam logic [23:0] BLOCK_ID_BASE = 24'h52_5041;  // ID bits 31 to 8
+  localparam logic [7:0] REVISION = 8'h01;
 
   localparam logic [1:0] KIND_TABLE = 2'd0;
   localparam logic [1:0] KIND_COUNTER = 2'd1;
@@ -78,6 +79,13 @@ module apb_regs (
     .q       ({flags_seen, ready_seen, idle_seen})
   );
 
+  // REVISION
+  logic [7:0] revision;
+
+  rpa_revision #(.VALUE(REVISION)) u_revision (
+    .revision (revision)
+  );
+
   // REGISTERS
   logic [7:0]  irq_enable;
   logic [31:0] access_data0;
@@ -89,7 +97,7 @@ module apb_regs (
     mapped = 1'b1;
     read_value = 32'd0;
     case (apb_paddr)
-      ADDR_ID: read_value = BLOCK_ID;
+      ADDR_ID: read_value = {BLOCK_ID_BASE, revision};
       ADDR_CTRL: read_value = {28'd0, cfg_enable};
       ADDR_OPCODE: read_value = {24'd0, cfg_opcode};
       ADDR_STATUS: read_value = {24'd0, ready_seen, idle_seen};

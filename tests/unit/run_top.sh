@@ -18,7 +18,7 @@ models=(tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv "$cells")
 
 wrappers=(rtl/rpa_sync.sv rtl/rpa_reset_sync.sv rtl/rpa_clock_mux.sv rtl/rpa_clock_gate.sv rtl/rpa_sram_256x34.sv rtl/rpa_sram_256x128.sv)
 cluster=(rtl/seq_check.sv rtl/flow_table.sv rtl/residual_store.sv rtl/link_out.sv rtl/event_counters.sv rtl/rpa_cluster.sv)
-top=(rtl/link_edge.sv rtl/apb_core.sv rtl/apb_regs.sv rtl/rpa_top.sv tests/unit/port_stand_in.sv)
+top=(rtl/link_edge.sv rtl/apb_core.sv rtl/rpa_revision.sv rtl/apb_regs.sv rtl/rpa_top.sv tests/unit/port_stand_in.sv)
 
 passed=0
 failed=0
