@@ -17,7 +17,8 @@ set cells {}
 set strays {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [physical_only $master]} {
+  # Spare cells stay out of the area that the budget divides.
+  if {[$master isBlock] || [physical_only $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   set area [area_um2 $master]

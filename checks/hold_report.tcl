@@ -237,8 +237,8 @@ if {[llength $changes] > 0} {
 
 paragraph $channel "Hold buffers take area from both levels of the block: each copy of the port\
   partition and the top's own logic. The specification allows them under 8% of the cell area\
-  of a partition and under 10% at the top. Cell area leaves out fill, taps, decaps, the SRAMs\
-  and, at the top, the partitions."
+  of a partition and under 10% at the top. Cell area leaves out fill, taps, decaps, the SRAMs,\
+  the spare cells and, at the top, the partitions."
 paragraph $channel "We count as hold buffers the cells that the hold passes insert, which they\
   name hold_CLASS_CORNER_N, and the delay cells that keep other names: port input and output\
   buffers that hold repair sized up to delay cells, and rebuffer cells that a hold pass\

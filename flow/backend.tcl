@@ -111,14 +111,14 @@ proc is_filler {master_name} {
   return [regexp {^(FILLER|DECAP|TAPCELL)} $master_name]
 }
 
-# Cell area without taps, fillers and decaps, and the area of one class of
-# hold cells by name.
+# Cell area without taps, fillers, decaps and spare cells, and the area of
+# one class of hold cells by name.
 proc cell_area {{pattern *}} {
   set block [ord::get_db_block]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [is_filler [$master getName]]} {
+    if {[$master isBlock] || [is_filler [$master getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[string match $pattern [$inst getName]]} {

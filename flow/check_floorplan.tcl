@@ -166,13 +166,16 @@ if {$level eq "rpa_port"} {
   }
 }
 
+# Through the port buffer and any buffers that repair put beside it.
 proc partition_pin {net} {
   set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      foreach other [[$iterm getInst] getITerms] {
-        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
-          lappend nets [$other getNet]
+  for {set index 0} {$index < [llength $nets] && $index < 8} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ni $nets} {
+            lappend nets [$other getNet]
+          }
         }
       }
     }
@@ -425,7 +428,8 @@ if {$placed_stage} {
   }
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[regexp $scan_cell_pattern [[$inst getMaster] getName]]} {
+    # Spare flops stay off the chains.
+    if {[regexp $scan_cell_pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

@@ -14,6 +14,15 @@ LAYOUT_SETTINGS := $(TOOL_VERSIONS) $(PLATFORM_DIR)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl
 SDC_INCLUDES := $(wildcard /opt/signoff/sdc.tcl)
 
+# Distance from the placed logic to the spares of each kind
+PYTHON_EXE ?= python3
+
+define spare_reach
+	@$(PYTHON_EXE) flow/spare_reach.py $(LAYOUT)/$(1)/2_place.def > $(LAYOUT)/$(1)/reports/spare_reach.txt \
+	  || { cat $(LAYOUT)/$(1)/reports/spare_reach.txt; exit 1; }
+	@sed -n '1p;$$p' $(LAYOUT)/$(1)/reports/spare_reach.txt | sed 's/^/spares of $(1): /'
+endef
+
 # PARTITION
 $(PORT_LAYOUT)/floorplan.sha: $(PORT_NETLIST) FORCE
 	@$(call content_stamp,$(PORT_NETLIST) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS) flow/floorplan_port.tcl flow/rpa_port.tcl,$(LAYOUT_SETTINGS))
@@ -22,10 +31,11 @@ $(PORT_LAYOUT)/1_floorplan.odb: $(PORT_LAYOUT)/floorplan.sha
 	$(call layout_stage,rpa_port,floorplan,NETLIST='$(PORT_NETLIST)')
 
 $(PORT_LAYOUT)/place.sha: $(PORT_LAYOUT)/1_floorplan.odb FORCE
-	@$(call content_stamp,$(PORT_LAYOUT)/1_floorplan.odb $(wildcard constraints/rpa_port/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/rpa_port.tcl,$(LAYOUT_SETTINGS))
+	@$(call content_stamp,$(PORT_LAYOUT)/1_floorplan.odb $(wildcard constraints/rpa_port/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/spare_reach.py flow/rpa_port.tcl,$(LAYOUT_SETTINGS))
 
 $(PORT_LAYOUT)/2_place.odb: $(PORT_LAYOUT)/place.sha
 	$(call layout_stage,rpa_port,place,SDC='$(abspath $(PORT_LAYOUT_SDC))')
+	$(call spare_reach,rpa_port)
 
 # Timing views of the placed partition, one session a corner
 PORT_PLACE_VIEWS := $(foreach corner,SS TT FF,$(PORT_LAYOUT)/rpa_port_place_$(corner).lib)
@@ -45,10 +55,11 @@ $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/floorplan.sha
 	$(call layout_stage,rpa_top,floorplan,NETLIST='$(TOP_NETLIST)' $(TOP_MACROS))
 
 $(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place_SS.lib FORCE
-	@$(call content_stamp,$(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place_SS.lib $(wildcard constraints/rpa_top/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/rpa_top.tcl,$(LAYOUT_SETTINGS))
+	@$(call content_stamp,$(TOP_LAYOUT)/1_floorplan.odb $(PORT_LAYOUT)/rpa_port_place_SS.lib $(wildcard constraints/rpa_top/*.sdc) $(SDC_INCLUDES) $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/spare_reach.py flow/rpa_top.tcl,$(LAYOUT_SETTINGS))
 
 $(TOP_LAYOUT)/2_place.odb: $(TOP_LAYOUT)/place.sha
 	$(call layout_stage,rpa_top,place,SDC='$(abspath $(TOP_LAYOUT_SDC))' $(TOP_MACROS) PARTITION_LIB='$(PORT_LAYOUT)/rpa_port_place_SS.lib')
+	$(call spare_reach,rpa_top)
 
 # PICTURES
 # Written by flow/pictures.tcl from the placed DEF and cut to a 32-colour

@@ -10,6 +10,11 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source $flow_dir/spares.tcl
+if {[info exists revision_ties]} {
+  keep_revision_ties $block $revision_ties
+}
+
 # FIRST PLACEMENT
 set start [clock seconds]
 global_placement -density $place_density
@@ -38,6 +43,15 @@ repair_design
 # as chains of small buffers. Setup repair rebuffers them for delay and sizes
 # the logic that synthesis fitted to its own wire estimate.
 repair_timing -setup
+
+# SPARE CELLS
+# After the port buffers and repairs, so that islands also go where these
+# cells stand.
+insert_spares $block
+if {[info exists revision_ties]} {
+  place_revision_ties $block $revision_ties
+}
+global_connect
 
 # LEGALIZATION
 detailed_placement

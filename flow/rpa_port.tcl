@@ -49,3 +49,24 @@ set path_count 20
 # regular-Vt ones and comes nearer the receive tree's own low-Vt buffers.
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 set hold_barred_cells {*_ASAP7_75t_R}
+
+# SPARES
+# One island of each level's most used gates and drive strengths, two scan
+# flops and a tie-high cell, about 2.0 um2 with its input tie.
+set spare_pitch 15.7                 ;# six by six islands, 1.4% of the cell area
+set spare_min_cells 20
+set spare_mix {
+  INVx1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  BUFx3_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+  TIEHIx1_ASAP7_75t_R 1
+}

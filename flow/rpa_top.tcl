@@ -79,3 +79,27 @@ set place_density 0.60
 set unbuffered_ports {alu*}         ;# the link output registers drive these pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINV* DFFHQx4* *_SL}
 set path_count 20
+
+# SPARES
+# One island of each level's most used gates and drive strengths, two scan
+# flops and a tie-high cell, about 2.0 um2 with its input tie.
+set spare_pitch 30.0
+set spare_min_cells 20
+set spare_mix {
+  INVx1_ASAP7_75t_R 2
+  INVx2_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  BUFx3_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  OA211x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+  TIEHIx1_ASAP7_75t_R 1
+}
+
+# REVISION
+set revision_ties {u_apb_regs.u_revision.gen_bit\[BIT\].u_}
