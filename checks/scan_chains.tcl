@@ -27,12 +27,13 @@ proc read_chains {path offset} {
   return $chains
 }
 
-# Scan flops and partition copies as the netlist instantiates them.
+# Scan flops and partition copies as the netlist instantiates them. Spare
+# flops stay off the chains.
 proc netlist_counts {path} {
   set flops 0
   set partitions {}
   foreach line [lines_of $path] {
-    if {[regexp {^\s*SDFH\S+\s} $line]} {
+    if {[regexp {^\s*SDFH\S+\s+(\S+)} $line -> instance] && ![string match spare_* $instance]} {
       incr flops
     } elseif {[regexp {^\s*rpa_port\s+(\S+)\s} $line -> instance]} {
       lappend partitions $instance

@@ -2,6 +2,8 @@
 # Islands of spare cells on a square grid of spare_pitch over the core. Each
 # island holds spare_mix and one tie-low cell that ties every spare input.
 # Every spare is named spare_ISLAND_KIND_N and its tie net spare_ISLAND_tie.
+# A netlist may not give a cell and a net one name, so the tie cell is named
+# by its kind like the others.
 set spare_prefix spare_
 
 proc is_logic_cell {inst} {
@@ -178,7 +180,7 @@ proc insert_spares {block} {
     incr islands
     puts $listing [format "%d\t%.3f\t%.3f\t%s" $island $x $y [$clock_net getName]]
 
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${spare_prefix}${island}_tie]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${spare_prefix}${island}_tielox1_0]
     set tie_net [odb::dbNet_create $block ${spare_prefix}${island}_tie]
     [$tie findITerm L] connect $tie_net
     set cells [list $tie]
