@@ -122,10 +122,10 @@ edge and from the south end of an east or west edge.
    * - ``aluP_*``
      - 287 a port
      - east
-     - M4 166, M6 121 (port 0), M4 163, M6 124 (port 1), M4 164, M6 123
-       (ports 2 and 3)
-     - port 0 from 155.20 to 177.87, port 1 from 104.40 to 123.61, port 2
-       from 83.79 to 103.76, port 3 from 34.77 to 52.43
+     - M4 166, M6 121 (ports 0 and 2), M4 165, M6 122 (port 1), M4 164,
+       M6 123 (port 3)
+     - port 0 from 155.20 to 177.87, port 1 from 104.32 to 123.90, port 2
+       from 83.10 to 103.76, port 3 from 34.77 to 52.43
    * - ``clk_core``, ``pclk``, ``scan_clk``
      - 3
      - west
@@ -134,18 +134,18 @@ edge and from the south end of an east or west edge.
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 82
      - west
-     - M4 49, M6 33
+     - M4 48, M6 34
      - from 10.14 to 106.62
    * - ``apb_*``
      - 86
      - west
-     - M4 50, M6 36
-     - from 67.55 to 74.56
+     - M4 49, M6 37
+     - from 68.41 to 77.44
    * - ``presetn``, ``rst_core_n``
      - 2
      - west
      - M4 and M6
-     - 79.26 and 103.12
+     - 80.22 and 103.12
    * - VDD, VSS
      - 42 straps each
      - whole die
@@ -688,6 +688,35 @@ chain through the netlist from ``scan_in`` to ``scan_out``.
 Only the functional and shift modes are constrained. Capture with
 ``scan_en`` low is not a timed mode, so the capture cycle and the change of
 ``scan_en`` are not checked by static timing.
+
+Metal-only changes
+------------------
+
+Both levels are prepared for a functional fix in the metal and via layers
+alone, after the base layers are frozen.
+
+* Spare cells stand in islands over each core, 36 in each partition and 56
+  at the top (*Dennisonite-RPA specification*, section Spare cells). They are
+  named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
+  tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
+  taking its inputs off that net and wiring them, and its output, to the
+  logic that it joins. The spare flops are already on the clock tree of the
+  register nearest to them and only their D, SI and SE pins need rewiring.
+* The revision field of the ID register (bits 7 to 0, 0x01 in this release)
+  comes from 16 tie cells, a tie-high and a tie-low for each bit, standing
+  side by side on two rows at the read logic, in bit order
+  (``u_apb_regs.u_revision.gen_bit[B].u_high`` then ``.u_low``). Each bit's
+  net leaves from the output pin of one cell of its pair, and the other
+  cell's output is unconnected.
+
+To flip revision bit B, the net of the bit is cut from the pin that drives it
+and joined to the output pin of the other cell of the pair, 0.162 um away on
+the same row. The pins are on M1, and the nets reach them through VIA12 from
+M2 (M3 and M4 further on), so the change touches M1, V1 and M2 at most. No
+cell moves and no base layer changes. A new revision is then read as the new
+value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
+spares changes the netlist, so the equivalence, timing and sign-off runs are
+repeated on the patched layout.
 
 Open items
 ----------

@@ -581,7 +581,7 @@ registers. Bits not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - [31:0] block identifier
+     - [31:8] block identifier, [7:0] revision
      - 0x52504101
    * - 0x004
      - CTRL

@@ -35,10 +35,10 @@ the APB register file, and the clock and reset logic.
    * - top
      - ``rpa_top``
      - one
-     - 25,861 of its own (estimate 16,000)
+     - 25,617 of its own (estimate 16,000)
      - 8 ``fakeram_256x128``, 4 ``fakeram7_256x34``
 
-The partition's figure is the estimate, which synthesis met (25,875 cells at
+The partition's figure is the estimate, which synthesis met (25,189 cells at
 depth 4). The top's figure is what synthesis gives for its own logic, over
 the 16,000-cell estimate because about 7,900 of its cells are inverters
 behind scan-capable flops whose only output is QN. The design is neither
@@ -407,6 +407,13 @@ APB register file
 reads and interrupt clears cross into ``clk_core`` by a four-phase request and
 acknowledge handshake. The core side acts only on a request that it has seen
 low since its own reset.
+
+The ID register's revision field (bits 7 to 0, 0x01) comes from
+``rpa_revision``, which holds a tie-high and a tie-low cell for each bit and
+wires the bit to one of them. Both cells of every pair stay in the layout,
+side by side and fixed beside the read logic, so that a bit is inverted by
+moving its net from one output to the other in metal and vias alone (see
+Spare cells). Bits 31 to 8 are constants of the read logic.
 
 Residual fetch and coherence
 ----------------------------
@@ -990,6 +997,149 @@ The SRAM inputs were estimated about 11 ps short of hold at FF with their
 clocks 40 ps early. One small buffer (about 0.06 um2) on each of the 1,280
 SRAM inputs comes to about 75 um2, a little over a quarter of the top's
 budget (estimate).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made in
+the metal and via layers once the base layers are frozen. They stand in
+islands, and every island holds the same mix. The mix follows the cells that
+each level's synthesized netlist uses most, at their most used drive
+strength, in regular Vt. The kit has no two-input multiplexer, so an AO22
+with a spare inverter serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - partition
+     - top
+     - area (um2)
+   * - ``INVx1``
+     - 2
+     - 2
+     - 0.044 each
+   * - ``INVx2``, ``BUFx2``, ``BUFx3``
+     - 1 each
+     - 1 each
+     - 0.058, 0.073, 0.087
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 1 each
+     - 0.087 each
+   * - ``AO21x1``
+     - 1
+     - 
+     - 0.087
+   * - ``AND2x2``
+     - 
+     - 1
+     - 0.087
+   * - ``OAI22x1``
+     - 1
+     - 1
+     - 0.146
+   * - ``AO32x1``
+     - 1
+     - 
+     - 0.117
+   * - ``OA211x2``
+     - 
+     - 1
+     - 0.117
+   * - ``AO22x1``, ``XOR2x2``
+     - 1 each
+     - 1 each
+     - 0.131, 0.160
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - 2
+     - 0.365 each
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - 0.044
+   * - ``TIELOx1``, ties every spare input
+     - 1
+     - 1
+     - 0.044
+
+An island takes about 1.94 um2. Every spare input, the flops' D, SI and SE
+included, is tied to the island's tie-low cell. The flops are clocked by the
+clock of the register nearest to the island (``clk_core`` or ``rx_clk`` in the
+partition, ``clk_core`` or ``pclk`` at the top), so they are sinks of the
+clock trees and a fix does not have to reach a clock. They stay off the scan
+chains. Spares are named ``spare_ISLAND_KIND_N`` and their tie nets
+``spare_ISLAND_tie``. The gates and ties keep dont_touch through every
+repair, and the flops are left free because the tree builder must connect
+them (*closing: tool traps between a stock flow and sign-off*, section ECOs).
+
+The islands are placed by a stage of the placement script after global
+placement and its repairs, so that they also go where port buffers stand.
+The core is cut into squares of about the level's pitch, and each square in
+which at least 20 logic cells stand gets one island, at the logic cell nearest
+the square's centre that stands on a row. An island inside a fence (the east
+column at the top) joins the fence's group. The pitch sets the spare area at 1
+to 2% of the level's cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - islands
+     - spare cells
+     - area (um2)
+     - share of other cells
+   * - ``rpa_port``
+     - 15.7 (6 by 6)
+     - 36
+     - 576
+     - 69.8
+     - 1.38%
+   * - ``rpa_top``
+     - 30 (15 by 7)
+     - 56
+     - 896
+     - 108.6
+     - 1.98%
+
+In the partition, logic stands everywhere, and the square of 15.7 um keeps
+each cell within about half the diagonal of an island (11 um), a wire of a
+few picoseconds at SS. The top's logic stands in the band under the
+partitions, the link column, the channels beside the SRAMs and the strip of
+MAC input buffers above the partitions, at 14% of the row area. A finer grid
+there would pass 2% of the cell area. The distance from every placed logic
+cell to the nearest spare of each kind is written by the placement stage
+(``reports/spare_reach.txt``). For the placements that the release was built
+from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - mean (um)
+     - 99% within (um)
+     - farthest (um)
+   * - ``rpa_port``
+     - 27,906
+     - 5.6 to 6.1
+     - 9.9 to 10.6
+     - 11.1 to 13.0
+   * - ``rpa_top``
+     - 36,177
+     - 10.6 to 11.1
+     - 19.2 to 19.9
+     - 52.2 to 55.5
+
+Each figure is the range over the fourteen kinds. At the top, 11 cells lie
+more than 25 um from an island, all near the southwest corner beside the
+clock entry, where fewer than 20 cells stand in a square.
+
+The revision ties of the ID register are no spares. Their 16 cells stand on
+two rows at the read logic, in bit order (tie-high then tie-low), and are
+fixed there at placement.
 
 Sizes and margins
 -----------------

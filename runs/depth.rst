@@ -16,27 +16,32 @@ cell area after synthesis, before scan flops are swapped in.
      - flops
      - area (um2)
    * - 2
-     - 21,713
-     - 7,232
-     - 3,606.2
+     - 21,580
+     - 7,224
+     - 3,631.8
    * - 3
-     - 23,258
-     - 7,778
-     - 3,915.2
+     - 23,550
+     - 7,770
+     - 3,937.0
    * - 4
-     - 25,875
-     - 8,323
-     - 4,220.2
+     - 25,189
+     - 8,315
+     - 4,204.7
    * - 5
-     - 28,513
-     - 8,872
-     - 4,533.3
+     - 28,655
+     - 8,864
+     - 4,553.5
    * - 6
-     - 30,212
-     - 9,416
-     - 4,823.0
+     - 30,668
+     - 9,408
+     - 4,844.9
 
 Depth 4 comes nearest 26,000 cells and keeps minimum packets among four flows
 free of stalls. Each step of depth costs about 545 flops and 300 um2, since
-both the cache and the response queue grow by one entry. The sweep gave the
-same table on RTL commit 1ea2576 in the working tree and in a clean copy.
+both the cache and the response queue grow by one entry. The table is that of
+the sweep on RTL commit 5216157, whose partition RTL is that of 4c2e30c. At
+depth 4 it equals ``make synth-port`` and sign-off's ``synth_cells``
+(25,189). An earlier sweep on RTL commit 1ea2576 gave 25,875 at depth 4. The
+partition's RTL (4c2e30c), its constraints (5bda130) and the synthesis
+script have changed since, and we did not split the difference between
+them.
