@@ -40,14 +40,27 @@ proc stronger_master {master} {
   return $best
 }
 
+# A hold delay cell has no stronger cell of its family, and a larger
+# buffer in its place would undo its delay. It is kept, and the listing
+# after the ECO, without margin, fails if its pins are over the limit.
 set drivers {}
+set kept {}
 set file [open $::env(ECO_LISTING)]
 while {[gets $file line] >= 0} {
   lassign [split $line \t] pin slew net driver
   if {$driver eq "port"} {
     error "eco: $net over the slew limit is driven by a port"
   }
-  dict set drivers [file dirname $driver] $net
+  set name [file dirname $driver]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+    if {![dict exists $kept $name]} {
+      puts "eco: $name kept, a delay cell, [format %.1f $slew] ps on $net"
+    }
+    dict set kept $name $net
+    continue
+  }
+  dict set drivers $name $net
 }
 close $file
 

@@ -63,13 +63,17 @@ set file [open $listing w]
 set nets {}
 foreach {name slew} $pins {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] != 1} {
+  if {[llength $pin] == 1} {
+    set net [get_nets -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    # The timer gives no net of a port, whose net carries its name.
+    set net [get_nets -quiet $name]
+  } else {
     error "eco_slews: no pin or port $name"
   }
-  set net [get_nets -of_objects $pin]
+  if {[llength $net] != 1} {
+    error "eco_slews: no net of $name"
+  }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   set driver_name [expr {[llength $driver] == 1 ? [get_full_name $driver] : "port"}]
   puts $file [join [list $name $slew [get_full_name $net] $driver_name] \t]
