@@ -212,15 +212,30 @@ foreach port [port_names $clock_ports] {
 # EAST AND WEST PINS
 # The ALU links leave the east edge in port order, port 0 northmost, on the
 # same stretches as their output registers. APB and test pins take the
-# south half of the west edge, above the clocks.
-for {set port 0} {$port < $count} {incr port} {
-  set names [port_names "${east_ports}${port}_*"]
-  set_io_pin_constraint -region right:[expr {$top - ($port + 1) * $stretch}]-[expr {$top - $port * $stretch}] -pin_names $names
+# south half of the west edge, above the clocks. Once handed off, the pins
+# keep their places from a list (pin_places), so that the chip's wiring to
+# the block stands from one release to the next.
+if {[info exists pin_places]} {
+  set file [open $flow_dir/$pin_places]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    lappend placed $name
+  }
+  close $file
+} else {
+  for {set port 0} {$port < $count} {incr port} {
+    set names [port_names "${east_ports}${port}_*"]
+    set_io_pin_constraint -region right:[expr {$top - ($port + 1) * $stretch}]-[expr {$top - $port * $stretch}] -pin_names $names
+    lappend placed {*}$names
+  }
+  set names [port_names $west_ports]
+  set_io_pin_constraint -region left:[expr {$y + 1.0}]-[expr {$die_height / 2}] -pin_names $names
   lappend placed {*}$names
 }
-set names [port_names $west_ports]
-set_io_pin_constraint -region left:[expr {$y + 1.0}]-[expr {$die_height / 2}] -pin_names $names
-lappend placed {*}$names
 
 set missing {}
 foreach bterm [$block getBTerms] {
@@ -232,6 +247,8 @@ if {[llength $missing] > 0} {
   error "pins: no edge given for [join $missing {, }]"
 }
 
-place_pins -hor_layers $side_pin_layers -ver_layers M5 \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  {*}[strap_exclusions M6 {left right}]
+if {![info exists pin_places]} {
+  place_pins -hor_layers $side_pin_layers -ver_layers M5 \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    {*}[strap_exclusions M6 {left right}]
+}

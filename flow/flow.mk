@@ -49,7 +49,7 @@ $(PORT_LAYOUT)/rpa_port_place_%.lib: $(PORT_LAYOUT)/2_place.odb flow/views.tcl f
 TOP_MACROS := PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef'
 
 $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(PORT_LAYOUT)/1_floorplan.odb FORCE
-	@$(call content_stamp,$(TOP_NETLIST) $(PORT_LAYOUT)/rpa_port.lef $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS) flow/floorplan_top.tcl flow/rpa_top.tcl,$(LAYOUT_SETTINGS))
+	@$(call content_stamp,$(TOP_NETLIST) $(PORT_LAYOUT)/rpa_port.lef $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS) flow/floorplan_top.tcl flow/rpa_top.tcl flow/rpa_top_pins.txt,$(LAYOUT_SETTINGS))
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/floorplan.sha
 	$(call layout_stage,rpa_top,floorplan,NETLIST='$(TOP_NETLIST)' $(TOP_MACROS))

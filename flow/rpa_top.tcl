@@ -28,6 +28,7 @@ set west_ports {apb_* scan_* rst_core_n presetn}
 set side_pin_layers {M4 M6}
 set clock_ports {clk_core pclk scan_clk}
 set pin_spacing_tracks 2
+set pin_places rpa_top_pins.txt     ;# east and west pins as handed off in release 1.0
 
 # POWER
 set supply_pin_layer M9
