@@ -437,8 +437,11 @@ foreach tap $tap_names cluster_net $cluster_nets target $targets place $tap_plac
     set stage [$block findInst [get_full_name $stage]]
     estimate_parasitics -placement
     set delayed [mean_arrival $sinks]
-    # A stage that overshoots further than the gap it closes is taken out.
-    if {$delayed - $target > $target - $mean} {
+    # A stage that would take the cluster past its target is taken out. The
+    # latest registers set the insertion, whose limit leaves a few ps, while
+    # the skew across levels has tens of ps to spare, so a cluster stays
+    # early rather than late.
+    if {$delayed > $target} {
       set stage_net [[$stage getFirstOutput] getNet]
       foreach iterm [$stage_net getITerms] {
         if {[$iterm isInputSignal]} {
