@@ -604,6 +604,151 @@ package rpa_tb_pkg;
     endfunction
   endclass
 
+  // PARTITION WRITE-BACK CHECK
+  // Write-backs leave in packet order, one per packet whose merge completed,
+  // with the leftover that the model predicts. The broken-flow write of a
+  // packet is left out when a younger first-flag lookup of its flow has left
+  // by the time the packet ends. Lookups end at the merge in their own order,
+  // so each end pulse names the oldest lookup still in flight.
+  class rpa_lookup;
+    int flow;
+    bit first;
+    longint cycle;
+  endclass
+
+  class rpa_packet_end;
+    int flow;
+    bit restart_seen;      // a younger first-flag lookup of the flow had left
+    longint cycle;
+  endclass
+
+  class rpa_writeback_check;
+    int port;
+    rpa_port_model model;
+    rpa_lookup in_flight[$];
+    rpa_packet_end ended[$];
+    rpa_writeback observed[$];
+    bit truncating = 0;
+    int checked = 0;
+    int left_out = 0;
+
+    function new(int port, rpa_port_model model);
+      this.port = port;
+      this.model = model;
+    endfunction
+
+    function void lookup(int flow, bit first, longint cycle);
+      rpa_lookup item = new();
+      item.flow = flow;
+      item.first = first;
+      item.cycle = cycle;
+      in_flight.push_back(item);
+    endfunction
+
+    // The lookups of the same cycle must be taken first.
+    function void merge_end(bit done, longint cycle);
+      rpa_lookup oldest;
+      rpa_packet_end item;
+
+      if (in_flight.size() == 0) begin
+        if (!truncating) begin
+          fail($sformatf("port %0d: packet ended at the merge with no lookup in flight", port));
+        end
+        return;
+      end
+      oldest = in_flight.pop_front();
+      if (!done) begin
+        return;
+      end
+      item = new();
+      item.flow = oldest.flow;
+      item.cycle = cycle;
+      item.restart_seen = 0;
+      foreach (in_flight[index]) begin
+        if (in_flight[index].first && in_flight[index].flow == oldest.flow) begin
+          item.restart_seen = 1;
+        end
+      end
+      ended.push_back(item);
+    endfunction
+
+    function void observe(rpa_writeback writeback);
+      if (trace) begin
+        $display("%t port %0d write-back %s", $realtime, port, writeback.image());
+      end
+      observed.push_back(writeback);
+    endfunction
+
+    // Around a core reset the last packets may end in either order of words
+    // and write-backs, so only matching heads are taken until the reset ends.
+    function void step(bit final_pass);
+      rpa_writeback expected;
+      rpa_packet_end packet_end;
+
+      forever begin
+        if (model.writebacks.size() == 0 || ended.size() == 0) begin
+          break;
+        end
+        expected = model.writebacks[0];
+        packet_end = ended[0];
+        if (packet_end.flow != expected.flow) begin
+          if (truncating) begin
+            return;
+          end
+          fail($sformatf("port %0d: packet of flow %0d ended at the merge where the model ends flow %0d",
+                         port, packet_end.flow, expected.flow));
+        end else if (expected.error && packet_end.restart_seen) begin
+          void'(model.writebacks.pop_front());
+          void'(ended.pop_front());
+          left_out++;
+          continue;
+        end else if (observed.size() == 0) begin
+          break;
+        end else if (!observed[0].same_as(expected)) begin
+          if (truncating) begin
+            return;
+          end
+          fail($sformatf("port %0d: write-back %s, expected %s", port, observed[0].image(), expected.image()));
+          void'(observed.pop_front());
+        end else begin
+          void'(observed.pop_front());
+          checked++;
+        end
+        void'(model.writebacks.pop_front());
+        void'(ended.pop_front());
+      end
+      if (!final_pass || truncating) begin
+        return;
+      end
+      if (model.writebacks.size() > 0) begin
+        fail($sformatf("port %0d: %0d write-backs missing, first %s", port, model.writebacks.size(),
+                       model.writebacks[0].image()));
+      end else if (ended.size() > 0) begin
+        fail($sformatf("port %0d: %0d packets ended at the merge beyond the model's, first of flow %0d",
+                       port, ended.size(), ended[0].flow));
+      end
+      if (observed.size() > 0) begin
+        fail($sformatf("port %0d: %0d write-backs match no packet, first %s", port, observed.size(),
+                       observed[0].image()));
+      end
+      model.writebacks.delete();
+      ended.delete();
+      observed.delete();
+    endfunction
+
+    function void core_reset_begin();
+      truncating = 1;
+    endfunction
+
+    function void core_reset_end();
+      in_flight.delete();
+      ended.delete();
+      observed.delete();
+      model.writebacks.delete();
+      truncating = 0;
+    endfunction
+  endclass
+
   // MAC STREAM DRIVER
   localparam int MAC_NORMAL = 0;
   localparam int MAC_WAIT_LOW = 1;
