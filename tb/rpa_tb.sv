@@ -211,6 +211,7 @@ module rpa_tb;
   longint core_cycle = 0;
   longint last_word_cycle = 0;
   bit core_held = 0;                   // link must stay idle
+  bit [PORTS-1:0] awaiting_credit = '0;  // out of a core reset, no credit granted since
   bit powered_up = 0;
   int sender_seq [PORTS][NUM_FLOWS];
   bit sender_open [PORTS][NUM_FLOWS];
@@ -316,6 +317,8 @@ module rpa_tb;
       if (alu_valid[p] && powered_up) begin
         if (core_held) begin
           fail($sformatf("port %0d: aluP_valid high while the core is in reset", p));
+        end else if (awaiting_credit[p]) begin
+          fail($sformatf("port %0d: aluP_valid high after a core reset before any credit", p));
         end
         word = new();
         word.data = alu_data[p];
@@ -330,6 +333,9 @@ module rpa_tb;
         scoreboard[p].observe(word);
       end
       credit_next[p] = alu[p] != null ? alu[p].credit() : 1'b0;
+      if (credit_next[p] && !alu[p].in_reset) begin
+        awaiting_credit[p] = 0;
+      end
     end
 
     // A delayed assignment inside the loop would take its index when it
@@ -655,6 +661,7 @@ module rpa_tb;
   task automatic core_reset_end(bit early_pulse);
     rst_core_n = 1;
     core_held = 0;
+    awaiting_credit = '1;
     for (int p = 0; p < PORTS; p++) begin
       scoreboard[p].core_reset_end();
       writeback_check[p].core_reset_end();
@@ -1529,6 +1536,25 @@ module rpa_tb;
     drain();
     for (int p = 0; p < PORTS; p++) begin
       check_counters(p);
+      resync_senders(p);
+    end
+
+    // Only the credits granted since the reset may carry words. The packet
+    // outgrows the credits and the queues behind them, so the MAC finishes it
+    // only after the credits return.
+    for (int p = 0; p < PORTS; p++) begin
+      alu[p].withhold = 1;
+      send(p, flow_packet(p, background_flows[p][0], 40 * WORD_BYTES, 0, 0));
+    end
+    core_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      check(alu[p].received == alu[p].granted,
+            $sformatf("port %0d: %0d words against %0d credits since the core reset", p, alu[p].received,
+                      alu[p].granted));
+      alu[p].withhold = 0;
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
       resync_senders(p);
     end
 

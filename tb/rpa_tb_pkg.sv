@@ -975,8 +975,12 @@ package rpa_tb_pkg;
       end
     endfunction
 
+    // The ALU keeps returning credits while the core is in reset, and the block must not count them.
     function bit credit();
-      if (in_reset || withhold || owed == 0) begin
+      if (in_reset) begin
+        return 1;
+      end
+      if (withhold || owed == 0) begin
         return 0;
       end
       owed--;
