@@ -708,8 +708,18 @@ package rpa_tb_pkg;
           if (truncating) begin
             return;
           end
-          fail($sformatf("port %0d: write-back %s, expected %s", port, observed[0].image(), expected.image()));
-          void'(observed.pop_front());
+
+          // A seen write-back that fits the next packet means that this one's went missing.
+          if (model.writebacks.size() < 2 && !final_pass) begin
+            break;
+          end
+          if (model.writebacks.size() >= 2 && observed[0].same_as(model.writebacks[1])) begin
+            fail($sformatf("port %0d: write-back %s missing, the next packet's came instead", port,
+                           expected.image()));
+          end else begin
+            fail($sformatf("port %0d: write-back %s, expected %s", port, observed[0].image(), expected.image()));
+            void'(observed.pop_front());
+          end
         end else begin
           void'(observed.pop_front());
           checked++;
