@@ -102,8 +102,9 @@ Top survivors
      - yes
    * - port 8
      - good write-back dropped behind a first-flag lookup
-     - none, the lost store entry is never read
-     - no
+     - write-back check at each partition, fails ``workload``, ``restart``,
+       ``resets``, ``reset_sweep``
+     - yes
    * - port 15
      - lookup one cycle later when it is not ready
      - none, absorbed by the spare cycles
@@ -130,7 +131,7 @@ Top survivors
      - no
    * - top 21
      - link stage not reset
-     - none
+     - none, equivalent (the link check through core resets passes)
      - no
 
 Sign-off runs
@@ -190,3 +191,116 @@ the mutant changes nothing for the resets that the interface allows. Its
 sign-off run of ``resets`` (``+verilator+rand+reset+1``) passed. We did not
 simulate a reset shorter than a receive cycle, and the mutant stays listed
 as a survivor.
+
+Release 1.1 bench checks
+------------------------
+
+Survivors 8 and 21 were answered with two new checks in the existing twelve
+runs. Every run passes on the unchanged RTL, also from random register
+starts (``+verilator+rand+reset+2``, seeds 1 and 2).
+
+Write-backs at each partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench reads ``wb_valid``, ``wb_error``, ``wb_flow``, ``wb_count`` and
+``wb_bytes`` of ``u_port0`` to ``u_port3`` by port name and compares them
+with the reference model. The model now predicts one write-back for each
+packet whose merge completes, in packet order.
+
+* A whole packet writes back its flow, its leftover count (0 after the last
+  flag) and the leftover bytes in the lanes below the count. Lanes from the
+  count up are not compared.
+* A packet with a length mismatch sends a broken-flow write of its flow
+  (``wb_error`` high). Its count and bytes are ignored by the cluster and
+  not compared.
+* The broken-flow write is left out when a younger first-flag lookup of the
+  same flow has left the partition, the packet's end cycle included.
+* The order is checked, the cycle of each write-back is not.
+
+To tell which lookups are younger, the bench follows each ``lkp_valid`` to
+the packet's end at the merge (``evt_pkt_done`` or ``evt_drop_sequence``).
+Lookups end in their own order, so each end belongs to the oldest lookup in
+flight, and the lookups still in flight are the younger ones. As for the
+ALU words, the packets around a core reset are not compared.
+
+The references also resolve when the partitions are netlists. We checked
+this with the simulator's lint on the bench with the partition synthesized
+from this branch in all four instances. The bench was not run on gates.
+
+ALU link through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface has ``aluP_valid`` low while the core is in reset, credits
+ignored and the credit counters cleared. The bench checks this at the
+power-up reset of every run and again at the core resets that ``resets``,
+``reset_sweep`` and ``apb`` assert in mid-traffic.
+
+* The ALU model returns a credit in every cycle while ``rst_core_n`` is
+  low.
+* ``aluP_valid`` must be low from 6 ns after the fall (as before) until the
+  ALU grants its first credit after the release.
+* No port may send more words than the credits granted since the release.
+  In ``resets``, after the core reset that meets an interrupt clear, each
+  port gets a 40-word packet while the ALU withholds its credits. Exactly
+  the 16 credits granted since the reset must carry words.
+
+Survivor runs
+~~~~~~~~~~~~~
+
+Each survivor was applied to a copy of the RTL under the build folder and
+the twelve runs were built and run there, as before. Survivor 8 ran with the
+bench of aeaf58f and survivor 21 with that of ccd3699, which differ only in
+how a missing write-back is reported.
+
+Survivor 8 (``end_error`` stuck at 1 in ``send``, in all four ports) fails
+``workload``, ``restart``, ``resets`` and ``reset_sweep``. In each, the
+write-back of a packet is missing when a first-flag packet of its flow
+follows closely, mostly the count-0 write-back of a last-flag packet. These
+are lines of its report, with the 62-digit byte fields shortened.
+
+.. code-block:: text
+
+   workload       FAIL (exit 0, 0s): BENCH FAIL: 11 errors in run workload
+       ERROR at 1085.000 ns: port 0: write-back flow 17 count 0 bytes 00000000...00000000 missing, the next packet's came instead
+       ERROR at 1293.000 ns: port 1: write-back flow 66 count 0 bytes 00000000...00000000 missing, the next packet's came instead
+   restart        FAIL (exit 0, 1s): BENCH FAIL: 4 errors in run restart
+       ERROR at 588.000 ns: port 0: write-back flow 80 count 16 bytes 00000000...44200d03 missing, the next packet's came instead
+       ERROR at 588.000 ns: port 1: write-back flow 80 count 16 bytes 00000000...d1b12ed6 missing, the next packet's came instead
+   resets         FAIL (exit 0, 1s): BENCH FAIL: 23 errors in run resets
+   reset_sweep    FAIL (exit 0, 1s): BENCH FAIL: 36 errors in run reset_sweep
+
+The other eight runs pass with the mutant.
+
+Survivor 21 (no reset of ``stage_valid`` and ``word_credit`` in cluster 2's
+link stage) passes all twelve runs, and a trace of every ALU word and every
+write-back in ``resets``, ``reset_sweep`` and ``apb`` is the same as with
+the unchanged RTL, line for line. We count it as equivalent for every input
+that the interface allows.
+
+* The partition takes ``rst_core_n`` through its own ``rpa_reset_sync``,
+  and the clusters and the east column share the top's, on the same core
+  clock. The reset therefore reaches and leaves ``word_valid`` and the
+  credit register in the partition, ``stage_valid`` and ``word_credit`` in
+  the cluster, and ``alu_valid`` and ``stage_credit`` in the east column at
+  the same edges.
+* Without their reset, ``stage_valid`` copies ``word_valid`` and
+  ``word_credit`` copies ``stage_credit`` at every edge. At the first edge
+  in reset they may take a 1 that was in flight. In that cycle ``alu_valid``
+  and the partition's credit register are held in reset, and from the next
+  edge both inputs are low.
+* At the release both registers hold 0, which is what their reset gives.
+
+Survivor 21 stays listed with this reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - release 1.0 bench
+     - release 1.1 bench
+   * - port 8
+     - 12 of 12 runs pass
+     - 4 of 12 runs fail
+   * - top 21
+     - not simulated
+     - 12 of 12 runs pass, traces unchanged, equivalent
