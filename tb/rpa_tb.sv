@@ -170,15 +170,48 @@ module rpa_tb;
     .scan_out        (scan_out)
   );
 
+  // PARTITION PORTS
+  // Read by port name, so that the same references hold when a partition is
+  // its netlist.
+  typedef struct packed {
+    logic         lkp_valid;
+    logic [7:0]   lkp_flow;
+    logic         lkp_first;
+    logic         evt_pkt_done;
+    logic         evt_drop_sequence;
+    logic         wb_valid;
+    logic         wb_error;
+    logic [7:0]   wb_flow;
+    logic [4:0]   wb_count;
+    logic [247:0] wb_bytes;
+  } partition_tap_t;
+
+  partition_tap_t partition [PORTS];
+
+  assign partition[0] = {dut.u_port0.lkp_valid, dut.u_port0.lkp_flow, dut.u_port0.lkp_first,
+                         dut.u_port0.evt_pkt_done, dut.u_port0.evt_drop_sequence, dut.u_port0.wb_valid,
+                         dut.u_port0.wb_error, dut.u_port0.wb_flow, dut.u_port0.wb_count, dut.u_port0.wb_bytes};
+  assign partition[1] = {dut.u_port1.lkp_valid, dut.u_port1.lkp_flow, dut.u_port1.lkp_first,
+                         dut.u_port1.evt_pkt_done, dut.u_port1.evt_drop_sequence, dut.u_port1.wb_valid,
+                         dut.u_port1.wb_error, dut.u_port1.wb_flow, dut.u_port1.wb_count, dut.u_port1.wb_bytes};
+  assign partition[2] = {dut.u_port2.lkp_valid, dut.u_port2.lkp_flow, dut.u_port2.lkp_first,
+                         dut.u_port2.evt_pkt_done, dut.u_port2.evt_drop_sequence, dut.u_port2.wb_valid,
+                         dut.u_port2.wb_error, dut.u_port2.wb_flow, dut.u_port2.wb_count, dut.u_port2.wb_bytes};
+  assign partition[3] = {dut.u_port3.lkp_valid, dut.u_port3.lkp_flow, dut.u_port3.lkp_first,
+                         dut.u_port3.evt_pkt_done, dut.u_port3.evt_drop_sequence, dut.u_port3.wb_valid,
+                         dut.u_port3.wb_error, dut.u_port3.wb_flow, dut.u_port3.wb_count, dut.u_port3.wb_bytes};
+
   // BENCH STATE
   string test_name;
   rpa_scoreboard scoreboard [PORTS];
+  rpa_writeback_check writeback_check [PORTS];
   rpa_mac mac [PORTS];
   rpa_alu alu [PORTS];
   rpa_random random;
   longint core_cycle = 0;
   longint last_word_cycle = 0;
   bit core_held = 0;                   // link must stay idle
+  bit [PORTS-1:0] awaiting_credit = '0;  // out of a core reset, no credit granted since
   bit powered_up = 0;
   int sender_seq [PORTS][NUM_FLOWS];
   bit sender_open [PORTS][NUM_FLOWS];
@@ -206,6 +239,7 @@ module rpa_tb;
         sender_format[p][flow] = 0;
       end
       scoreboard[p] = new(p);
+      writeback_check[p] = new(p, scoreboard[p].model);
       scoreboard[p].model.opcode = OPCODE;
       mac[p] = new(p, scoreboard[p]);
       alu[p] = new(p);
@@ -275,6 +309,7 @@ module rpa_tb;
   // ALU SIDE
   always @(posedge clk_core) begin
     rpa_word word;
+    rpa_writeback writeback;
     logic [PORTS-1:0] credit_next;
 
     core_cycle++;
@@ -282,6 +317,8 @@ module rpa_tb;
       if (alu_valid[p] && powered_up) begin
         if (core_held) begin
           fail($sformatf("port %0d: aluP_valid high while the core is in reset", p));
+        end else if (awaiting_credit[p]) begin
+          fail($sformatf("port %0d: aluP_valid high after a core reset before any credit", p));
         end
         word = new();
         word.data = alu_data[p];
@@ -296,11 +333,38 @@ module rpa_tb;
         scoreboard[p].observe(word);
       end
       credit_next[p] = alu[p] != null ? alu[p].credit() : 1'b0;
+      if (credit_next[p] && !alu[p].in_reset) begin
+        awaiting_credit[p] = 0;
+      end
     end
 
     // A delayed assignment inside the loop would take its index when it
     // lands, so the credits move as one vector.
     credit_drive <= #(DRIVE_NS) credit_next;
+
+    // Write-backs at the partition boundary
+    if (powered_up) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (partition[p].lkp_valid === 1'b1) begin
+          writeback_check[p].lookup(partition[p].lkp_flow, partition[p].lkp_first, core_cycle);
+        end
+        if (partition[p].evt_pkt_done === 1'b1) begin
+          writeback_check[p].merge_end(1, core_cycle);
+        end
+        if (partition[p].evt_drop_sequence === 1'b1) begin
+          writeback_check[p].merge_end(0, core_cycle);
+        end
+        if (partition[p].wb_valid === 1'b1) begin
+          writeback = new();
+          writeback.flow = partition[p].wb_flow;
+          writeback.error = partition[p].wb_error;
+          writeback.count = partition[p].wb_count;
+          writeback.bytes = partition[p].wb_bytes;
+          writeback_check[p].observe(writeback);
+        end
+        writeback_check[p].step(0);
+      end
+    end
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : credit_lines
@@ -356,6 +420,7 @@ module rpa_tb;
     wait_link_quiet(150);
     for (int p = 0; p < PORTS; p++) begin
       scoreboard[p].settle();
+      writeback_check[p].step(1);
     end
   endtask
 
@@ -576,6 +641,7 @@ module rpa_tb;
       mac[p].reset_begin(0);
       alu[p].reset_begin();
       scoreboard[p].core_reset_begin();
+      writeback_check[p].core_reset_begin();
       for (int flow = 0; flow < NUM_FLOWS; flow++) begin
         sender_open[p][flow] = 0;
       end
@@ -595,8 +661,10 @@ module rpa_tb;
   task automatic core_reset_end(bit early_pulse);
     rst_core_n = 1;
     core_held = 0;
+    awaiting_credit = '1;
     for (int p = 0; p < PORTS; p++) begin
       scoreboard[p].core_reset_end();
+      writeback_check[p].core_reset_end();
       alu[p].reset_end();
       if (early_pulse) begin
         alu[p].owed = 1;
@@ -803,6 +871,8 @@ module rpa_tb;
                p, scoreboard[p].words_checked, scoreboard[p].packets_whole, scoreboard[p].packets_cut,
                scoreboard[p].packets_dropped, scoreboard[p].packets_lost, scoreboard[p].packets_truncated,
                mac[p].packets_dropped);
+      $display("port %0d: write-backs %0d, broken-flow writes left out behind a restart %0d",
+               p, writeback_check[p].checked, writeback_check[p].left_out);
     end
     if (failures > failure_print_limit) begin
       $display("%0d further errors not shown", failures - failure_print_limit);
@@ -1466,6 +1536,25 @@ module rpa_tb;
     drain();
     for (int p = 0; p < PORTS; p++) begin
       check_counters(p);
+      resync_senders(p);
+    end
+
+    // Only the credits granted since the reset may carry words. The packet
+    // outgrows the credits and the queues behind them, so the MAC finishes it
+    // only after the credits return.
+    for (int p = 0; p < PORTS; p++) begin
+      alu[p].withhold = 1;
+      send(p, flow_packet(p, background_flows[p][0], 40 * WORD_BYTES, 0, 0));
+    end
+    core_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      check(alu[p].received == alu[p].granted,
+            $sformatf("port %0d: %0d words against %0d credits since the core reset", p, alu[p].received,
+                      alu[p].granted));
+      alu[p].withhold = 0;
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
       resync_senders(p);
     end
 
