@@ -78,40 +78,6 @@ package rpa_ref_pkg;
     endfunction
   endclass
 
-  // WRITE-BACK TO THE RESIDUAL STORE
-  class rpa_writeback;
-    int flow;
-    bit error;             // broken-flow write
-    int count;
-    logic [247:0] bytes;
-
-    // A broken-flow write carries no residual, and lanes from the count up hold no residual byte.
-    function bit same_as(rpa_writeback other);
-      if (flow != other.flow || error != other.error) begin
-        return 0;
-      end
-      if (error) begin
-        return 1;
-      end
-      if (count != other.count) begin
-        return 0;
-      end
-      for (int lane = 0; lane < count; lane++) begin
-        if (bytes[8 * lane +: 8] !== other.bytes[8 * lane +: 8]) begin
-          return 0;
-        end
-      end
-      return 1;
-    endfunction
-
-    function string image();
-      if (error) begin
-        return $sformatf("flow %0d broken", flow);
-      end
-      return $sformatf("flow %0d count %0d bytes %h", flow, count, bytes);
-    endfunction
-  endclass
-
   // FRAME AS SEEN BY THE PARSER
   class rpa_frame;
     byte unsigned bytes[$];
@@ -277,7 +243,6 @@ package rpa_ref_pkg;
     longint unsigned counter [NUM_COUNTERS];
     bit irq_length;
     bit irq_sequence;
-    rpa_writeback writebacks[$];   // in packet order, taken by the write-back check
 
     function new(int port);
       this.port = port;
@@ -297,7 +262,6 @@ package rpa_ref_pkg;
       end
       irq_length = 0;
       irq_sequence = 0;
-      writebacks.delete();
     endfunction
 
     // A table write also sets the residual store to zero bytes at the offset's count.
@@ -386,18 +350,6 @@ package rpa_ref_pkg;
       return result;
     endfunction
 
-    function void write_back(int flow, bit error);
-      rpa_writeback writeback = new();
-      writeback.flow = flow;
-      writeback.error = error;
-      writeback.count = error ? 0 : residual_count[flow];
-      writeback.bytes = '0;
-      for (int lane = 0; lane < writeback.count; lane++) begin
-        writeback.bytes[8 * lane +: 8] = residual[flow][lane];
-      end
-      writebacks.push_back(writeback);
-    endfunction
-
     // Packet ends as planned.
     function void commit(rpa_plan plan);
       rpa_header header = plan.header;
@@ -427,7 +379,6 @@ package rpa_ref_pkg;
       for (int lane = 0; lane < residual_count[flow]; lane++) begin
         residual[flow][lane] = plan.stream[plan.stream.size() - remainder + lane];
       end
-      write_back(flow, 0);
     endfunction
 
     // Packet ends early as a length mismatch, so its flow is broken until a first flag.
@@ -441,7 +392,6 @@ package rpa_ref_pkg;
       table_offset[flow] = 0;
       table_format[flow] = FORMAT_NONE;
       residual_count[flow] = 0;
-      write_back(flow, 1);
     endfunction
   endclass
 

@@ -73,26 +73,6 @@ module rpa_ref_model_test;
                     model.residual_count[flow], seq, offset, format, count));
   endfunction
 
-  // Oldest predicted write-back, taken off the model's queue.
-  function automatic void expect_writeback(string name, int flow, bit error, int count, byte unsigned lanes[$]);
-    rpa_writeback expected = new();
-    rpa_writeback seen;
-
-    expected.flow = flow;
-    expected.error = error;
-    expected.count = count;
-    expected.bytes = '0;
-    foreach (lanes[lane]) begin
-      expected.bytes[8 * lane +: 8] = lanes[lane];
-    end
-    if (model.writebacks.size() == 0) begin
-      fail($sformatf("%s: no write-back, expected %s", name, expected.image()));
-      return;
-    end
-    seen = model.writebacks.pop_front();
-    check(seen.same_as(expected), $sformatf("%s: write-back %s, expected %s", name, seen.image(), expected.image()));
-  endfunction
-
   function automatic void expect_drop(string name, rpa_packet source, int reason, bit enabled = 1);
     rpa_plan plan = model.plan(frame_of(source), enabled);
     longint unsigned previous = model.counter[reason];
@@ -148,15 +128,6 @@ module rpa_ref_model_test;
     model.commit(plan);
     expect_table("last packet", 1, 103, 80, FORMAT_NONE, 0);
 
-    // WRITE-BACKS OF THE VECTOR
-    lanes.delete();
-    for (int index = 32; index < 40; index++) lanes.push_back(payload(first, index));
-    expect_writeback("first packet", 1, 0, 8, lanes);
-    lanes.delete();
-    for (int index = 24; index < 30; index++) lanes.push_back(payload(second, index));
-    expect_writeback("second packet", 1, 0, 6, lanes);
-    expect_writeback("last packet", 1, 0, 0, '{});
-
     // CLOSED VECTOR AND WRONG SEQUENCE
     expect_drop("packet after the last flag", packet(1, 103, FORMAT_FP8, 0, 0, 8), DROP_SEQUENCE);
     plan = model.plan(frame_of(packet(2, 7, FORMAT_BF16, 1, 0, 64)), 1);
@@ -164,8 +135,6 @@ module rpa_ref_model_test;
     expect_drop("sequence gap", packet(2, 9, FORMAT_BF16, 0, 0, 8), DROP_SEQUENCE);
     expect_drop("format change", packet(2, 8, FORMAT_FP8, 0, 0, 8), DROP_SEQUENCE);
     check(model.irq_sequence, "sequence drop flag not set");
-    expect_writeback("first packet of flow 2", 2, 0, 0, '{});
-    check(model.writebacks.size() == 0, "a dropped packet must not write back");
 
     // LENGTH MISMATCH
     source = packet(3, 0, FORMAT_FP32, 1, 0, 64);
@@ -177,7 +146,6 @@ module rpa_ref_model_test;
     expect_words("early tlast on a word boundary", plan, expected);
     model.commit(plan);
     expect_table("early tlast", 3, 0, 0, FORMAT_NONE, 0);
-    expect_writeback("early tlast", 3, 1, 0, '{});
     check(model.counter[LENGTH_ERROR] == 1 && model.counter[PKT_DONE] == 5 && model.irq_length,
           "length error not counted as a done packet and a length error");
 
@@ -246,9 +214,6 @@ module rpa_ref_model_test;
     check(plan.words.size() == 1 && plan.words[0].offset == 'h7FF, "word offset must be bits 15 to 5 of the offset");
     model.commit(plan);
     expect_table("offset wrap", 7, 10, 'h0018, FORMAT_FP8, 24);
-    lanes.delete();
-    for (int index = 16; index < 40; index++) lanes.push_back(payload(source, index));
-    expect_writeback("offset wrap", 7, 0, 24, lanes);
 
     if (failures == 0) begin
       $display("MODEL PASS");

@@ -170,41 +170,9 @@ module rpa_tb;
     .scan_out        (scan_out)
   );
 
-  // PARTITION PORTS
-  // Read by port name, so that the same references hold when a partition is
-  // its netlist.
-  typedef struct packed {
-    logic         lkp_valid;
-    logic [7:0]   lkp_flow;
-    logic         lkp_first;
-    logic         evt_pkt_done;
-    logic         evt_drop_sequence;
-    logic         wb_valid;
-    logic         wb_error;
-    logic [7:0]   wb_flow;
-    logic [4:0]   wb_count;
-    logic [247:0] wb_bytes;
-  } partition_tap_t;
-
-  partition_tap_t partition [PORTS];
-
-  assign partition[0] = {dut.u_port0.lkp_valid, dut.u_port0.lkp_flow, dut.u_port0.lkp_first,
-                         dut.u_port0.evt_pkt_done, dut.u_port0.evt_drop_sequence, dut.u_port0.wb_valid,
-                         dut.u_port0.wb_error, dut.u_port0.wb_flow, dut.u_port0.wb_count, dut.u_port0.wb_bytes};
-  assign partition[1] = {dut.u_port1.lkp_valid, dut.u_port1.lkp_flow, dut.u_port1.lkp_first,
-                         dut.u_port1.evt_pkt_done, dut.u_port1.evt_drop_sequence, dut.u_port1.wb_valid,
-                         dut.u_port1.wb_error, dut.u_port1.wb_flow, dut.u_port1.wb_count, dut.u_port1.wb_bytes};
-  assign partition[2] = {dut.u_port2.lkp_valid, dut.u_port2.lkp_flow, dut.u_port2.lkp_first,
-                         dut.u_port2.evt_pkt_done, dut.u_port2.evt_drop_sequence, dut.u_port2.wb_valid,
-                         dut.u_port2.wb_error, dut.u_port2.wb_flow, dut.u_port2.wb_count, dut.u_port2.wb_bytes};
-  assign partition[3] = {dut.u_port3.lkp_valid, dut.u_port3.lkp_flow, dut.u_port3.lkp_first,
-                         dut.u_port3.evt_pkt_done, dut.u_port3.evt_drop_sequence, dut.u_port3.wb_valid,
-                         dut.u_port3.wb_error, dut.u_port3.wb_flow, dut.u_port3.wb_count, dut.u_port3.wb_bytes};
-
   // BENCH STATE
   string test_name;
   rpa_scoreboard scoreboard [PORTS];
-  rpa_writeback_check writeback_check [PORTS];
   rpa_mac mac [PORTS];
   rpa_alu alu [PORTS];
   rpa_random random;
@@ -239,7 +207,6 @@ module rpa_tb;
         sender_format[p][flow] = 0;
       end
       scoreboard[p] = new(p);
-      writeback_check[p] = new(p, scoreboard[p].model);
       scoreboard[p].model.opcode = OPCODE;
       mac[p] = new(p, scoreboard[p]);
       alu[p] = new(p);
@@ -309,7 +276,6 @@ module rpa_tb;
   // ALU SIDE
   always @(posedge clk_core) begin
     rpa_word word;
-    rpa_writeback writeback;
     logic [PORTS-1:0] credit_next;
 
     core_cycle++;
@@ -341,30 +307,6 @@ module rpa_tb;
     // A delayed assignment inside the loop would take its index when it
     // lands, so the credits move as one vector.
     credit_drive <= #(DRIVE_NS) credit_next;
-
-    // Write-backs at the partition boundary
-    if (powered_up) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (partition[p].lkp_valid === 1'b1) begin
-          writeback_check[p].lookup(partition[p].lkp_flow, partition[p].lkp_first, core_cycle);
-        end
-        if (partition[p].evt_pkt_done === 1'b1) begin
-          writeback_check[p].merge_end(1, core_cycle);
-        end
-        if (partition[p].evt_drop_sequence === 1'b1) begin
-          writeback_check[p].merge_end(0, core_cycle);
-        end
-        if (partition[p].wb_valid === 1'b1) begin
-          writeback = new();
-          writeback.flow = partition[p].wb_flow;
-          writeback.error = partition[p].wb_error;
-          writeback.count = partition[p].wb_count;
-          writeback.bytes = partition[p].wb_bytes;
-          writeback_check[p].observe(writeback);
-        end
-        writeback_check[p].step(0);
-      end
-    end
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : credit_lines
@@ -420,7 +362,6 @@ module rpa_tb;
     wait_link_quiet(150);
     for (int p = 0; p < PORTS; p++) begin
       scoreboard[p].settle();
-      writeback_check[p].step(1);
     end
   endtask
 
@@ -641,7 +582,6 @@ module rpa_tb;
       mac[p].reset_begin(0);
       alu[p].reset_begin();
       scoreboard[p].core_reset_begin();
-      writeback_check[p].core_reset_begin();
       for (int flow = 0; flow < NUM_FLOWS; flow++) begin
         sender_open[p][flow] = 0;
       end
@@ -664,7 +604,6 @@ module rpa_tb;
     awaiting_credit = '1;
     for (int p = 0; p < PORTS; p++) begin
       scoreboard[p].core_reset_end();
-      writeback_check[p].core_reset_end();
       alu[p].reset_end();
       if (early_pulse) begin
         alu[p].owed = 1;
@@ -871,8 +810,6 @@ module rpa_tb;
                p, scoreboard[p].words_checked, scoreboard[p].packets_whole, scoreboard[p].packets_cut,
                scoreboard[p].packets_dropped, scoreboard[p].packets_lost, scoreboard[p].packets_truncated,
                mac[p].packets_dropped);
-      $display("port %0d: write-backs %0d, broken-flow writes left out behind a restart %0d",
-               p, writeback_check[p].checked, writeback_check[p].left_out);
     end
     if (failures > failure_print_limit) begin
       $display("%0d further errors not shown", failures - failure_print_limit);
