@@ -52,6 +52,48 @@ Faults on the way
   lists, and failed on the spare flops, which stay off the chains. It now
   leaves them out.
 
+Pins and the top's clusters
+---------------------------
+
+The top's first build with spares moved some of its ALU, APB, reset and
+scan pins within their stretches (``alu1_*`` from 104.40 to 104.32 um,
+``apb_*`` from 67.55 to 68.41 um at their first pin), because pin placement
+follows the netlist. A chip that has wired to release 1.0 would have to wire
+again, so the east and west pins now take their places from
+``flow/rpa_top_pins.txt``, which ``flow/pin_places.py`` wrote from 1.0's
+final DEF. The pin map of run 26 equals 1.0's. The 561 M6 pins on the east
+edge reach 1 nm further into the block (454.718 against 454.719 um), because
+the router places a pin about its centre on the 1 nm grid.
+
+With the pins kept, the project's clock-tree check read 601.5 ps as the
+worst ``clk_core`` insertion at SS, on a link register of the east column
+(``u_edge2.alu_data[68]``), over the 600 ps limit.
+
+.. code-block:: text
+
+   cts: cluster column, 1162 registers at 501.4 ps against 495.1 ps, 1 delay stages
+   clock: worst insertion 601.5 ps at u_edge2.alu_data[68]$_DFF_P_/CLK, clk_core tree on clk_core at ss, rpa_top
+
+Four of the five clusters had taken a delay stage that overshot their target,
+the partitions' mean register arrival, by 4.6 to 6.3 ps. The old rule kept a
+stage whenever it overshot by less than the gap it closed. The insertion
+limit leaves a few ps while the skew across the levels has tens of ps to
+spare, so a stage that would pass the target is now taken out. Those four
+clusters then end 9.5 to 11.3 ps early, cluster 3, which took no stage, ends
+2.3 ps late, and the derated worst insertion is 591.5 ps (8.5 ps under the
+limit) with 63.5 ps of skew across the levels.
+
+.. code-block:: text
+
+   cts: cluster column, 1162 registers at 485.6 ps against 495.1 ps, 0 delay stages
+   clock: worst insertion 591.5 ps at u_cluster0.u_link_out.stage_data[252]$_DFF_P_/CLK, clk_core tree on clk_core at ss, rpa_top
+
+The slew ECO of this layout listed 72 pins on 5 nets over 288 ps. It
+resized four drivers and kept one hold delay cell, whose output port
+``alu3_offset[10]`` reads 319.4 ps against the 320 ps limit, since the kit
+has no stronger cell of its family. The ECO first stopped on that delay cell
+and on the port in its listing, and both cases are now handled.
+
 Before and after
 ----------------
 
@@ -82,32 +124,30 @@ the spares in run 26, and the hold share divides by that area.
      - 4.69% of 5361.6 um2
    * - top setup WNS at SS
      - 94.8 ps
-     - 88.7 ps
+     - 124.1 ps
    * - top hold WNS at FF
      - 10.4 ps
-     - 10.4 ps
+     - 11.0 ps
    * - top ``clk_core`` insertion at SS, flow
-     - 548.7 ps
-     - 557.1 ps
+     - 482.6 to 548.7 ps
+     - 485.8 to 549.3 ps
    * - worst ``clk_core`` insertion, derated check
      - 592.2 ps
-     - 598.9 ps
+     - 591.5 ps
    * - top hold cells
      - 4.50% of 5560.5 um2
-     - 4.59% of 5590.6 um2
+     - 4.69% of 5558.1 um2
 
-The spares took 6.7 ps of the 7.8 ps that release 1.0 left under the 600 ps
-insertion limit. The spare flops are not the late sinks. In the partition
-the latest is a register of the header parser at 192.2 ps, while the spare
-flops arrive between 176.6 and 186.6 ps. The partition's tree came out 6.5 ps
-later at its latest register with 56 more sinks and a changed placement, and
-the top aims its own clusters at the partition's mean, which rose by 4.7 ps.
-The worst register is now one of the east column's link registers
-(``u_edge2.alu_data[177]``), 1.1 ps under the limit.
+In the partition the spare flops are not the late sinks. The latest is a
+register of the header parser at 192.2 ps, while the spare flops arrive
+between 176.6 and 186.6 ps. The partition's tree came out 6.5 ps later at its
+latest register with 56 more sinks and a changed placement, and its mean
+rose by 4.7 ps, which moves the top's cluster targets with it. Before the
+cluster rule above, that left 1.1 ps of the insertion limit with the pins
+free and none with the pins kept. With the rule, 8.5 ps are left.
 
 The top's synthesis changed with the RTL from 25,529 to 25,633 cells. The
 revision field now reaches the read logic through 8 nets from the ties in
 place of constants, and the rest of the change is synthesis taking other
 choices on the new netlist. Placement's worst path with ideal clocks moved
-from an event counter (+82.7 ps) to a flow table adder (+27.8 ps), and the
-routed top closes with +88.7 ps at SS.
+from an event counter (+82.7 ps) to a flow table adder (+27.8 ps).
