@@ -122,10 +122,10 @@ edge and from the south end of an east or west edge.
    * - ``aluP_*``
      - 287 a port
      - east
-     - M4 166, M6 121 (ports 0 and 2), M4 165, M6 122 (port 1), M4 164,
-       M6 123 (port 3)
-     - port 0 from 155.20 to 177.87, port 1 from 104.32 to 123.90, port 2
-       from 83.10 to 103.76, port 3 from 34.77 to 52.43
+     - M4 166, M6 121 (port 0), M4 163, M6 124 (port 1), M4 164, M6 123
+       (ports 2 and 3)
+     - port 0 from 155.20 to 177.87, port 1 from 104.40 to 123.61, port 2
+       from 83.79 to 103.76, port 3 from 34.77 to 52.43
    * - ``clk_core``, ``pclk``, ``scan_clk``
      - 3
      - west
@@ -134,18 +134,18 @@ edge and from the south end of an east or west edge.
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 82
      - west
-     - M4 48, M6 34
+     - M4 49, M6 33
      - from 10.14 to 106.62
    * - ``apb_*``
      - 86
      - west
-     - M4 49, M6 37
-     - from 68.41 to 77.44
+     - M4 50, M6 36
+     - from 67.55 to 74.56
    * - ``presetn``, ``rst_core_n``
      - 2
      - west
      - M4 and M6
-     - 80.22 and 103.12
+     - 79.26 and 103.12
    * - VDD, VSS
      - 42 straps each
      - whole die
@@ -695,7 +695,7 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 56
+* Spare cells stand in islands over each core, 36 in each partition and 57
   at the top (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means

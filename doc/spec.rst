@@ -1099,17 +1099,17 @@ to 2% of the level's cell area.
      - 1.38%
    * - ``rpa_top``
      - 30 (15 by 7)
-     - 56
-     - 896
-     - 108.6
-     - 1.98%
+     - 57
+     - 912
+     - 110.5
+     - 2.01%
 
 In the partition, logic stands everywhere, and the square of 15.7 um keeps
 each cell within about half the diagonal of an island (11 um), a wire of a
 few picoseconds at SS. The top's logic stands in the band under the
 partitions, the link column, the channels beside the SRAMs and the strip of
 MAC input buffers above the partitions, at 14% of the row area. A finer grid
-there would pass 2% of the cell area. The distance from every placed logic
+there would take well over 2% of the cell area. The distance from every placed logic
 cell to the nearest spare of each kind is written by the placement stage
 (``reports/spare_reach.txt``). For the placements that the release was built
 from:
@@ -1128,14 +1128,14 @@ from:
      - 9.9 to 10.6
      - 11.1 to 13.0
    * - ``rpa_top``
-     - 36,177
-     - 10.6 to 11.1
-     - 19.2 to 19.9
-     - 52.2 to 55.5
+     - 36,470
+     - 10.3 to 10.8
+     - 19.3 to 20.3
+     - 48.6 to 50.3
 
-Each figure is the range over the fourteen kinds. At the top, 11 cells lie
-more than 25 um from an island, all near the southwest corner beside the
-clock entry, where fewer than 20 cells stand in a square.
+Each figure is the range over the fourteen kinds. At the top, 10 cells lie
+more than 25 um from an island, single cells along the south edge and near
+the clock entry, in squares where fewer than 20 cells stand.
 
 The revision ties of the ID register are no spares. Their 16 cells stand on
 two rows at the read logic, in bit order (tie-high then tie-low), and are

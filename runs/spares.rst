@@ -13,16 +13,16 @@ What the stage does
 A stage of the placement script, after global placement and its repairs,
 cuts the core into squares of the level's pitch and puts one island into
 every square where at least 20 logic cells stand. The partition gets 36
-islands at 15.7 um, the top 56 at 30 um. Each island holds 16 cells and
+islands at 15.7 um, the top 57 at 30 um. Each island holds 16 cells and
 takes about 1.94 um2.
 
 .. code-block:: text
 
    place: spares, 36 islands at a pitch of 15.7 um, 540 spare cells and 36 input ties
    place: spares, 69.8 um2, 1.38% of the other cells' 5042.2 um2
-   place: spares, 56 islands at a pitch of 30.0 um, 840 spare cells and 56 input ties
-   place: spares, 108.6 um2, 1.98% of the other cells' 5486.9 um2
-   place: revision ties at (40.392, 90.180) um, 16 cells on two rows
+   place: spares, 57 islands at a pitch of 30.0 um, 855 spare cells and 57 input ties
+   place: spares, 110.5 um2, 2.01% of the other cells' 5496.3 um2
+   place: revision ties at (42.174, 90.180) um, 16 cells on two rows
 
 Faults on the way
 -----------------
