@@ -38,6 +38,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+[[extra_bench]]
+top = "rpa_port_tb"
+files = ["tb/rpa_port_tb.sv"]
+plusargs = [
+  "+seed=1 +packets=3000",
+  "+seed=2 +packets=3000 +flows=2 +errors=80",
+  "+seed=3 +packets=2000 +small +flows=3 +round_robin +credit_stall=20 +errors=60",
+  "+seed=4 +packets=2000 +minimum +flows=4 +round_robin +errors=0",
+  "+seed=5 +packets=2000 +small +flows=1 +errors=40",
+]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.read_gray", "u_rx_fifo.write_gray"]
