@@ -102,8 +102,8 @@ Top survivors
      - yes
    * - port 8
      - good write-back dropped behind a first-flag lookup
-     - write-back check at each partition, fails ``workload``, ``restart``,
-       ``resets``, ``reset_sweep``
+     - partition bench ``rpa_port_tb``, fails ``seed=1``, ``seed=2``,
+       ``seed=5``
      - yes
    * - port 15
      - lookup one cycle later when it is not ready
@@ -202,30 +202,14 @@ starts (``+verilator+rand+reset+2``, seeds 1 and 2).
 Write-backs at each partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench reads ``wb_valid``, ``wb_error``, ``wb_flow``, ``wb_count`` and
-``wb_bytes`` of ``u_port0`` to ``u_port3`` by port name and compares them
-with the reference model. The model now predicts one write-back for each
-packet whose merge completes, in packet order.
-
-* A whole packet writes back its flow, its leftover count (0 after the last
-  flag) and the leftover bytes in the lanes below the count. Lanes from the
-  count up are not compared.
-* A packet with a length mismatch sends a broken-flow write of its flow
-  (``wb_error`` high). Its count and bytes are ignored by the cluster and
-  not compared.
-* The broken-flow write is left out when a younger first-flag lookup of the
-  same flow has left the partition, the packet's end cycle included.
-* The order is checked, the cycle of each write-back is not.
-
-To tell which lookups are younger, the bench follows each ``lkp_valid`` to
-the packet's end at the merge (``evt_pkt_done`` or ``evt_drop_sequence``).
-Lookups end in their own order, so each end belongs to the oldest lookup in
-flight, and the lookups still in flight are the younger ones. As for the
-ALU words, the packets around a core reset are not compared.
-
-The references also resolve when the partitions are netlists. We checked
-this with the simulator's lint on the bench with the partition synthesized
-from this branch in all four instances. The bench was not run on gates.
+This check has been removed again (f64b1b3). It read ``wb_valid``,
+``wb_error``, ``wb_flow``, ``wb_count`` and ``wb_bytes`` of ``u_port0`` to
+``u_port3``, which lie inside dut. Sign-off's bench rules do not allow that,
+so its design check failed (bench/inside), and the activity build could not
+find the signals either. ``tb/rpa_tb.sv`` no longer looks at the
+write-backs, and survivor 8 passes its twelve runs again. The write-backs are
+now checked at the partition's own ports by a separate bench (see Partition
+bench for the write-backs).
 
 ALU link through a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,28 +232,11 @@ Survivor runs
 ~~~~~~~~~~~~~
 
 Each survivor was applied to a copy of the RTL under the build folder and
-the twelve runs were built and run there, as before. Survivor 8 ran with the
-bench of aeaf58f and survivor 21 with that of ccd3699, which differ only in
-how a missing write-back is reported.
-
-Survivor 8 (``end_error`` stuck at 1 in ``send``, in all four ports) fails
-``workload``, ``restart``, ``resets`` and ``reset_sweep``. In each, the
-write-back of a packet is missing when a first-flag packet of its flow
-follows closely, mostly the count-0 write-back of a last-flag packet. These
-are lines of its report, with the 62-digit byte fields shortened.
-
-.. code-block:: text
-
-   workload       FAIL (exit 0, 0s): BENCH FAIL: 11 errors in run workload
-       ERROR at 1085.000 ns: port 0: write-back flow 17 count 0 bytes 00000000...00000000 missing, the next packet's came instead
-       ERROR at 1293.000 ns: port 1: write-back flow 66 count 0 bytes 00000000...00000000 missing, the next packet's came instead
-   restart        FAIL (exit 0, 1s): BENCH FAIL: 4 errors in run restart
-       ERROR at 588.000 ns: port 0: write-back flow 80 count 16 bytes 00000000...44200d03 missing, the next packet's came instead
-       ERROR at 588.000 ns: port 1: write-back flow 80 count 16 bytes 00000000...d1b12ed6 missing, the next packet's came instead
-   resets         FAIL (exit 0, 1s): BENCH FAIL: 23 errors in run resets
-   reset_sweep    FAIL (exit 0, 1s): BENCH FAIL: 36 errors in run reset_sweep
-
-The other eight runs pass with the mutant.
+the twelve runs were built and run there, as before. Survivor 8 failed
+``workload``, ``restart``, ``resets`` and ``reset_sweep`` with the
+write-back check above (bench of aeaf58f). That check is gone, so these
+failures no longer hold for ``tb/rpa_tb.sv``. Survivor 21 ran with the bench
+of ccd3699.
 
 Survivor 21 (no reset of ``stage_valid`` and ``word_credit`` in cluster 2's
 link stage) passes all twelve runs, and a trace of every ALU word and every
@@ -300,7 +267,101 @@ Survivor 21 stays listed with this reasoning.
      - release 1.1 bench
    * - port 8
      - 12 of 12 runs pass
-     - 4 of 12 runs fail
+     - 4 of 12 runs failed with the write-back check, which was then removed
+       (not run again since)
    * - top 21
      - not simulated
      - 12 of 12 runs pass, traces unchanged, equivalent
+
+Partition bench for the write-backs
+-----------------------------------
+
+Survivor 8 changes only ``wb_valid`` of the partition, which the top bench
+cannot see without reaching inside dut. We therefore added a bench of the
+partition itself, ``tb/rpa_port_tb.sv``, registered as ``[[extra_bench]]``
+in ``signoff/rpa_port.toml``. It places ``rpa_port`` as dut with its default
+parameters (cache depth 4) and uses only its ports. It was adapted from the
+unit bench ``tests/unit/tb_port.sv`` without that bench's statistics, which
+read ``u_merge`` and ``u_lookup``, and without its depth override.
+
+* MAC frames on ``rx_clk`` (1.28 ns) in all six header shapes, with random
+  flows, formats, first and last flags, sequence slips and length
+  mismatches. ``clk_core`` takes ``+period_ns``.
+* A cycle model of the cluster's flow table and residual store answers each
+  lookup 3 cycles later. A write-back in the cycle of a lookup is seen by
+  it, and a broken-flow write sets the entry to format 3.
+* Each word comes back as a credit a few cycles later, and some runs stall
+  the credits for 20 to 60 cycles at a time.
+
+Write-backs are compared with a byte-stream reference in packet order, one
+for each accepted packet that is not dropped at the merge. A good
+write-back must carry its flow, ``wb_error`` low, its leftover count (0
+after the last flag) and the leftover bytes below the count. Lanes from the
+count up are not compared. A broken-flow write must carry its flow with
+``wb_error`` high, and its count and bytes are not compared. It must be left
+out when a younger first-flag lookup of its flow has left the partition,
+the cycle of the write-back included, and must appear otherwise. The cycle
+of a write-back is not checked, so a broken write that is left out too
+early is caught only if no such lookup leaves before the next write-back.
+The bench also checks every word (data, flow, offset, format, last, error,
+byte count), the lookup and write-back spacing, at most 4 packets in flight,
+words against credits and the event totals.
+
+Each run stops after 11 errors and ends with ``BENCH PASS`` or ``BENCH
+FAIL``. A watchdog ends a run after 100 us of simulated time. The five runs
+take 0.5 s together in our build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - write-backs
+     - broken writes left out
+     - good write-backs behind a restart
+   * - ``seed=1``
+     - 3000 packets, 6 flows
+     - 2684
+     - 2
+     - 35
+   * - ``seed=2``
+     - 3000 packets, 2 flows, 8% mismatches
+     - 2602
+     - 8
+     - 114
+   * - ``seed=3``
+     - 2000 short packets, 3 flows in turn, credit stalls
+     - 1764
+     - 0
+     - 0
+   * - ``seed=4``
+     - 2000 minimum frames, 4 flows in turn
+     - 1817
+     - 0
+     - 0
+   * - ``seed=5``
+     - 2000 short packets, 1 flow
+     - 1857
+     - 8
+     - 190
+
+The last column counts the cases that survivor 8 changes.
+
+Survivor 8 on the partition bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We applied the mutant to a copy of the RTL under the build folder
+(``rtl/writeback.sv`` line 44, ``end_error && restart_seen`` with
+``end_error`` replaced by ``1'b1``) and built the bench against it with the
+simulator. ``seed=1``, ``seed=2`` and ``seed=5`` fail, each with 11 errors,
+and ``seed=3`` and ``seed=4`` pass. These are the first lines of the
+failing runs.
+
+.. code-block:: text
+
+   seed=1: ERROR at 678.000 ns: write-back of flow 2 error 0 count 0 (lookup 38) missing, a later packet's came instead
+   seed=1: ERROR at 1859.000 ns: write-back of flow 3 error 0 count 0 (lookup 128) missing, a later packet's came instead
+   seed=2: ERROR at 395.000 ns: write-back of flow 1 error 0 count 0 (lookup 15) missing, a later packet's came instead
+   seed=5: ERROR at 47.000 ns: write-back of flow 0 error 0 count 24 (lookup 0) missing, a later packet's came instead
+   seed=5: ERROR at 47.000 ns: write-back of flow 0 error 0 count 16 (lookup 1) missing
+   BENCH FAIL: 11 errors
