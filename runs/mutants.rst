@@ -365,3 +365,43 @@ failing runs.
    seed=5: ERROR at 47.000 ns: write-back of flow 0 error 0 count 24 (lookup 0) missing, a later packet's came instead
    seed=5: ERROR at 47.000 ns: write-back of flow 0 error 0 count 16 (lookup 1) missing
    BENCH FAIL: 11 errors
+
+Sign-off run with the partition bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/rpa_port.toml --only
+lock,design,bench,coverage,mutants`` on eb6160f. It ended with ``SIGNOFF
+PARTIAL rpa_port (not signed off): 5 passed``, and the design check passed
+with the new bench. These are its lines.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 569 s
+           note: tested through a level above, as rpa_tb.dut.u_port0, rpa_tb.dut.u_port1, rpa_tb.dut.u_port2, rpa_tb.dut.u_port3
+   PASS  coverage     3 of 3 items passed, 614 s
+           note: 3 points in constant functions, or in code that constants switch off, are not counted
+           note: lines: 99.2% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.0% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 1253 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 15 (all): rtl/hdr_parse.sv:466: '~lkp_req_valid' stuck at 0, in the logic of u_hdr_parse.lookup_free
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 91 (control): rtl/lookup.sv:217: u_lookup.empty stuck at 1
+           note: survivor 95 (control): rtl/hdr_parse.sv:643: u_hdr_parse.held_sop stuck at 1
+
+The mutant items in the run's report read as follows.
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Survivor 8 is now caught, by ``rpa_port_tb`` in ``seed=5,packets=2000,
+small,flows=1,errors=40`` according to ``mutants.csv``. Survivors 15, 91
+and 95 remain. The bench check lists only the twelve runs of the top bench.
+The five partition runs were run by the coverage and mutant checks, and
+all of them passed there on the unchanged RTL. Note that an extra bench does
+not count at a release, where the partition's mutants stay at 28 of 30
+(93.3 %) from the top bench alone.
