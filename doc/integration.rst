@@ -7,10 +7,10 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-The layout figures below come from routed run 25 of both levels, the
-released layouts (*Partition: MAC hold counted from the rx_clk pin*). The
-release run rebuilt them from a clean checkout, and its hand-off manifest is
-the same, sum for sum, as the one kept under ``handoff/``. Each figure names
+The layout figures below come from routed run 26 of both levels, the
+layouts of release 1.1 (*Spare cells and the revision ties*). The release
+run rebuilt them from a clean checkout, and its hand-off manifest is the
+same, sum for sum, as the one kept under ``handoff/``. Each figure names
 its run or file. Figures that sign-off measures (slack, clock arrival, IR
 drop and power) name the sign-off that gave them.
 
@@ -93,7 +93,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 25
+.. list-table:: ``rpa_top``, final DEF of run 26
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -157,7 +157,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 25
+.. list-table:: ``rpa_port``, final DEF of run 26
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -218,9 +218,12 @@ nothing across the block on those layers.
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition of run 25 has 1,198 signal pins, 293 on the north edge and 905
+The partition of run 26 has 1,198 signal pins, 293 on the north edge and 905
 on the south edge, and routes up to M6. Every figure of both pin maps is the
-same as on runs 21 and 24.
+same as on runs 21, 24 and 25. The top's east and west pins are placed from
+the list that release 1.0's final DEF gave (``flow/rpa_top_pins.txt``), so
+its LEF pins are 1.0's, except that the 561 M6 pins of the east edge reach
+1 nm further into the block.
 
 Clocks
 ------
@@ -282,42 +285,43 @@ The figures below are those of the flow's final report of each level
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 482.6 to 548.7 ps, mean 513.4 ps
-     - 302.1 to 342.4 ps, mean 325.8 ps
+     - 485.8 to 549.3 ps, mean 520.1 ps
+     - 304.0 to 352.9 ps, mean 330.7 ps
      - 600 ps
-     - run 25
+     - run 26
    * - ``pclk`` insertion
-     - 224.0 to 229.1 ps
-     - 130.1 to 135.5 ps
+     - 206.0 to 224.7 ps
+     - 122.1 to 132.4 ps
      -
-     - run 25
+     - run 26
    * - ``clk_core`` skew across both levels
-     - 66.1 ps
-     - 40.3 ps
+     - 63.5 ps
+     - 48.9 ps
      - 100 ps
-     - run 25
+     - run 26
    * - lead of the SRAM clock pins over their cluster's registers
-     - 18.2 to 30.8 ps
-     - 10.3 to 23.7 ps
+     - 9.7 to 34.3 ps
+     - 10.0 to 26.7 ps
      - 0 to 40 ps
-     - run 25
+     - run 26
    * - ``clk_core`` insertion behind the partition pin
-     - 173.1 to 185.7 ps, mean 178.1 ps
-     - 100.2 to 110.8 ps, mean 104.5 ps
+     - 174.9 to 192.2 ps, mean 182.8 ps
+     - 101.1 to 112.9 ps, mean 106.6 ps
      - 220 ps, skew 80 ps
-     - run 25
+     - run 26
    * - ``rx_clk`` insertion behind the partition pin
-     - 233.0 to 245.0 ps, mean 239.5 ps
-     - 135.6 to 145.3 ps, mean 141.0 ps
+     - 233.9 to 243.0 ps, mean 239.2 ps
+     - 136.0 to 144.3 ps, mean 140.9 ps
      - skew 80 ps
-     - run 25
+     - run 26
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
-are higher. On run 25 it gives 592.2 ps as the worst ``clk_core`` insertion
-at SS (571.5 ps on ``scan_clk`` in shift mode), at an event counter of the
-top, and 66.0 ps of skew across both levels, within the limits of 600 and
-100 ps. That leaves 7.8 ps of the insertion limit.
+are higher. On run 26 it gives 591.5 ps as the worst ``clk_core`` insertion
+at SS (571.5 ps on ``scan_clk`` in shift mode), at a link register of
+cluster 0, and 63.5 ps of skew across both levels, within the limits of 600
+and 100 ps. That leaves 8.5 ps of the insertion limit. The spare flops are
+sinks of these trees and are counted in every figure here.
 
 Latency in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +334,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 25, in ps
+.. list-table:: ``rpa_port`` views of run 26, in ps
    :header-rows: 1
 
    * - corner
@@ -339,26 +343,26 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 147.9 (142.9, 155.6)
-     - 233.4 (226.9, 238.9)
-     - 137.3 / 162.9
-     - 206.0 / 258.2
+     - 153.0 (145.1, 162.4)
+     - 233.0 (227.8, 236.9)
+     - 139.9 / 169.3
+     - 206.9 / 256.1
    * - TT
-     - 112.1 (107.7, 117.9)
-     - 172.2 (166.5, 176.9)
-     - 103.9 / 122.8
-     - 152.1 / 190.5
+     - 115.4 (109.3, 122.5)
+     - 172.0 (167.0, 175.6)
+     - 105.7 / 127.2
+     - 152.7 / 188.9
    * - FF
-     - 92.3 (88.0, 98.6)
-     - 138.3 (132.9, 142.5)
-     - 85.2 / 101.7
-     - 121.9 / 153.0
+     - 94.4 (88.9, 100.8)
+     - 138.1 (133.2, 141.5)
+     - 86.1 / 104.2
+     - 122.2 / 151.8
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-147.9 ps (run 25, ``cts.log``). The view writer leaves out path exceptions
+153.0 ps (run 26, ``cts.log``). The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
 partition's own timing.
 
@@ -403,9 +407,9 @@ to the partitions. A partition counts the hold of its MAC inputs
 ``rx_clk`` pin at every corner, and pads each bit for its receive tree
 itself. The MAC data may therefore arrive at the partition's pins as early
 as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
-this rule. In the views of run 25 every hold arc from ``rx_clk`` to a MAC pin
-is negative, at worst -26.3 ps at SS, -13.4 ps at TT and -6.1 ps at FF
-(``rx_tdata[91]``), read from the ``hold_rising`` tables of
+this rule. In the views of run 26 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -32.5 ps at SS, -15.4 ps at TT and -7.1 ps at FF
+(``rx_tdata[125]``), read from the ``hold_rising`` tables of
 ``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
 partitions as views, the top counts its MAC budgets from each receive
 clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
@@ -421,11 +425,10 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 25 meets setup at SS by 46.4 ps, worst on a MAC input
-(``rx_tdata[198]`` into the receive FIFO), and hold at FF by 8.9 ps
-(sign-off in the release run). Read flat, the block of run 25 meets setup at SS by 68.8 ps,
-worst on port 3's receive FIFO, and hold at FF by 10.1 ps in both modes
-(project flat timing check). The padding on each MAC bit, about the receive
+The partition of run 26 meets setup at SS by 36.8 ps and hold at FF by
+8.4 ps (sign-off in the release run). Read flat, the block of run 26 meets
+setup at SS by 57.4 ps and hold at FF by 10.1 ps in functional mode and
+10.0 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
 tree's latency at FF, is paid for out of that setup margin.
 
 Corners and derates
@@ -525,7 +528,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 25
+6 um apart, on every M9 strap of its rail under it. On the top of run 26
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -589,7 +592,7 @@ is the chip's.
 
 The widths and pitches are the settings of the layout scripts of each level.
 The static IR-drop and power figures below are those of the sign-off in
-the release run, on run 25 of both levels, with the sustained workload's
+the release run, on run 26 of both levels, with the sustained workload's
 activity and, at the top, the bumps as sources.
 
 .. list-table::
@@ -601,14 +604,14 @@ activity and, at the top, the bumps as sources.
      - power at TT
      - source
    * - ``rpa_port``
-     - 0.27% (1.9 mV)
+     - 0.30% (2.1 mV)
      - 0.5%
-     - 13.4 mW
+     - 13.5 mW
      - sign-off, release run
    * - ``rpa_top``
-     - 1.49% (10.4 mV)
+     - 1.50% (10.5 mV)
      - 2.5%
-     - 81.2 mW
+     - 81.9 mW
      - sign-off, release run
 
 Modes and scan
@@ -642,7 +645,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 25
+.. list-table:: chain lists of run 26
    :header-rows: 1
 
    * - chains
@@ -712,7 +715,7 @@ alone, after the base layers are frozen.
 To flip revision bit B, the net of the bit is cut from the pin that drives it
 and joined to the output pin of the other cell of the pair, 0.162 um away on
 the same row. The pins are on M1, and the nets reach them through VIA12 from
-M2 (M3 and M4 further on), so the change touches M1, V1 and M2 at most. No
+M2 (M3 further on), so the change touches M1, V1 and M2 at most. No
 cell moves and no base layer changes. A new revision is then read as the new
 value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
@@ -737,21 +740,21 @@ row is listed as pending. The open points are these.
        and on ``cfg_opcode`` is seen only by the flat check. The partition
        pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
        clock runs about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF. Flat shift hold is +10.1 ps at FF.
-     - project flat timing check on run 25
+       FF. Flat shift hold is +10.0 ps at FF.
+     - project flat timing check on run 26
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       the top of run 25 that stage found 18 pins over 0.288 ns at SS, all
-       on one branch of the ``scan_en`` net (worst 0.405 ns, over the
-       0.32 ns limit itself). It resized their one driver, ``rebuffer450``,
-       from BUFx2 to BUFx4, after which no pin was over the limit. The
-       partition's stage found no pin.
-     - run 25, ``eco_slews.log`` and ``eco.log`` of each level
+       the top of run 26 that stage found 72 pins on 5 nets over 0.288 ns
+       at SS (worst 0.458 ns on a ``scan_en`` branch, over the 0.32 ns limit
+       itself). It resized four drivers to twice their drive, after which no
+       pin was over the limit. It kept one hold delay cell, which has no
+       stronger cell of its family, and which drives ``alu3_offset[10]`` at
+       0.319 ns. The partition's stage found no pin.
+     - run 26, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
-     - 25,861 cells against an estimate of 16,000, about 7,900 of them
-       inverters behind scan flops whose only output is QN
+     - 25,617 cells against an estimate of 16,000
      - synthesis
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay

@@ -1,3 +1,50 @@
+Release 1.1: make signoff from clean checkouts
+==============================================
+
+Release 1.1 was built by ``make signoff`` on a clean clone with an empty
+build folder and an empty ``HOME``, as release 1.0 was. The run, on the
+release commit 3d4a6a8, passed ``--record`` and renewed
+``runs/signoff.csv``. Commit 3561031 carries that record and the run's hold
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - first
+     - 3d4a6a8
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - 2026-12-26 04:34 to 06:34 (120 min)
+     - both levels SIGNOFF PASS, own checks passed, hold report written
+
+First run
+---------
+
+The first run built run 26 of both levels again. Its GDS of each level had
+the SHA-256 of our own build, and its hand-off manifest equalled the one
+kept under ``handoff/`` in every sum but the hold report's, which the run
+wrote after the manifest. Sign-off passed at both levels::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The partition's extra bench (``tb/rpa_port_tb.sv``) ran in its coverage and
+mutant checks. The mutants came out at 29 of 30 and 18 of 20 for the
+partition, with survivors 15, 91 and 95, and 27 of 30 and 20 of 20 for the
+top, with survivors 4, 9 and 21 (``mutants.rst``). All 14 of the project's
+own checks passed, and the hold report took the figures at 3d4a6a8::
+
+    hold report: rpa_port, 260.22 um2 of hold buffers, 4.85% of cell area
+    hold report: rpa_top, 268.24 um2 of hold buffers, 4.83% of cell area
+
+The run took 120 minutes at six sign-off threads, about 7 minutes more than
+release 1.0's, while CI ran beside it for 26 minutes. The record and hold
+report that it wrote are commit 3561031.
+
 Release 1.0: make signoff from clean checkouts
 ==============================================
 

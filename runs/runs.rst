@@ -440,6 +440,32 @@ committed when the run read it.
      - 15.0%
      - 5560.5
      - 4c2e30c
+   * - 26
+     - 2026-12-26 02:40
+     - rpa_port
+     - final
+     - 28.3
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 61.3%
+     - 5361.6
+     - 5216157
+   * - 26
+     - 2026-12-26 03:48
+     - rpa_top
+     - final
+     - 124.1
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.3%
+     - 5558.1
+     - 5216157
 
 Records:
 
@@ -475,3 +501,6 @@ the top as committed.
   run 25 of both levels bit for bit: ``release.rst``
 - The surviving mutants of the first release run and the tests that answer
   them: ``mutants.rst``
+- Spare cells, the revision ties, the top's pins kept at 1.0's places and
+  the cluster rule, run 26 of both levels: ``spares.rst``. From run 26 on,
+  cell area leaves out the spare cells, and utilization counts them.
