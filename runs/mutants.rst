@@ -405,3 +405,11 @@ The five partition runs were run by the coverage and mutant checks, and
 all of them passed there on the unchanged RTL. Note that an extra bench does
 not count at a release, where the partition's mutants stay at 28 of 30
 (93.3 %) from the top bench alone.
+
+Release 1.1 run
+~~~~~~~~~~~~~~~
+
+The recording run of release 1.1 on 3d4a6a8 (``release.rst``) gave the same
+mutant results: 29 of 30 and 18 of 20 at the partition, with survivors 15,
+91 and 95, and 27 of 30 and 20 of 20 at the top, with survivors 4, 9 and
+21.
