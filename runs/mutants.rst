@@ -409,7 +409,7 @@ not count at a release, where the partition's mutants stay at 28 of 30
 Release 1.1 run
 ~~~~~~~~~~~~~~~
 
-The recording run of release 1.1 on 3d4a6a8 (``release.rst``) gave the same
-mutant results: 29 of 30 and 18 of 20 at the partition, with survivors 15,
+Both runs of release 1.1, the recording run on 3d4a6a8 and the release run
+on 3561031 (``release.rst``), gave the same mutant results: 29 of 30 and 18 of 20 at the partition, with survivors 15,
 91 and 95, and 27 of 30 and 20 of 20 at the top, with survivors 4, 9 and
 21.

@@ -1,11 +1,13 @@
 Release 1.1: make signoff from clean checkouts
 ==============================================
 
-Release 1.1 was built by ``make signoff`` on a clean clone with an empty
-build folder and an empty ``HOME``, as release 1.0 was. The run, on the
-release commit 3d4a6a8, passed ``--record`` and renewed
+Release 1.1 was built twice by ``make signoff``, each time on a clean clone
+with an empty build folder and an empty ``HOME``, as release 1.0 was. The
+first run, on 3d4a6a8, passed ``--record`` and renewed
 ``runs/signoff.csv``. Commit 3561031 carries that record and the run's hold
-report.
+report, and the second run, on 3561031, the release commit, compared its
+figures with the record. Both runs gave run 26 of both levels again, bit for
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +22,11 @@ report.
      - ``make signoff SIGNOFF_FLAGS=--record``
      - 2026-12-26 04:34 to 06:34 (120 min)
      - both levels SIGNOFF PASS, own checks passed, hold report written
+   * - second
+     - 3561031
+     - ``make signoff SIGNOFF_THREADS=12``
+     - 2026-12-26 06:39 to 08:02 (83 min)
+     - both levels SIGNOFF PASS with the record check, own checks passed, hold report written
 
 First run
 ---------
@@ -44,6 +51,22 @@ own checks passed, and the hold report took the figures at 3d4a6a8::
 The run took 120 minutes at six sign-off threads, about 7 minutes more than
 release 1.0's, while CI ran beside it for 26 minutes. The record and hold
 report that it wrote are commit 3561031.
+
+Second run
+----------
+
+The second run gave both layouts again with the same GDS sums and passed
+sign-off at both levels, the record check included, which found every
+recorded figure within 2%::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 31 passed; not applicable: frozen, antenna, faults
+
+All 14 of the project's own checks passed again, and the hold report, now
+taken at 3561031, gave the same shares (4.85% and 4.83%). The run took 83
+minutes at twelve sign-off threads, with nothing else running beside it.
+The hold report that it wrote, and the manifest's sum for it, are the
+commits after the release commit.
 
 Release 1.0: make signoff from clean checkouts
 ==============================================
