@@ -140,6 +140,7 @@ depth-sweep: $(BUILD)/synth/depth_sweep.txt
 -include model/model.mk
 -include flow/flow.mk
 -include flow/pin_map.mk
+-include eco/r02/r02.mk
 
 # PLACED PARTITION EQUIVALENCE
 # The last netlist of the placement flow, with its scan chains stitched, is
