@@ -140,7 +140,6 @@ depth-sweep: $(BUILD)/synth/depth_sweep.txt
 -include model/model.mk
 -include flow/flow.mk
 -include flow/pin_map.mk
--include eco/r02/r02.mk
 
 # PLACED PARTITION EQUIVALENCE
 # The last netlist of the placement flow, with its scan chains stitched, is
@@ -233,6 +232,7 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 -include flow/backend.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include eco/r02/r02.mk
 
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then sign-off of the partition and of

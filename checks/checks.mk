@@ -7,7 +7,7 @@ include tools/checks.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
-CHECK_LEVELS := rpa_port rpa_top
+CHECK_LEVELS := rpa_port rpa_top rpa_top_r02
 CHECK_NAMES := clock-tree hold slvt utilization flat-timing scan four-state
 CHECK_MODES := func shift
 
@@ -37,6 +37,23 @@ CHECK_CLOCKS_rpa_top := ideal
 endif
 CHECK_BENCH_rpa_top := top
 
+# Revision 0x02 of the top is checked by the top's scripts and constraints,
+# on its own final layout, with the partition of release 1.1.
+R02_FINAL := $(LAYOUT)/rpa_top_r02
+CHECK_AS_rpa_top_r02 := rpa_top
+CHECK_NETLIST_rpa_top_r02 := $(R02_FINAL)/6_final.v
+CHECK_SPEF_rpa_top_r02 := $(R02_FINAL)/6_final.spef
+CHECK_DEF_rpa_top_r02 := $(R02_FINAL)/final.def
+CHECK_CHAINS_rpa_top_r02 := $(R02_FINAL)/final_scan_chains.txt
+CHECK_CLOCKS_rpa_top_r02 := propagated
+CHECK_BENCH_rpa_top_r02 := top
+CHECK_PARTITION_rpa_top_r02 := $(CHECK_NETLIST_rpa_port)
+CHECK_PARTITION_CHAINS_rpa_top_r02 := $(CHECK_CHAINS_rpa_port)
+CHECK_MACRO_MODELS_rpa_top_r02 := $(CHECK_MACRO_MODELS_rpa_top)
+
+# The design that a level's scripts and constraints take.
+check_design = $(or $(CHECK_AS_$(1)),$(1))
+
 # The top reads the partition as a netlist with its own chains and SPEF,
 # and the SRAMs through their simulation models.
 CHECK_PARTITION_rpa_top := $(CHECK_NETLIST_rpa_port)
@@ -48,14 +65,14 @@ CHECK_START_DEF_rpa_port := $(PORT_LAYOUT)/1_floorplan.def
 START_UTILIZATION := 54
 
 # $(call timing_environment,LEVEL,MODE,NETLIST)
-timing_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(1) CHECK_MODE="$(2)" \
+timing_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_design,$(1)) CHECK_MODE="$(2)" \
   CHECK_THREADS=$(CHECK_THREADS) CHECK_CLOCKS=$(CHECK_CLOCKS_$(1)) CHECK_NETLIST='$(3)' \
-  CHECK_SPEF='$(CHECK_SPEF_$(1))' CHECK_SDC="$(CURDIR)/constraints/$(1)/$(2).sdc" \
+  CHECK_SPEF='$(CHECK_SPEF_$(1))' CHECK_SDC="$(CURDIR)/constraints/$(call check_design,$(1))/$(2).sdc" \
   PARTITION_NETLIST='$(CHECK_NETLIST_rpa_port)' PARTITION_SPEF='$(CHECK_SPEF_rpa_port)' \
   PARTITION_SDC="$(CURDIR)/constraints/rpa_port/$(2).sdc" CHECK_OUT='$(@D)'
 
 # $(call layout_environment,LEVEL,DEF,START_UTILIZATION)
-layout_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(1) CHECK_DEF='$(2)' \
+layout_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_design,$(1)) CHECK_DEF='$(2)' \
   CHECK_START_UTILIZATION='$(3)' PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef' CHECK_OUT='$(@D)'
 
 # The lines that each check prints about its figures.
@@ -82,7 +99,7 @@ $(CHECKS)/%/clock-tree.status: FORCE
 # mode, and the layout's check then assigns it a class and a corner.
 $(CHECKS)/%/hold.status: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(@D)/hold_$*.tsv $(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$*_$(mode).tsv)
+	@rm -f $(@D)/hold_$(call check_design,$*).tsv $(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$(call check_design,$*)_$(mode).tsv)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 	  $(call timing_environment,$*,$$mode,$(CHECK_NETLIST_$*)) \
@@ -90,7 +107,7 @@ $(CHECKS)/%/hold.status: FORCE
 	  grep -E $(CHECK_LINES) $(@D)/hold-paths-$$mode.log; \
 	done; \
 	$(call layout_environment,$*,$(CHECK_DEF_$*),) \
-	  HOLD_PATHS='$(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$*_$(mode).tsv)' \
+	  HOLD_PATHS='$(foreach mode,$(CHECK_MODES),$(@D)/hold_paths_$(call check_design,$*)_$(mode).tsv)' \
 	  $(call router_check,checks/hold_buffers.tcl,$(@D)/hold.log) || status=1; \
 	grep -E $(CHECK_LINES) $(@D)/hold.log; \
 	echo $$status > $@
@@ -98,7 +115,7 @@ $(CHECKS)/%/hold.status: FORCE
 # SLVT SHARE
 $(CHECKS)/%/slvt.status: FORCE
 	@mkdir -p $(@D)
-	@tclsh checks/slvt_share.tcl $(CHECK_DEF_$*) $(if $(filter rpa_top,$*),$(CHECK_DEF_rpa_port)) > $(@D)/slvt.log 2>&1; \
+	@tclsh checks/slvt_share.tcl $(CHECK_DEF_$*) $(if $(filter rpa_top,$(call check_design,$*)),$(CHECK_DEF_rpa_port)) > $(@D)/slvt.log 2>&1; \
 	echo $$? > $@; \
 	cat $(@D)/slvt.log
 
@@ -196,10 +213,13 @@ checks: $(foreach level,$(CHECK_FINAL_LEVELS),$(foreach check,$(CHECK_NAMES),$(C
 # tree with uncommitted changes unless HOLD_REPORT_DRAFT=1 asks for a draft.
 HOLD_REPORT_DRAFT ?= 0
 
+# Revision 0x02 has a report of its own, beside the partition's figures.
 hold-report: $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold.status)
 	@test "$(TOP_STAGE)" = 6_final || { echo "hold-report: the report takes final layouts only"; exit 1; }
 	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
-	  $(foreach level,$(CHECK_LEVELS),$(CHECKS)/$(level)/hold_$(level).tsv)
+	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top/hold_rpa_top.tsv
+	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report_r02.rst $(BUILD) \
+	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top_r02/hold_rpa_top.tsv
 
 # BAD INPUTS
 # Every check must fail on its case of tests/cases, for the reason that the

@@ -18,3 +18,70 @@ r02-source:
 	@rsync -rc --delete $(R02)/src.new/ $(R02_SRC)/
 	@rm -rf $(R02)/src.new
 	@echo "r02: sources in $(R02_SRC)"
+
+# REVISION SYNTHESIS
+# The revision's RTL through the top's synthesis, with the same settings. Its
+# netlist is what the revised layout is proved against.
+R02_SYNTH := $(BUILD)/synth/rpa_top_r02
+R02_RTL := $(addprefix build/r02/src/,$(SYNTH_RTL))
+
+$(R02_SYNTH)/inputs.sha: r02-source FORCE
+	@$(call content_stamp,$(R02_RTL) $(wildcard constraints/rpa_top/*.sdc) $(SYNTH_SCRIPTS) $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_SETTINGS))
+
+$(R02_SYNTH)/synth.v: $(R02_SYNTH)/inputs.sha
+	$(call synthesize,rpa_top,$(TOP_SDC),$(R02_SYNTH),rpa_port,$(R02_RTL))
+
+.PHONY: synth-r02
+
+synth-r02: $(R02_SYNTH)/synth.v
+
+# REVISION LAYOUT
+# The change is made on the top's final database of release 1.1: spares
+# rewired and revision bits flipped by query, the touched nets routed in a
+# scratch copy on the change's layers alone, their wiring spliced into the
+# patched DEF, and that DEF finished by the base's finishing stage.
+R02_LAYOUT := $(LAYOUT)/rpa_top_r02
+R02_REVISION := 2
+R02_LAYERS := M2-M3
+R02_HOP_UM := 100
+R02_BACKEND_ENV := $(TOP_BACKEND_ENV) BASE_DB='$(TOP_LAYOUT)/6_final.odb' REVISION='$(R02_REVISION)' \
+  ECO_LAYERS='$(R02_LAYERS)' ECO_HOP_UM='$(R02_HOP_UM)' ECO_DEF='$(R02_LAYOUT)/eco_spliced.def'
+R02_SCRIPTS := eco/r02/eco.tcl eco/r02/eco_nets.tcl eco/r02/splice_def.py eco/r02/load.tcl eco/r02/r02.mk
+
+# $(call r02_stage,SCRIPT,LOG,ENVIRONMENT) runs SCRIPT for the revision in the
+# router, with its results under the revision's layout folder.
+define r02_stage
+	@mkdir -p $(R02_LAYOUT)
+	@start=$$(date +%s); \
+	LEVEL=rpa_top RESULTS='$(R02_LAYOUT)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(BACKEND_THREADS)' \
+	BACKEND_HOOKS='$(abspath $(BACKEND_HOOKS))' $(R02_BACKEND_ENV) $(3) \
+	  $(PNR_TOOL) -no_splash -threads $(BACKEND_THREADS) -exit $(1) > $(R02_LAYOUT)/$(2).log 2>&1; \
+	status=$$?; \
+	grep -E '^[a-z_0-9]+: ' $(R02_LAYOUT)/$(2).log | grep -v -E '^(read|wrote|generated-by):'; \
+	echo "$(2) of rpa_top_r02: $$(( $$(date +%s) - start )) s, log $(R02_LAYOUT)/$(2).log"; \
+	if [ $$status -ne 0 ]; then \
+	  grep -E '^(\[ERROR|Error)' $(R02_LAYOUT)/$(2).log | tail -n 20; \
+	  echo "$(2) of rpa_top_r02 failed"; exit 1; \
+	fi
+endef
+
+$(R02_LAYOUT)/eco.sha: $(TOP_LAYOUT)/6_final.odb FORCE
+	@$(call content_stamp,$(TOP_LAYOUT)/6_final.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) $(R02_SCRIPTS) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS) $(R02_REVISION) $(R02_LAYERS) $(R02_HOP_UM))
+
+$(R02_LAYOUT)/5_eco.odb: $(R02_LAYOUT)/eco.sha
+	$(call r02_stage,eco/r02/eco.tcl,eco)
+	python3 eco/r02/splice_def.py --patched $(R02_LAYOUT)/eco_patched.def --routed $(R02_LAYOUT)/eco_routed.def \
+	  --nets $(R02_LAYOUT)/eco_r02_nets.txt --tech-vias $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --out $(R02_LAYOUT)/eco_spliced.def
+	@python3 eco/r02/same_cells.py $(TOP_LAYOUT)/final.def $(R02_LAYOUT)/eco_spliced.def
+	$(call r02_stage,eco/r02/load.tcl,load)
+
+$(R02_LAYOUT)/6_final.odb $(R02_LAYOUT)/final.def $(R02_LAYOUT)/final.gds &: $(R02_LAYOUT)/5_eco.odb
+	$(call r02_stage,flow/finish.tcl,finish,FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')
+	$(call r02_stage,flow/finish.tcl,finish_shift,FINISH_STEP=shift)
+
+.PHONY: eco-r02 finish-r02
+
+eco-r02: $(R02_LAYOUT)/5_eco.odb
+
+finish-r02: $(R02_LAYOUT)/final.gds
