@@ -16,10 +16,14 @@ synth = "build/synth/rpa_top_r02/synth.v"
 def = "build/layout/rpa_top_r02/final.def"
 gds = "build/layout/rpa_top_r02/final.gds"
 
+# The change is drawn on M1, V1, M2, V2 and M3 alone: V1 with its M1 landing
+# reaches the spare and register pins, and M2 and M3 carry the wires. Every
+# layer above them is held as release 1.1 left it.
 [frozen]
 start = "build/layout/rpa_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "revision 0x02 rewires spare cells and flips two revision bits in metal: M1 and V1 for pin access, M2 and M3 with V2 for the wires, so five masks change and the rest stay"
 
 [[mode]]
 name = "func"
@@ -130,3 +134,7 @@ from = ["scan_in"]
 to = ["u_port*.scan_in"]
 modes = ["func"]
 reason = "scan inputs, which reach only scan inputs of flops that no flop selects while scan_en is 0"
+
+[[rebuilt]]
+committed = "handoff/rpa_top_r02/*.sdc"
+built = "build/handoff/rpa_top_r02/*.sdc"

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
     dict lappend islands $island $kind [$inst getName]
   }
 }
+
 puts "eco_r02: [dict size $islands] spare islands"
 
 proc free_spare {island kind} {
@@ -54,6 +55,13 @@ proc take_spare {island name} {
     }
   }
   dict set islands $island $left
+}
+
+# Spares that a trial left without room for their wires are passed over.
+foreach name $::env(ECO_PASS_OVER) {
+  regexp {^spare_(\d+)_} $name -> island
+  take_spare $island $name
+  puts "eco_r02: $name passed over"
 }
 
 # The island nearest a cell that still has a free spare of one of the kinds,
@@ -117,12 +125,18 @@ proc repeaters {from to hop} {
   return $chain
 }
 
-# Takes a spare gate off its island's tie.
+# Takes a spare gate off its island's tie, and notes each input's box, where
+# the tie's wiring must let go of it.
+set untied {}
 proc untie {inst} {
+  global untied
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      [$iterm getNet] setDoNotTouch 0
+      set net [$iterm getNet]
+      set box [$iterm getBBox]
+      lappend untied [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $net setDoNotTouch 0
       $iterm disconnect
     }
   }
@@ -137,10 +151,17 @@ proc untie {inst} {
 # spare buffers carry it over, one every hop at most.
 set hop $::env(ECO_HOP_UM)
 set touched {}
-puts $listing [format "%-5s %-50s %-12s %-12s %-12s %s" port register next_state reset event spares]
+# The port with the longest way from its event register to its flag takes
+# its spares first, since its path has the least time to spare.
+set order {}
 foreach port $ports {
   set flag [unique_inst $block "u_cluster${port}.u_event_counters.flag_length_error*"]
   set event [unique_inst $block "u_cluster${port}.u_event_counters.event_seen\\\[6\\\]*"]
+  lappend order [list $port $flag $event [inst_distance $flag $event]]
+}
+puts $listing [format "%-5s %-50s %-12s %-12s %-12s %s" port register next_state reset event spares]
+foreach entry [lsort -real -decreasing -index 3 $order] {
+  lassign $entry port flag event
   set d_pin [$flag findITerm D]
   set next_state [$d_pin getNet]
   set driver [net_driver $next_state]
@@ -167,7 +188,6 @@ foreach port $ports {
   set drop_short_n [tap_net [[$event findITerm QN] getNet] $inverter]
 
   foreach spare [concat [list $inverter $gate] $chain] {
-    lappend touched [$block findNet [regsub {^(spare_\d+)_.*$} [$spare getName] {\1_tie}]]
     untie $spare
   }
   foreach net [list $next_state $reset $drop_short_n] {
@@ -203,10 +223,8 @@ foreach port $ports {
 }
 
 # REVISION FIELD
-# A bit is flipped by handing its routed net from one tie cell to the other,
-# beside it. The net keeps its wiring, so the router only moves its end at the
-# tie pair.
-set kept {}
+# A bit is flipped by handing its net from one tie cell to the other, beside
+# it.
 puts $listing "\nbit old new net"
 for {set bit 0} {$bit < 8} {incr bit} {
   set high [[unique_inst $block "u_apb_regs.u_revision.gen_bit\\\[$bit\\\].u_high"] findITerm H]
@@ -235,59 +253,48 @@ for {set bit 0} {$bit < 8} {incr bit} {
   $new_pin connect $loaded
   $old_pin connect $unloaded
   lappend touched $loaded $unloaded
-  lappend kept $loaded
   puts $listing "$bit $old $new [$loaded getName]"
 }
 close $listing
 
-# UNROUTE
-set touched [lsort -unique $touched]
-foreach net $touched {
-  $net setDoNotTouch 0
-  if {$net ni $kept && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# SPARES LEFT
+# Each island's free cells after the change, for the next revision.
+set file [open $reports/spares_r02.txt w]
+puts $file [format "%-6s %8s %8s  %s" island x_um y_um free]
+foreach island [lsort -integer [dict keys $islands]] {
+  lassign [inst_centre [$block findInst spare_${island}_tielox1_0]] x y
+  set kinds {}
+  foreach {kind name} [dict get $islands $island] {
+    lappend kinds $kind
   }
+  puts $file [format "%-6s %8.1f %8.1f  %s" $island [um $x] [um $y] [join [lsort $kinds] { }]]
 }
+close $file
+
+# OUTPUT
+# The touched nets are routed afresh in a scratch session. The islands' tie
+# nets keep their wiring, less the branches to the untied inputs.
+set touched [lsort -unique $touched]
 set names {}
 foreach net $touched {
+  $net setDoNotTouch 0
   lappend names [$net getName]
 }
 set file [open $results/eco_r02_nets.txt w]
 puts $file [join $names \n]
 close $file
-puts "eco_r02: [llength $touched] nets to route: [join $names {, }]"
-write_db $results/eco_patched.odb
+set file [open $results/eco_r02_untied.txt w]
+set tie_nets {}
+foreach pin $untied {
+  puts $file "cut [join $pin { }]"
+  lappend tie_nets [lindex $pin 0]
+}
+foreach name [lsort -unique $tie_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    puts $file "keep $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $file
+puts "eco_r02: [llength $touched] nets to route, [llength $untied] spare inputs untied"
 write_def $results/eco_patched.def
-
-# SCRATCH ROUTING
-# Every other net is set special and keeps only its wiring near the change,
-# so that the router draws the touched nets alone and on the low layers.
-set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-set windows {}
-foreach net $touched {
-  set box [net_pin_box $net]
-  if {$box ne ""} {
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  }
-}
-set held [hold_wiring $block $touched $windows]
-puts "eco_r02: $held shapes of other nets held in [llength $windows] windows"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && $net ni $touched && ![$net isSpecial]} {
-    $net setSpecial
-  }
-}
-
-set_routing_layers -signal $::env(ECO_LAYERS)
-global_route -verbose
-lassign [split $::env(ECO_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco_r02_route_drc.rpt \
-  -verbose 1
-set markers [touched_markers $reports/eco_r02_route_drc.rpt $names]
-puts "eco_r02: $markers router markers on the touched nets"
-set outside [wiring_outside $touched $windows]
-if {$outside > 0} {
-  error "eco_r02: $outside wire shapes outside the windows"
-}
-write_def $results/eco_routed.def
