@@ -47,9 +47,9 @@ CHECK_DEF_rpa_top_r02 := $(R02_FINAL)/final.def
 CHECK_CHAINS_rpa_top_r02 := $(R02_FINAL)/final_scan_chains.txt
 CHECK_CLOCKS_rpa_top_r02 := propagated
 CHECK_BENCH_rpa_top_r02 := top
-CHECK_PARTITION_rpa_top_r02 := $(CHECK_NETLIST_rpa_port)
-CHECK_PARTITION_CHAINS_rpa_top_r02 := $(CHECK_CHAINS_rpa_port)
-CHECK_MACRO_MODELS_rpa_top_r02 := $(CHECK_MACRO_MODELS_rpa_top)
+CHECK_PARTITION_rpa_top_r02 = $(CHECK_NETLIST_rpa_port)
+CHECK_PARTITION_CHAINS_rpa_top_r02 = $(CHECK_CHAINS_rpa_port)
+CHECK_MACRO_MODELS_rpa_top_r02 = $(CHECK_MACRO_MODELS_rpa_top)
 
 # The design that a level's scripts and constraints take.
 check_design = $(or $(CHECK_AS_$(1)),$(1))

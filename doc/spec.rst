@@ -1141,6 +1141,61 @@ The revision ties of the ID register are no spares. Their 16 cells stand on
 two rows at the read logic, in bit order (tie-high then tie-low), and are
 fixed there at placement.
 
+Spares of revision 0x02
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 0x02 of the top (*Dennisonite-RPA interface*, section Interrupts)
+lets each ``DROP_SHORT`` event set its port's length-error flag. It is made
+on the routed top of release 1.1 with spares alone. The flag's next state
+is ``reset & ((flag & !clear) | length_error)``, one AO32 beside the flag.
+The revision ORs ``reset & drop_short`` into it with a spare AO22, whose two
+B inputs both take the old next state. The four flags stand together beside
+the APB register file, at x = 80 um, while each port's ``event_seen[6]``
+register stands in its cluster, 20 to 320 um away. A spare inverter in the
+island nearest that register turns its QN into ``drop_short``, and spare
+buffers carry it to the AO22, each within 100 um of the last, so that no
+stage drives more than about 25 fF. The change's script picks the spares by
+distance: the AO22 in the island nearest the flag, the inverter in the island
+nearest the event register, and each buffer in the island nearest the AO22
+among those within 100 um. The port with the longest way chooses first,
+because its path has the least slack. ``spare_11_ao22x1_0`` is passed over,
+because on the first trial the register file's reset wiring left its pins no
+room (three router markers on M2). The reset and ``drop_short`` are taken
+from the copy of each net, among its buffered copies, whose wiring stays on
+M1 to M3, so that rerouting it changes no higher layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - event to flag (um)
+     - inverter
+     - buffers
+     - AO22
+   * - 3
+     - 323
+     - ``spare_48_invx2_0``
+     - ``spare_37_bufx3_0``, ``spare_29_bufx3_0``, ``spare_19_bufx3_0``
+     - ``spare_8_ao22x1_0``
+   * - 2
+     - 204
+     - ``spare_33_invx2_0``
+     - ``spare_22_bufx3_0``, ``spare_11_bufx3_0``
+     - ``spare_9_ao22x1_0``
+   * - 1
+     - 119
+     - ``spare_23_invx2_0``
+     -
+     - ``spare_12_ao22x1_0``
+   * - 0
+     - 22
+     - ``spare_9_invx2_0``
+     -
+     - ``spare_5_ao22x1_0``
+
+The revision's layout stage writes this choice to ``reports/eco_r02.txt`` and
+every island's free spares to ``reports/spares_r02.txt``.
+
 Sizes and margins
 -----------------
 

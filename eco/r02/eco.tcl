@@ -128,14 +128,17 @@ proc repeaters {from to hop} {
 # Takes a spare gate off its island's tie, and notes each input's box, where
 # the tie's wiring must let go of it.
 set untied {}
+set untied_inputs 0
 proc untie {inst} {
-  global untied
+  global untied untied_inputs
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
-      set box [$iterm getBBox]
-      lappend untied [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr untied_inputs
+      foreach shape [pin_shapes $iterm] {
+        lappend untied [concat [list [$net getName]] $shape]
+      }
       $net setDoNotTouch 0
       $iterm disconnect
     }
@@ -148,7 +151,10 @@ proc untie {inst} {
 # state and reset & drop_short meet in a spare AO22 beside the flag register.
 # The flags sit together at the register file, far from the clusters, so a
 # spare inverter beside the event register turns its QN into drop_short and
-# spare buffers carry it over, one every hop at most.
+# spare buffers carry it over, one every hop at most. Every copy of the reset
+# near the flags is wired on M4 or higher, so the reset is taken from the
+# nearest copy on the low layers, at its cell nearest the AO22, and carried
+# over by spare buffers in the same way.
 set hop $::env(ECO_HOP_UM)
 set touched {}
 # The port with the longest way from its event register to its flag takes
@@ -159,9 +165,9 @@ foreach port $ports {
   set event [unique_inst $block "u_cluster${port}.u_event_counters.event_seen\\\[6\\\]*"]
   lappend order [list $port $flag $event [inst_distance $flag $event]]
 }
-puts $listing [format "%-5s %-50s %-12s %-12s %-12s %s" port register next_state reset event spares]
+puts $listing [format "%-5s %-50s %8s %-12s %-12s %-12s %s" port register way_um next_state reset event spares]
 foreach entry [lsort -real -decreasing -index 3 $order] {
-  lassign $entry port flag event
+  lassign $entry port flag event way
   set d_pin [$flag findITerm D]
   set next_state [$d_pin getNet]
   set driver [net_driver $next_state]
@@ -184,10 +190,14 @@ foreach entry [lsort -real -decreasing -index 3 $order] {
 
   # Tap nets: the copy of each signal whose wiring stays on the low layers,
   # nearest the spares.
-  set reset [tap_net $a1 $gate]
+  lassign [tap_point $a1 $gate] reset reset_cell
+  lassign [nearest_island $reset_cell {bufx3 bufx2}] island name
+  take_spare $island $name
+  set reset_buffer [$block findInst $name]
+  set reset_chain [concat [list $reset_buffer] [repeaters $reset_buffer $gate $hop]]
   set drop_short_n [tap_net [[$event findITerm QN] getNet] $inverter]
 
-  foreach spare [concat [list $inverter $gate] $chain] {
+  foreach spare [concat [list $inverter $gate] $chain $reset_chain] {
     untie $spare
   }
   foreach net [list $next_state $reset $drop_short_n] {
@@ -205,8 +215,16 @@ foreach entry [lsort -real -decreasing -index 3 $order] {
     lappend touched $net
   }
   set new_state [odb::dbNet_create $block eco_r02_length_error_next_$port]
+  set reset_copy $reset
+  set stage 0
+  foreach buffer $reset_chain {
+    [$buffer findITerm A] connect $reset_copy
+    set reset_copy [odb::dbNet_create $block eco_r02_reset_${port}_[incr stage]]
+    [$buffer findITerm Y] connect $reset_copy
+    lappend touched $reset_copy
+  }
   [$gate findITerm A1] connect $net
-  [$gate findITerm A2] connect $reset
+  [$gate findITerm A2] connect $reset_copy
   [$gate findITerm B1] connect $next_state
   [$gate findITerm B2] connect $next_state
   [$gate findITerm Y] connect $new_state
@@ -215,10 +233,10 @@ foreach entry [lsort -real -decreasing -index 3 $order] {
 
   lappend touched $next_state $new_state $drop_short_n $reset
   set names {}
-  foreach spare [concat [list $inverter] $chain [list $gate]] {
+  foreach spare [concat [list $inverter] $chain [list $gate] $reset_chain] {
     lappend names [$spare getName]
   }
-  puts $listing [format "%-5s %-50s %-12s %-12s %-12s %s" $port [$flag getName] [$next_state getName] [$reset getName] \
+  puts $listing [format "%-5s %-50s %8.1f %-12s %-12s %-12s %s" $port [$flag getName] $way [$next_state getName] [$reset getName] \
     [$drop_short_n getName] [join $names { }]]
 }
 
@@ -267,6 +285,11 @@ foreach island [lsort -integer [dict keys $islands]] {
   foreach {kind name} [dict get $islands $island] {
     lappend kinds $kind
   }
+  foreach name $::env(ECO_PASS_OVER) {
+    if {[regexp "^spare_${island}_(\[a-z0-9\]+)_\\d+\$" $name -> kind]} {
+      lappend kinds $kind
+    }
+  }
   puts $file [format "%-6s %8.1f %8.1f  %s" $island [um $x] [um $y] [join [lsort $kinds] { }]]
 }
 close $file
@@ -291,10 +314,12 @@ foreach pin $untied {
 }
 foreach name [lsort -unique $tie_nets] {
   foreach iterm [[$block findNet $name] getITerms] {
-    set box [$iterm getBBox]
-    puts $file "keep $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    foreach shape [pin_shapes $iterm] {
+      puts $file "keep $name [join $shape { }]"
+    }
   }
 }
 close $file
-puts "eco_r02: [llength $touched] nets to route, [llength $untied] spare inputs untied"
+puts "eco_r02: [llength $touched] nets to route, $untied_inputs spare inputs untied"
+write_db $results/eco_patched.odb
 write_def $results/eco_patched.def

@@ -34,6 +34,38 @@ proc inst_distance {first second} {
   return [um [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
 }
 
+# PIN SHAPES
+# An instance pin's shapes as {layer x0 y0 x1 y1}, placed by the instance's
+# flip. Row cells are placed without rotation.
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set origin [$inst getBBox]
+  set x [$origin xMin]
+  set y [$origin yMin]
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch -- $orient {
+        R0 {}
+        MX {lassign [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] x0 y0 x1 y1}
+        MY {lassign [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] x0 y0 x1 y1}
+        R180 {lassign [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] x0 y0 x1 y1}
+        default {error "eco_r02: [$inst getName] has orientation $orient"}
+      }
+      lappend shapes [list [[$box getTechLayer] getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $shapes
+}
+
 # LAYERS
 proc top_level_of {layer_name} {
   return [[[[ord::get_db] getTech] findLayer $layer_name] getRoutingLevel]
@@ -87,7 +119,8 @@ proc net_top_level {net} {
 
 # TAPS
 # Nets that carry the same value through buffers: up to the first gate that
-# is not a buffer, then every buffered branch below it.
+# is not a buffer, then every buffered branch below it. Nets of the change
+# itself are left out.
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -105,7 +138,9 @@ proc buffer_tree {net} {
   while {[llength $front] > 0} {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
-    lappend tree $net
+    if {![string match eco_r02_* [$net getName]]} {
+      lappend tree $net
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [is_buffer $inst]} {
@@ -117,11 +152,17 @@ proc buffer_tree {net} {
 }
 
 # The copy of a net nearest a spare whose wiring stays within the change's
-# layers, so that rerouting it leaves the higher masks alone. Without one,
-# the given net is taken and its layers are listed.
+# layers, so that rerouting it leaves the higher masks alone. Without one, the
+# given net is taken.
 proc tap_net {net spare} {
+  lassign [tap_point $net $spare] best
+  return $best
+}
+
+# The same, as {net cell}, with the net's cell nearest the spare.
+proc tap_point {net spare} {
   global eco_top_level
-  set best ""
+  set best [list $net [[net_driver $net] getInst]]
   set best_distance 1e12
   foreach candidate [buffer_tree $net] {
     if {[net_top_level $candidate] > $eco_top_level} {
@@ -130,14 +171,13 @@ proc tap_net {net spare} {
     foreach iterm [$candidate getITerms] {
       set distance [inst_distance [$iterm getInst] $spare]
       if {$distance < $best_distance} {
-        set best $candidate
+        set best [list $candidate [$iterm getInst]]
         set best_distance $distance
       }
     }
   }
-  if {$best eq ""} {
+  if {$best_distance == 1e12} {
     puts "eco_r02: every copy of [$net getName] reaches above the change's layers; it is rerouted as it is"
-    return $net
   }
   return $best
 }

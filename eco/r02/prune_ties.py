@@ -43,13 +43,15 @@ def on_wire(point, wire):
     return min(x0, x1) <= x <= max(x0, x1) and min(y0, y1) <= y <= max(y0, y1)
 
 
-def touching(shapes, shape, layer, point, pins):
+def touching(shapes, shape, layer, point, pins, cut):
     """Other shapes, and pins that stay on the net, that meet a shape at a
-    point of a layer. Pins have M1 and M2 shapes."""
+    point of a layer. Pins have M1 and M2 shapes, given by their boxes. A
+    point where an input's via was cut meets no pin."""
     count = 0
-    if layer in ("M1", "M2"):
+    if point not in cut:
         x, y = point
-        count += sum(1 for x0, y0, x1, y1 in pins if x0 <= x <= x1 and y0 <= y <= y1)
+        count += sum(1 for pin_layer, x0, y0, x1, y1 in pins
+                     if pin_layer == layer and x0 <= x <= x1 and y0 <= y <= y1)
     for other in shapes:
         if other is shape:
             continue
@@ -70,9 +72,10 @@ def prune(statements, boxes, pins):
     for shape in shapes:
         if shape["kind"] == "via" and shape["layer"] == "M1":
             x, y = shape["point"]
-            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes):
+            if any(layer == "M1" and x0 <= x <= x1 and y0 <= y <= y1 for layer, x0, y0, x1, y1 in boxes):
                 removed.add(shape["index"])
     pins_cut = len(removed)
+    cut = {shapes[index]["point"] for index in removed}
 
     # Free ends, until none is left.
     changed = True
@@ -88,7 +91,7 @@ def prune(statements, boxes, pins):
                     ends.append((shape["layer"], shape["point"]))
             else:
                 ends = [(shape["layer"], shape["point"])]
-            if any(touching(left, shape, layer, point, pins) == 0 for layer, point in ends):
+            if any(touching(left, shape, layer, point, pins, cut) == 0 for layer, point in ends):
                 removed.add(shape["index"])
                 changed = True
                 break
@@ -101,7 +104,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--untied", required=True,
-                        help="lines of: cut|keep net x0 y0 x1 y1, the boxes of untied inputs and of the pins left")
+                        help="lines of: cut|keep net layer x0 y0 x1 y1, the shapes of untied inputs and of the pins left")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -110,8 +113,8 @@ def main():
     for line in open(args.untied):
         fields = line.split()
         if fields:
-            kind, net = fields[0], fields[1]
-            (boxes if kind == "cut" else pins)[net].append(tuple(int(value) for value in fields[2:6]))
+            kind, net, layer = fields[0], fields[1], fields[2]
+            (boxes if kind == "cut" else pins)[net].append((layer,) + tuple(int(value) for value in fields[3:7]))
 
     lines = open(args.def_file).read().splitlines(keepends=True)
     out = []

@@ -44,8 +44,9 @@ R02_LAYOUT := $(LAYOUT)/rpa_top_r02
 R02_REVISION := 2
 R02_LAYERS := M2-M3
 R02_HOP_UM := 100
-# On the first trial, the wires of port 2's flag met the register file's
-# reset wiring at the pins of this AO22 (three router markers on M2).
+# Spares that a trial found without room for their wires, passed over. On
+# two trials, with three nets and with two, the router left end-of-line
+# markers on M2 between this AO22's A and B inputs.
 R02_PASS_OVER := spare_11_ao22x1_0
 R02_BACKEND_ENV := $(TOP_BACKEND_ENV) BASE_DB='$(TOP_LAYOUT)/6_final.odb' REVISION='$(R02_REVISION)' \
   ECO_LAYERS='$(R02_LAYERS)' ECO_HOP_UM='$(R02_HOP_UM)' ECO_PASS_OVER='$(R02_PASS_OVER)' ECO_DEF='$(R02_LAYOUT)/eco_spliced.def' \
