@@ -721,6 +721,106 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
+Revision 0x02
+-------------
+
+Revision 0x02 of the top is release 1.1's layout with a fix in metal: a
+``DROP_SHORT`` event of port p also sets the length-error flag (IRQ_STATUS
+bit p), and the ID register reads 0x52504102 (*Dennisonite-RPA interface*).
+The partition is unchanged. ``make finish-r02`` makes the revision from the
+top's final database of run 26, and its sign-off configuration is
+``signoff/rpa_top_r02.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision 0x01
+     - revision 0x02
+   * - GDS, netlist, SPEF of the top
+     - ``rpa_top/``
+     - ``rpa_top_r02/``
+   * - LEF abstract of the top
+     - ``rpa_top/rpa_top.lef``
+     - the same file: pins, outline and the layers above M3 are unchanged
+   * - constraints
+     - ``rpa_top/*.sdc``
+     - copies under ``rpa_top_r02/``, equal to the top's
+   * - partition views
+     - ``rpa_port/``
+     - the same files
+   * - hold report
+     - ``hold_report.rst``
+     - ``rpa_top_r02/hold_report.rst``
+
+The change, by its layout stage (*Dennisonite-RPA specification*, section
+Spares of revision 0x02):
+
+* No cell is added, removed, moved or resized. Sign-off's frozen check holds
+  the base layers, the placement, the clock tree, the ports, pins, pin order
+  and outline, and every layer above M3.
+* Five masks change: M1, V1, M2, V2 and M3. V1 and its M1 landing reach the
+  pins, and M2 and M3 carry the wires.
+* 36 nets are routed afresh: the four flags' old next states, the four
+  event and two reset copies that gained a load, 22 new nets (the spare
+  chains and the four new next states), and the four nets of revision bits 0
+  and 1 at their tie pairs. The tie nets of the 14 islands keep their wiring
+  and lose only the branches to the inputs that were taken off them.
+* 22 spares are used: 4 ``INVx2``, 14 buffers and 4 ``AO22x1``, in 14
+  islands. Revision bits 0 and 1 are flipped at their tie pairs.
+
+Spares left after revision 0x02, by island. Islands not listed keep all 15
+spares (``INVx1`` twice, ``INVx2``, ``BUFx2``, ``BUFx3``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OAI22x1``, ``OA211x2``, ``AO22x1``, ``XOR2x2``,
+``SDFHx1`` twice, ``TIEHIx1``). Every island keeps its flops, its tie-high
+cell and its complex gates other than the AO22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - at (um)
+     - used
+   * - 5
+     - 45.4, 107.3
+     - ``AO22x1``
+   * - 8
+     - 73.6, 76.8
+     - ``AO22x1``
+   * - 9
+     - 73.6, 107.6
+     - ``INVx2``, ``BUFx2``, ``BUFx3``, ``AO22x1``
+   * - 11
+     - 101.6, 77.6
+     - ``BUFx3`` (its ``AO22x1`` is free but was passed over)
+   * - 12
+     - 105.5, 107.3
+     - ``BUFx3``, ``AO22x1``
+   * - 19, 22, 37
+     - 167.5, 75.7; 198.9, 79.2; 316.8, 106.5
+     - ``BUFx3``
+   * - 20
+     - 165.6, 106.2
+     - ``BUFx2``, ``BUFx3``
+   * - 23
+     - 196.2, 107.1
+     - ``INVx2``, ``BUFx3``
+   * - 29, 30
+     - 249.9, 77.1; 256.4, 107.1
+     - ``BUFx2``, ``BUFx3``
+   * - 33, 48
+     - 281.5, 78.2; 406.5, 108.1
+     - ``INVx2``
+
+A further metal revision starts from this one. Its stage reads
+``build/layout/rpa_top_r02/6_final.odb`` as the base database, and its
+sign-off configuration names ``build/layout/rpa_top_r02/final.def`` as the
+frozen start. A spare counts as free while all its inputs are on its
+island's tie net, so the cells above are skipped by the same query, and the
+revision bits are found by the tie cell that carries their loads. The list
+of free spares of every island is ``reports/spares_r02.txt`` of the
+revision's layout.
+
 Open items
 ----------
 

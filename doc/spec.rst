@@ -1149,48 +1149,52 @@ lets each ``DROP_SHORT`` event set its port's length-error flag. It is made
 on the routed top of release 1.1 with spares alone. The flag's next state
 is ``reset & ((flag & !clear) | length_error)``, one AO32 beside the flag.
 The revision ORs ``reset & drop_short`` into it with a spare AO22, whose two
-B inputs both take the old next state. The four flags stand together beside
-the APB register file, at x = 80 um, while each port's ``event_seen[6]``
-register stands in its cluster, 20 to 320 um away. A spare inverter in the
-island nearest that register turns its QN into ``drop_short``, and spare
-buffers carry it to the AO22, each within 100 um of the last, so that no
-stage drives more than about 25 fF. The change's script picks the spares by
-distance: the AO22 in the island nearest the flag, the inverter in the island
-nearest the event register, and each buffer in the island nearest the AO22
-among those within 100 um. The port with the longest way chooses first,
-because its path has the least slack. ``spare_11_ao22x1_0`` is passed over,
-because on the first trial the register file's reset wiring left its pins no
-room (three router markers on M2). The reset and ``drop_short`` are taken
-from the copy of each net, among its buffered copies, whose wiring stays on
-M1 to M3, so that rerouting it changes no higher layer.
+B inputs both take the old next state.
+
+The four flags stand together beside the APB register file, at x = 80 um,
+while each port's ``event_seen[6]`` register stands in its cluster, 22 to
+323 um away. A spare inverter in the island nearest that register turns its
+QN into ``drop_short``, and spare buffers carry it to the AO22. Every copy
+of the reset near the flags is wired on M4 or higher, so the reset is taken
+from the nearest copy that is wired on M1 to M3 alone, at its cell nearest
+the AO22, and carried over by spare buffers in the same way. Rerouting such
+a copy changes no higher layer. Each buffer is the one nearest the AO22
+among the free buffers within 100 um of the previous stage, so that no stage
+drives more than about 25 fF. The AO22 is the one in the island nearest the
+flag. The port with the longest way chooses first, because its path has the
+least slack. ``spare_11_ao22x1_0`` is passed over, because on two trials the
+router left end-of-line markers on M2 between its A and B inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - event to flag (um)
-     - inverter
-     - buffers
+     - ``drop_short``
+     - reset
      - AO22
    * - 3
      - 323
-     - ``spare_48_invx2_0``
-     - ``spare_37_bufx3_0``, ``spare_29_bufx3_0``, ``spare_19_bufx3_0``
+     - ``spare_48_invx2_0``, ``spare_37_bufx3_0``, ``spare_29_bufx3_0``,
+       ``spare_19_bufx3_0``
+     - ``net7860`` through ``spare_9_bufx3_0``
      - ``spare_8_ao22x1_0``
    * - 2
      - 204
-     - ``spare_33_invx2_0``
-     - ``spare_22_bufx3_0``, ``spare_11_bufx3_0``
+     - ``spare_33_invx2_0``, ``spare_22_bufx3_0``, ``spare_11_bufx3_0``
+     - ``net7891`` through ``spare_29_bufx2_0``, ``spare_23_bufx3_0``,
+       ``spare_12_bufx3_0``
      - ``spare_9_ao22x1_0``
    * - 1
      - 119
      - ``spare_23_invx2_0``
-     -
+     - ``net7891`` through ``spare_30_bufx3_0``, ``spare_20_bufx3_0``
      - ``spare_12_ao22x1_0``
    * - 0
      - 22
      - ``spare_9_invx2_0``
-     -
+     - ``net7891`` through ``spare_30_bufx2_0``, ``spare_20_bufx2_0``,
+       ``spare_9_bufx2_0``
      - ``spare_5_ao22x1_0``
 
 The revision's layout stage writes this choice to ``reports/eco_r02.txt`` and

@@ -504,3 +504,5 @@ the top as committed.
 - Spare cells, the revision ties, the top's pins kept at 1.0's places and
   the cluster rule, run 26 of both levels: ``spares.rst``. From run 26 on,
   cell area leaves out the spare cells, and utilization counts them.
+- Revision 0x02 of the top, made on run 26 in metal and via layers, run
+  27: ``revision_r02.rst``

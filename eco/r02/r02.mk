@@ -104,7 +104,7 @@ HANDOFF_VIEWS += $(foreach file,common func shift,rpa_top_r02/$(file).sdc)
 $(R02_LAYOUT)/final.v $(R02_LAYOUT)/6_final.spef: $(R02_LAYOUT)/final.gds
 
 $(BUILD)/handoff_r02.sha: $(HANDOFF)/MANIFEST.sha256 $(R02_HANDOFF) FORCE
-	@$(call content_stamp,$(BUILD)/handoff.sha $(R02_HANDOFF) $(wildcard constraints/rpa_top/*.sdc) eco/r02/r02.mk,)
+	@$(call content_stamp,$(BUILD)/handoff.sha $(R02_HANDOFF) $(wildcard constraints/rpa_top/*.sdc) doc/hold_report_r02.rst eco/r02/r02.mk,)
 
 $(BUILD)/handoff_r02.done: $(BUILD)/handoff_r02.sha
 	rm -rf $(HANDOFF)/rpa_top_r02
@@ -115,6 +115,7 @@ $(BUILD)/handoff_r02.done: $(BUILD)/handoff_r02.sha
 	cp $(R02_LAYOUT)/final.v $(HANDOFF)/rpa_top_r02/rpa_top.v
 	cp $(R02_LAYOUT)/6_final.spef $(HANDOFF)/rpa_top_r02/rpa_top.spef
 	cp constraints/rpa_top/common.sdc constraints/rpa_top/func.sdc constraints/rpa_top/shift.sdc $(HANDOFF)/rpa_top_r02/
+	cp doc/hold_report_r02.rst $(HANDOFF)/rpa_top_r02/hold_report.rst
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF), revision 0x02 included"
 	touch $@
