@@ -218,7 +218,8 @@ hold-report: $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold.statu
 	@test "$(TOP_STAGE)" = 6_final || { echo "hold-report: the report takes final layouts only"; exit 1; }
 	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
 	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top/hold_rpa_top.tsv
-	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report_r02.rst $(BUILD) \
+	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) HOLD_REPORT_TITLE='Hold report, revision 0x02 of the top' \
+	  tclsh checks/hold_report.tcl doc/hold_report_r02.rst $(BUILD) \
 	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top_r02/hold_rpa_top.tsv
 
 # BAD INPUTS
