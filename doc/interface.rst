@@ -582,7 +582,7 @@ registers. Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:8] block identifier, [7:0] revision
-     - 0x52504101
+     - 0x52504101 in revision 0x01, 0x52504102 in revision 0x02
    * - 0x004
      - CTRL
      - RW
@@ -602,7 +602,8 @@ registers. Bits not listed read 0 and ignore writes.
    * - 0x010
      - IRQ_STATUS
      - RO, write 1 to clear
-     - [3:0] length error seen on port p, [7:4] sequence drop seen on port p
+     - [3:0] length error seen on port p (in revision 0x02 also a short
+       frame), [7:4] sequence drop seen on port p
      - 0x00 after a core reset
    * - 0x014
      - IRQ_ENABLE
@@ -736,12 +737,30 @@ the request, including that cycle's increment.
 Interrupt
 ---------
 
-Each port has two sticky flags in the core clock. The length-error flag of
-port p (IRQ_STATUS bit p) is set by each ``LENGTH_ERROR`` event, and the
-sequence-drop flag (bit 4+p) by each ``DROP_SEQUENCE`` event. A flag stays
-set until software writes 1 to its bit or the core is reset.
-``apb_irq`` is high while any flag is set whose IRQ_ENABLE bit is set. It
-follows a new event within 4 ``pclk`` cycles.
+Each port has two sticky flags in the core clock. The sequence-drop flag of
+port p (IRQ_STATUS bit 4+p) is set by each ``DROP_SEQUENCE`` event. The
+length-error flag (bit p) is set as the table gives for the two revisions of
+the block, which software tells apart by the ID register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - length-error flag of port p set by
+   * - 0x01 (release 1.1)
+     - 0x52504101
+     - each ``LENGTH_ERROR`` event of port p
+   * - 0x02 (metal revision)
+     - 0x52504102
+     - each ``LENGTH_ERROR`` event and each ``DROP_SHORT`` event of port p
+
+In revision 0x02 a frame cut short before its last header byte is thus seen
+as a length error. The counters are the same in both revisions, so
+``DROP_SHORT`` and ``LENGTH_ERROR`` still count apart. A flag stays set until
+software writes 1 to its bit or the core is reset. ``apb_irq`` is high while
+any flag is set whose IRQ_ENABLE bit is set. It follows a new event within 4
+``pclk`` cycles.
 
 Resets
 ------
