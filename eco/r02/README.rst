@@ -30,8 +30,8 @@ bench. The model sets its length flag on every drop with reason
   0x0A.
 * A clear in the core cycle of a ``DROP_SHORT`` event (below).
 
-The model's flags are also compared after ``headers``, ``tlast`` and
-``workload``, which send short frames. Where a reset or an enable change has
+The model's flags are also compared at the end of ``headers``, whose header
+faults include short frames. Where a reset or an enable change has
 left drops undecided, a length flag that the model does not expect is
 allowed, because the lost frame may have been dropped as short.
 
