@@ -98,6 +98,10 @@ the sweep fails at each of its 8 phases. The checks that ``DROP_SHORT``
 still counts, that the sequence flags stay clear and that a length error
 still sets its flag pass on the base RTL, as they should.
 
+The model's unit test (``rpa_ref_model_test``, run by ``tb/run_bench.sh``
+but not by sign-off) passes with the revised model. With the base model it
+fails its two new checks that a short frame sets the length flag.
+
 Sign-off of the bench
 ~~~~~~~~~~~~~~~~~~~~~
 
