@@ -753,6 +753,10 @@ top's final database of run 26, and its sign-off configuration is
      - ``hold_report.rst``
      - ``rpa_top_r02/hold_report.rst``
 
+.. image:: images/rpa_top_r02_changes.png
+   :width: 600
+   :alt: the nets of revision 0x02, M2 in red and M3 in blue, over the die
+
 The change, by its layout stage (*Dennisonite-RPA specification*, section
 Spares of revision 0x02):
 

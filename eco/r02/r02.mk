@@ -137,3 +137,15 @@ r02-same-cells-case: $(R02_LAYOUT)/5_eco.odb
 	  echo "r02-same-cells-case: the comparison passed on a moved cell"; exit 1; fi
 	@grep -q 'COMPONENTS differs in 1 lines' $(R02_CASE)/moved.log || { cat $(R02_CASE)/moved.log; exit 1; }
 	@echo "r02-same-cells-case: failed as it must, $$(grep differs $(R02_CASE)/moved.log)"
+
+# PICTURE
+# The nets that the revision routed, drawn widened over the die, the
+# partitions and the SRAMs.
+doc/images/rpa_top_r02_changes.png: $(R02_LAYOUT)/final.def eco/r02/picture.py
+	$(PYTHON_EXE) eco/r02/picture.py --def $(R02_LAYOUT)/final.def --nets $(R02_LAYOUT)/eco_r02_nets.txt \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PORT_LAYOUT)/rpa_port_final.lef \
+	  --out $@
+
+.PHONY: picture-r02
+
+picture-r02: doc/images/rpa_top_r02_changes.png
