@@ -29,3 +29,18 @@ rpa_top,setup_slack_ns,0.130344
 rpa_top,synth_cells,25617
 rpa_top,timed_endpoints,50605
 rpa_top,wire_length_um,702719
+rpa_top_r02,bench_cycles,11682
+rpa_top_r02,bench_rx_accept_permille,1000
+rpa_top_r02,cell_area_um2,5668.62
+rpa_top_r02,core_area_um2,95812.3
+rpa_top_r02,die_area_um2,97251.9
+rpa_top_r02,excepted_endpoints,528
+rpa_top_r02,exceptions,25
+rpa_top_r02,hold_slack_ns,0.006147
+rpa_top_r02,max_delays_ns,7.5
+rpa_top_r02,period_ns,1
+rpa_top_r02,power_mw,81.9467
+rpa_top_r02,setup_slack_ns,0.130358
+rpa_top_r02,synth_cells,25494
+rpa_top_r02,timed_endpoints,50605
+rpa_top_r02,wire_length_um,704593
