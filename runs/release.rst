@@ -1,3 +1,58 @@
+Release 1.2: make signoff from a clean checkout
+===============================================
+
+Release 1.2 was built once by ``make signoff SIGNOFF_THREADS=12`` on a clean
+clone of 5d06f69, with an empty build folder and an empty ``HOME``. The
+revision's record that the run checks was written before, by
+``signoff run signoff/rpa_top_r02.toml --record`` on 29ea356 (SIGNOFF PASS,
+31 checks, record not applicable), whose tree differs from the release
+commit in that record, CI's package list and the revision's picture with its
+make target. That run took the partition's report of release 1.1's release
+run, whose GDS is the same file, for its levels check. The partition's and
+the top's records are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - release
+     - 5d06f69
+     - ``make signoff SIGNOFF_THREADS=12``
+     - 2026-12-26 10:54 to 12:57 (123 min)
+     - SIGNOFF PASS at all three with the record check, own checks passed, hold reports written
+
+The run synthesized both levels and the revision's RTL, built run 26 of both
+levels and run 27 of the revision again, and its hand-off manifest equalled
+the one kept under ``handoff/`` in every sum, the revision's GDS, netlist
+and SPEF included. Sign-off passed at all three, the record check included::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 31 passed; not applicable: frozen, antenna, faults
+    sign-off of rpa_top_r02: exit 0, SIGNOFF PASS rpa_top_r02: 32 passed; not applicable: antenna, faults
+
+The mutants came out at 29 of 30 and 18 of 20 for the partition, and 27 of
+30 and 20 of 20 for the top and for the revision, with the survivors of
+release 1.1 (``mutants.rst``). All 21 of the project's own checks passed, seven on each of the partition,
+the top and the revision. On the revision the worst ``clk_core`` insertion
+was 591.5 ps and flat timing with release 1.1's partitions gave setup
++57.4 ps at SS and hold +10.1 ps at FF (+10.0 ps in shift mode), the same as
+on the top of run 26. The revision's frozen check counted 0 cells added,
+removed, moved and resized and 48 nets rerouted. The hold reports took the figures at
+5d06f69::
+
+    hold report: rpa_port, 260.22 um2 of hold buffers, 4.85% of cell area
+    hold report: rpa_top, 268.24 um2 of hold buffers, 4.83% of cell area
+    hold report: wrote doc/hold_report.rst at commit 5d06f69fea41
+    hold report: wrote doc/hold_report_r02.rst at commit 5d06f69fea41
+
+The run took 123 minutes at twelve sign-off threads, with nothing else
+running beside it. The hold reports that it wrote, and the manifest's sums
+for them, are the commits after the release commit.
+
 Release 1.1: make signoff from clean checkouts
 ==============================================
 
