@@ -67,7 +67,7 @@ START_UTILIZATION := 54
 # $(call timing_environment,LEVEL,MODE,NETLIST)
 timing_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_design,$(1)) CHECK_MODE="$(2)" \
   CHECK_THREADS=$(CHECK_THREADS) CHECK_CLOCKS=$(CHECK_CLOCKS_$(1)) CHECK_NETLIST='$(3)' \
-  CHECK_SPEF='$(CHECK_SPEF_$(1))' CHECK_SDC="$(CURDIR)/constraints/$(call check_design,$(1))/$(2).sdc" \
+  CHECK_PARASITICS=flow CHECK_SPEF='$(CHECK_SPEF_$(1))' CHECK_SDC="$(CURDIR)/constraints/$(call check_design,$(1))/$(2).sdc" \
   PARTITION_NETLIST='$(CHECK_NETLIST_rpa_port)' PARTITION_SPEF='$(CHECK_SPEF_rpa_port)' \
   PARTITION_SDC="$(CURDIR)/constraints/rpa_port/$(2).sdc" CHECK_OUT='$(@D)'
 
@@ -256,7 +256,8 @@ check-clock-tree-case:
 	@$(call timing_environment,rpa_port,func,$(CASES)/clock_late_flop.v) CHECK_OUT='$(CASES)' \
 	  $(call router_check,checks/clock_tree.tcl,$(CASES)/clock-tree.log); \
 	echo $$? > $(CASES)/clock-tree.log.status
-	$(call expect_failure,$(CASES)/clock-tree.log,'MISS clk_core tree on clk_core at ss$(comma) rpa_port skew' 'MISS clk_core tree on clk_core at ss$(comma) rpa_port insertion')
+	$(call expect_failure,$(CASES)/clock-tree.log,'MISS clk_core tree on clk_core at ss$(comma) flow SPEF$(comma) rpa_port skew' \
+	  'MISS clk_core tree on clk_core at ss$(comma) flow SPEF$(comma) rpa_port insertion')
 
 check-hold-case:
 	@mkdir -p $(CASES)

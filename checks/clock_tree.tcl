@@ -91,9 +91,51 @@ set flop_count [llength $sinks]
 foreach cell [get_cells -hierarchical -quiet * -filter "ref_name =~ fakeram*"] {
   lappend sinks [get_full_name $cell]/clk
 }
-puts "clock: $level in $mode mode, $flop_count flop and [expr {[llength $sinks] - $flop_count}] SRAM clock pins"
+puts "clock: $level in $mode mode, $parasitics SPEF, $flop_count flop and [expr {[llength $sinks] - $flop_count}] SRAM clock pins"
 
 set missed {}
+
+# ANNOTATION
+# A net that the SPEF does not name keeps no wire at all, so its delay would
+# be missed without a word. Every driver without parasitics must have no leaf
+# load (spare cells, unused SRAM outputs, unused input ports).
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+  error "clock: unparsed parasitic annotation report"
+}
+set bare_drivers {}
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    continue
+  }
+  set object [get_pins -quiet $driver]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $driver]
+  }
+  if {[llength $object] != 1} {
+    lappend bare_drivers "$driver (not found)"
+    continue
+  }
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object]] {
+    if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {
+      lappend bare_drivers $driver
+      break
+    }
+  }
+}
+set listed [llength [regexp -all -line -inline {^ \S+$} $annotation]]
+if {$listed != $unannotated_count + $partial_count} {
+  error "clock: the annotation report counts [expr {$unannotated_count + $partial_count}] drivers and lists $listed"
+}
+puts "clock: $unannotated_count drivers without parasitics, [expr {$unannotated_count - [llength $bare_drivers]}] of them unloaded, $partial_count in part"
+foreach driver [lrange $bare_drivers 0 4] {
+  lappend missed "$driver drives loads without $parasitics parasitics"
+}
+if {[llength $bare_drivers] > 5} {
+  lappend missed "[expr {[llength $bare_drivers] - 5}] more loaded drivers without $parasitics parasitics"
+}
+
 set trees {}
 foreach sink $sinks {
   set tree [sink_tree $sink]
@@ -176,7 +218,7 @@ dict for {tree tree_sinks} $trees {
       } else {
         set skew_limit $hierarchy_skew_limit
       }
-      set label "$tree tree on $clock at $corner, $group"
+      set label "$tree tree on $clock at $corner, $parasitics SPEF, $group"
       puts [format "clock: %s, %d sinks, insertion %.1f ps (%s) %s, skew %.1f ps (%s to %s) %s" \
         $label [llength $entries] $latest $latest_pin [judge $tree "$label insertion" $latest $insertion_limit] \
         $skew $early_pin $late_pin [judge $tree "$label skew" $skew $skew_limit]]
@@ -203,7 +245,7 @@ foreach miss $missed {
   puts "clock: MISS $miss"
 }
 if {[llength $missed] > 0} {
-  puts "clock: FAIL, $level in $mode mode"
+  puts "clock: FAIL, $level in $mode mode, $parasitics SPEF"
   exit 1
 }
-puts "clock: PASS, $level in $mode mode"
+puts "clock: PASS, $level in $mode mode, $parasitics SPEF"

@@ -52,14 +52,49 @@ if {$level eq "rpa_top"} {
 set partitions [lsort [lmap cell [get_cells -quiet * -filter "ref_name =~ rpa_port*"] {get_full_name $cell}]]
 puts "check: $level linked, [llength $partitions] partition copies"
 
+# The flow writes one SPEF a level. Sign-off extracts each level again from
+# its DEF into a folder of its own, with one file a corner (SS.spef, TT.spef
+# and FF.spef). Equal files are read once for every corner.
+set parasitics $::env(CHECK_PARASITICS)
+if {$parasitics ni {flow sign-off}} {
+  error "check: unknown parasitics source '$parasitics'"
+}
+
+proc read_parasitics {source args} {
+  global corners parasitics
+  if {$parasitics eq "flow"} {
+    read_spef {*}$args [readable $source]
+    return "one file"
+  }
+  set files [lmap corner $corners {readable [file join $source [string toupper $corner].spef]}]
+  set first [lindex $files 0]
+  set equal 1
+  foreach file [lrange $files 1 end] {
+    if {[catch {exec cmp -s $first $file}]} {
+      set equal 0
+    }
+  }
+  if {$equal} {
+    read_spef {*}$args $first
+    return "one file for [join $corners {, }]"
+  }
+  foreach corner $corners file $files {
+    read_spef -corner $corner {*}$args $file
+  }
+  return "one file per corner"
+}
+
 # A level is read without parasitics only for a trial with ideal clocks.
 if {$::env(CHECK_SPEF) ne ""} {
-  read_spef [readable $::env(CHECK_SPEF)]
+  puts "check: $parasitics SPEF of $level from $::env(CHECK_SPEF), [read_parasitics $::env(CHECK_SPEF)]"
 } elseif {$::env(CHECK_CLOCKS) eq "propagated"} {
   error "check: no parasitics given for $level"
 }
 foreach instance $partitions {
-  read_spef -path $instance [readable $::env(PARTITION_SPEF)]
+  set partition_files [read_parasitics $::env(PARTITION_SPEF) -path $instance]
+}
+if {[llength $partitions] > 0} {
+  puts "check: $parasitics SPEF of each partition copy from $::env(PARTITION_SPEF), $partition_files"
 }
 
 # CONSTRAINTS IN FLAT TIMING
