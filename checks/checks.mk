@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
 CHECK_LEVELS := rpa_port rpa_top rpa_top_r02
-CHECK_NAMES := clock-tree hold slvt utilization flat-timing scan four-state
+CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state
 CHECK_MODES := func shift
 
 # LEVEL INPUTS
@@ -51,6 +51,15 @@ CHECK_PARTITION_rpa_top_r02 = $(CHECK_NETLIST_rpa_port)
 CHECK_PARTITION_CHAINS_rpa_top_r02 = $(CHECK_CHAINS_rpa_port)
 CHECK_MACRO_MODELS_rpa_top_r02 = $(CHECK_MACRO_MODELS_rpa_top)
 
+# Sign-off extracts every level again from its DEF into its run folder under
+# build/signoff, one SPEF a corner. A top's partition copies take the
+# partition's files. Checks on them run once both folders exist.
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_CHECKS := clock-tree-signoff
+signoff_parasitics = $(SIGNOFF_RUNS)/$(1)/parasitics
+signoff_extracted = $(and $(wildcard $(call signoff_parasitics,$(1))/SS.spef),$(wildcard $(call signoff_parasitics,rpa_port)/SS.spef))
+level_checks = $(if $(call signoff_extracted,$(1)),$(CHECK_NAMES),$(filter-out $(SIGNOFF_CHECKS),$(CHECK_NAMES)))
+
 # The design that a level's scripts and constraints take.
 check_design = $(or $(CHECK_AS_$(1)),$(1))
 
@@ -91,6 +100,22 @@ $(CHECKS)/%/clock-tree.status: FORCE
 	  $(call timing_environment,$*,$$mode,$(CHECK_NETLIST_$*)) \
 	    $(call router_check,checks/clock_tree.tcl,$(@D)/clock-tree-$$mode.log) || status=1; \
 	  grep -E $(CHECK_LINES) $(@D)/clock-tree-$$mode.log; \
+	done; \
+	echo $$status > $@
+
+# The same trees on sign-off's parasitics. A level that sign-off has not
+# extracted fails here rather than pass on the flow's SPEF alone.
+$(SIGNOFF_RUNS)/%/parasitics/SS.spef:
+	@echo "no sign-off parasitics of $*: $@ is missing, make signoff extracts it"; exit 1
+
+$(CHECKS)/%/clock-tree-signoff.status: $(call signoff_parasitics,%)/SS.spef $(call signoff_parasitics,rpa_port)/SS.spef FORCE
+	@mkdir -p $(@D)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  $(call timing_environment,$*,$$mode,$(CHECK_NETLIST_$*)) CHECK_PARASITICS=sign-off \
+	    CHECK_SPEF='$(call signoff_parasitics,$*)' PARTITION_SPEF='$(call signoff_parasitics,rpa_port)' \
+	    $(call router_check,checks/clock_tree.tcl,$(@D)/clock-tree-signoff-$$mode.log) || status=1; \
+	  grep -E $(CHECK_LINES) $(@D)/clock-tree-signoff-$$mode.log; \
 	done; \
 	echo $$status > $@
 
@@ -178,7 +203,8 @@ $(CHECKS)/%/four-state.status: $(CHECKS)/models/cells.v FORCE
 
 # TARGETS
 # check-NAME-LEVEL runs one check, and checks runs them all for every level
-# whose final database exists. checks fails while a level has none.
+# whose final database exists. checks fails while a level has none, or has no
+# sign-off parasitics for the checks that read them.
 define check_target
 .PHONY: check-$(1)-$(2)
 check-$(1)-$(2): $(CHECKS)/$(2)/$(1).status
@@ -190,13 +216,17 @@ CHECK_FINAL_LEVELS := $(foreach level,$(CHECK_LEVELS),$(if $(wildcard $(LAYOUT)/
 
 .PHONY: checks hold-report
 
-checks: $(foreach level,$(CHECK_FINAL_LEVELS),$(foreach check,$(CHECK_NAMES),$(CHECKS)/$(level)/$(check).status))
+checks: $(foreach level,$(CHECK_FINAL_LEVELS),$(foreach check,$(call level_checks,$(level)),$(CHECKS)/$(level)/$(check).status))
 	@failed=0; \
 	for level in $(CHECK_LEVELS); do \
 	  if [ ! -f $(LAYOUT)/$$level/6_final.odb ]; then \
 	    echo "checks: $$level has no final layout ($(LAYOUT)/$$level/6_final.odb)"; failed=1; continue; \
 	  fi; \
 	  for check in $(CHECK_NAMES); do \
+	    if [[ " $(SIGNOFF_CHECKS) " == *" $$check "* ]] && \
+	      ! [ -f $(call signoff_parasitics,$$level)/SS.spef -a -f $(call signoff_parasitics,rpa_port)/SS.spef ]; then \
+	      echo "checks: $$level $$check FAILED, no sign-off parasitics in $(call signoff_parasitics,$$level)"; failed=1; continue; \
+	    fi; \
 	    if [ "$$(cat $(CHECKS)/$$level/$$check.status)" = 0 ]; then \
 	      echo "checks: $$level $$check passed"; \
 	    else \
