@@ -281,13 +281,39 @@ endef
 check-cases: check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
   check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
 
-check-clock-tree-case:
+# $(call signoff_clock_case,LOG,FOLDER) runs the clock-tree check of the
+# partition on a folder of corner SPEFs as sign-off writes them.
+define signoff_clock_case
+	@$(call timing_environment,rpa_port,func,$(CHECK_NETLIST_rpa_port)) CHECK_OUT='$(CASES)' \
+	  CHECK_PARASITICS=sign-off CHECK_SPEF='$(2)' \
+	  $(call router_check,checks/clock_tree.tcl,$(1)); \
+	echo $$? > $(1).status
+endef
+
+# $(call edited_spef,CASE,OUT)
+define edited_spef
+	@mkdir -p $(CASES)
+	@$(CHECK_PYTHON) checks/edit_spef.py --spef-dir $(call signoff_parasitics,rpa_port) --case $(1) --out $(2)
+endef
+
+# The sign-off cases edit a copy of the partition's sign-off parasitics.
+check-clock-tree-case: $(call signoff_parasitics,rpa_port)/SS.spef
 	$(call edited_netlist,tests/cases/clock_late_flop.txt,$(CASES)/clock_late_flop.v)
 	@$(call timing_environment,rpa_port,func,$(CASES)/clock_late_flop.v) CHECK_OUT='$(CASES)' \
 	  $(call router_check,checks/clock_tree.tcl,$(CASES)/clock-tree.log); \
 	echo $$? > $(CASES)/clock-tree.log.status
 	$(call expect_failure,$(CASES)/clock-tree.log,'MISS clk_core tree on clk_core at ss$(comma) flow SPEF$(comma) rpa_port skew' \
 	  'MISS clk_core tree on clk_core at ss$(comma) flow SPEF$(comma) rpa_port insertion')
+	$(call edited_spef,tests/cases/clock_trunk_resistive.txt,$(CASES)/clock_trunk_resistive)
+	$(call signoff_clock_case,$(CASES)/clock-tree-trunk.log,$(CASES)/clock_trunk_resistive)
+	$(call expect_failure,$(CASES)/clock-tree-trunk.log,'sign-off SPEF of rpa_port from .*$(comma) one file per corner' \
+	  'MISS clk_core tree on clk_core at ss$(comma) sign-off SPEF$(comma) rpa_port insertion' 'clock: FAIL$(comma) rpa_port in func mode$(comma) sign-off SPEF')
+	@if grep -qE 'MISS clk_core tree on clk_core at (tt|ff)' $(CASES)/clock-tree-trunk.log; then echo "a corner that the case leaves alone was reported"; exit 1; fi
+	$(call edited_spef,tests/cases/clock_root_unextracted.txt,$(CASES)/clock_root_unextracted)
+	$(call signoff_clock_case,$(CASES)/clock-tree-unextracted.log,$(CASES)/clock_root_unextracted)
+	$(call expect_failure,$(CASES)/clock-tree-unextracted.log,'MISS clkbuf_0_clk_core/Y drives loads without sign-off parasitics')
+	$(call signoff_clock_case,$(CASES)/clock-tree-missing.log,$(CASES)/missing)
+	$(call expect_failure,$(CASES)/clock-tree-missing.log,"cannot read '$(CASES)/missing/SS.spef'")
 
 check-hold-case:
 	@mkdir -p $(CASES)
