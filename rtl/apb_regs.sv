@@ -47,7 +47,7 @@ module apb_regs (
   localparam logic [11:0] ADDR_ACC_DATA0 = 12'h024;
   localparam logic [11:0] ADDR_ACC_DATA1 = 12'h028;
   localparam logic [23:0] BLOCK_ID_BASE = 24'h52_5041;  // ID bits 31 to 8
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h03;
 
   localparam logic [1:0] KIND_TABLE = 2'd0;
   localparam logic [1:0] KIND_COUNTER = 2'd1;

@@ -76,13 +76,14 @@ module event_counters (
   end
 
   // INTERRUPT FLAGS
-  // An event in the cycle of a clear wins, so that it is never lost.
+  // An event in the cycle of a clear wins, so that it is never lost. A frame
+  // dropped as short counts as a length error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flag_length_error <= 1'b0;
       flag_sequence_drop <= 1'b0;
     end else begin
-      flag_length_error <= (flag_length_error && !clear_length_error) || event_seen[9];
+      flag_length_error <= (flag_length_error && !clear_length_error) || event_seen[9] || event_seen[6];
       flag_sequence_drop <= (flag_sequence_drop && !clear_sequence_drop) || event_seen[8];
     end
   end

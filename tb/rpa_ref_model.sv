@@ -358,6 +358,11 @@ package rpa_ref_pkg;
 
       if (plan.action == ACTION_DROP) begin
         counter[plan.reason]++;
+
+        // A frame dropped as short also counts as a length error for the flag.
+        if (plan.reason == DROP_SHORT) begin
+          irq_length = 1;
+        end
         return;
       end
       if (plan.action == ACTION_REJECT) begin

@@ -191,8 +191,21 @@ module rpa_ref_model_test;
           "a 4096-byte payload must be accepted");
     source = packet(6, 0, FORMAT_FP8, 1, 0, 64, 13);
     source.truncate = 89;
+    model.irq_length = 0;
+    model.irq_sequence = 0;
     expect_drop("frame ending in the reduction header", source, DROP_SHORT);
+    check(model.irq_length && !model.irq_sequence, "a short frame must set the length-error flag alone");
+    model.irq_length = 0;
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64);
+    source.truncate = 10;
+    expect_drop("frame ending before its type", source, DROP_SHORT);
+    check(model.irq_length, "a frame too short for its type must set the length-error flag");
+    model.irq_length = 0;
     expect_drop("port disabled", packet(6, 0, FORMAT_FP8, 1, 0, 64), DROP_DISABLED, 0);
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64);
+    source.fault = FAULT_UDP_PORT;
+    expect_drop("wrong UDP port", source, DROP_UDP);
+    check(!model.irq_length && !model.irq_sequence, "a drop other than DROP_SHORT must leave both flags clear");
     check(parse_header(frame_of(packet(6, 0, FORMAT_FP8, 1, 0, 8, 0)), 'h64).length == 62
           && parse_header(frame_of(packet(6, 0, FORMAT_FP8, 1, 0, 8, 13)), 'h64).length == 90,
           "payload must start at byte 62 to 90");
