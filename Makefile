@@ -186,24 +186,24 @@ signoff-early: $(PORT_LAYOUT)/2_place.odb $(PORT_PLACE_VIEWS) $(TOP_SYNTH)/synth
 	exit $$failed
 
 # FUNCTION SIGN-OFF
-# Lock, design, bench, coverage and mutants of the partition, the top and
-# revision 0x02 of the top, side by side, each in its own report folder. The
-# partition is tested where it stands, by the top's bench, and the revision by
-# its own bench. Only an exit code of 0 with the verdict PARTIAL or PASS passes.
+# Lock, design, bench, coverage and mutants of the partition and the top,
+# side by side, each in its own report folder. The partition is tested where
+# it stands, by the top's bench. Only an exit code of 0 with the verdict
+# PARTIAL or PASS passes.
 FUNCTION := $(BUILD)/signoff_function
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_THREADS ?= 6
 
-signoff-function: r02-source
+signoff-function:
 	@rm -rf $(FUNCTION)
 	@mkdir -p $(FUNCTION)
-	@for level in rpa_port rpa_top rpa_top_r02; do \
+	@for level in rpa_port rpa_top; do \
 	  { signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out $(FUNCTION)/$$level -j $(FUNCTION_THREADS) \
 	    > $(FUNCTION)/$$level.log 2>&1; echo $$? > $(FUNCTION)/$$level.status; } & \
 	done; \
 	wait; \
 	failed=0; \
-	for level in rpa_port rpa_top rpa_top_r02; do \
+	for level in rpa_port rpa_top; do \
 	  status=$$(cat $(FUNCTION)/$$level.status); \
 	  verdict=$$(grep -E '^SIGNOFF ' $(FUNCTION)/$$level.log | tail -n 1); \
 	  grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(FUNCTION)/$$level.log; \
@@ -233,15 +233,13 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 -include flow/backend.mk
 -include flow/handoff.mk
 -include checks/checks.mk
--include eco/r02/r02.mk
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS and revision 0x02 from the top's final
-# layout, then sign-off of the partition, the top and the revision, one after
-# the other because each run takes most of the machine, the project's own
-# checks and the hold reports. Outside CI. Only SIGNOFF PASS at all three and
-# passing checks make the target pass; every step runs regardless, so that
-# one run lists all that is open. SIGNOFF_FLAGS=--record renews
+# Both levels from their sources to GDS, then sign-off of the partition and
+# the top, one after the other because each run takes most of the machine,
+# the project's own checks and the hold report. Outside CI. Only SIGNOFF PASS
+# at both levels and passing checks make the target pass; every step runs
+# regardless, so that one run lists all that is open. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 FULL_SIGNOFF := $(BUILD)/signoff
 SIGNOFF_THREADS ?= 6
@@ -249,9 +247,9 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: finish-port views-port finish-top bumps-check r02-source synth-r02 finish-r02
+signoff: finish-port views-port finish-top bumps-check
 	@failed=0; \
-	for level in rpa_port rpa_top rpa_top_r02; do \
+	for level in rpa_port rpa_top; do \
 	  rm -rf $(FULL_SIGNOFF)/$$level; \
 	  mkdir -p $(FULL_SIGNOFF); \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(FULL_SIGNOFF)/$$level \

@@ -7,7 +7,7 @@ include tools/checks.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
-CHECK_LEVELS := rpa_port rpa_top rpa_top_r02
+CHECK_LEVELS := rpa_port rpa_top
 CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state
 CHECK_MODES := func shift
 
@@ -36,29 +36,6 @@ CHECK_CHAINS_rpa_top := $(TOP_LAYOUT)/scan_chains.txt
 CHECK_CLOCKS_rpa_top := ideal
 endif
 CHECK_BENCH_rpa_top := top
-
-# Revision 0x02 of the top is checked by the top's scripts and constraints,
-# on its own final layout, with the partition of release 1.1.
-R02_FINAL := $(LAYOUT)/rpa_top_r02
-CHECK_AS_rpa_top_r02 := rpa_top
-CHECK_NETLIST_rpa_top_r02 := $(R02_FINAL)/6_final.v
-CHECK_SPEF_rpa_top_r02 := $(R02_FINAL)/6_final.spef
-CHECK_DEF_rpa_top_r02 := $(R02_FINAL)/final.def
-CHECK_CHAINS_rpa_top_r02 := $(R02_FINAL)/final_scan_chains.txt
-CHECK_CLOCKS_rpa_top_r02 := propagated
-CHECK_BENCH_rpa_top_r02 := top
-CHECK_PARTITION_rpa_top_r02 = $(CHECK_NETLIST_rpa_port)
-CHECK_PARTITION_CHAINS_rpa_top_r02 = $(CHECK_CHAINS_rpa_port)
-CHECK_MACRO_MODELS_rpa_top_r02 = $(CHECK_MACRO_MODELS_rpa_top)
-
-# Sign-off extracts every level again from its DEF into its run folder under
-# build/signoff, one SPEF a corner. A top's partition copies take the
-# partition's files. Checks on them run once both folders exist.
-SIGNOFF_RUNS := $(BUILD)/signoff
-SIGNOFF_CHECKS := clock-tree-signoff
-signoff_parasitics = $(SIGNOFF_RUNS)/$(1)/parasitics
-signoff_extracted = $(and $(wildcard $(call signoff_parasitics,$(1))/SS.spef),$(wildcard $(call signoff_parasitics,rpa_port)/SS.spef))
-level_checks = $(if $(call signoff_extracted,$(1)),$(CHECK_NAMES),$(filter-out $(SIGNOFF_CHECKS),$(CHECK_NAMES)))
 
 # The design that a level's scripts and constraints take.
 check_design = $(or $(CHECK_AS_$(1)),$(1))
@@ -243,14 +220,10 @@ checks: $(foreach level,$(CHECK_FINAL_LEVELS),$(foreach check,$(call level_check
 # tree with uncommitted changes unless HOLD_REPORT_DRAFT=1 asks for a draft.
 HOLD_REPORT_DRAFT ?= 0
 
-# Revision 0x02 has a report of its own, beside the partition's figures.
 hold-report: $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold.status)
 	@test "$(TOP_STAGE)" = 6_final || { echo "hold-report: the report takes final layouts only"; exit 1; }
 	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
 	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top/hold_rpa_top.tsv
-	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) HOLD_REPORT_TITLE='Hold report, revision 0x02 of the top' \
-	  tclsh checks/hold_report.tcl doc/hold_report_r02.rst $(BUILD) \
-	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top_r02/hold_rpa_top.tsv
 
 # BAD INPUTS
 # Every check must fail on its case of tests/cases, for the reason that the
