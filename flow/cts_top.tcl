@@ -243,8 +243,10 @@ foreach iterm [$root_net getITerms] {
 puts "cts: $moved sinks moved from the root to [llength $cluster_nets] cluster trees"
 
 # RULES OF THE TRUNK
-# The trunk is routed at double width and spacing on the upper clock layers.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The width tables of M6 and M7 admit 0.032 um and then 0.16 um, so a rule of
+# double width is drawn at the least width, without its spacing.
+set trunk_rule_layers [string map {- :} $trunk_layers]
+create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_width] -spacing [list $trunk_rule_layers $trunk_wire_spacing]
 set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name

@@ -50,11 +50,13 @@ set port_buffer_cell BUFx4f_ASAP7_75t_L
 set root_cell OA222x2_ASAP7_75t_L        ;# the core root multiplexer
 set trunk_cell BUFx24_ASAP7_75t_L
 set tap_cell BUFx16f_ASAP7_75t_L
-set trunk_spacing 90.0              ;# most wire between two trunk buffers
+set trunk_spacing 160.0             ;# most wire between two trunk buffers
 set cluster_cell BUFx12f_ASAP7_75t_L
 set sram_gate_cell ICGx4_ASAP7_75t_L
 set register_gate_cell ICGx2_ASAP7_75t_L
 set trunk_layers M6-M7
+set trunk_width 0.16                ;# um, the next width in the layers' tables
+set trunk_wire_spacing 0.072        ;# um, the layers' spacing for wide wires
 set tree_skew 50
 set tree_sink_slew 50                ;# ps at SS, for sign-off's 60 ps at TT after routing
 set tree_root_cell BUFx16f_ASAP7_75t_L
