@@ -37,6 +37,15 @@ CHECK_CLOCKS_rpa_top := ideal
 endif
 CHECK_BENCH_rpa_top := top
 
+# Sign-off extracts every level again from its DEF into its run folder under
+# build/signoff, one SPEF a corner. A top's partition copies take the
+# partition's files. Checks on them run once both folders exist.
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_CHECKS := clock-tree-signoff
+signoff_parasitics = $(SIGNOFF_RUNS)/$(1)/parasitics
+signoff_extracted = $(and $(wildcard $(call signoff_parasitics,$(1))/SS.spef),$(wildcard $(call signoff_parasitics,rpa_port)/SS.spef))
+level_checks = $(if $(call signoff_extracted,$(1)),$(CHECK_NAMES),$(filter-out $(SIGNOFF_CHECKS),$(CHECK_NAMES)))
+
 # The design that a level's scripts and constraints take.
 check_design = $(or $(CHECK_AS_$(1)),$(1))
 
