@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
 CHECK_LEVELS := rpa_port rpa_top
-CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state
+CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state spares
 CHECK_MODES := func shift
 
 # LEVEL INPUTS
@@ -19,6 +19,7 @@ TOP_STAGE ?= 6_final
 CHECK_NETLIST_rpa_port := $(PORT_LAYOUT)/6_final.v
 CHECK_SPEF_rpa_port := $(PORT_LAYOUT)/6_final.spef
 CHECK_DEF_rpa_port := $(PORT_LAYOUT)/final.def
+CHECK_PLACED_DEF_rpa_port := $(PORT_LAYOUT)/2_place.def
 CHECK_CHAINS_rpa_port := $(PORT_LAYOUT)/final_scan_chains.txt
 CHECK_CLOCKS_rpa_port := propagated
 CHECK_BENCH_rpa_port := port
@@ -35,6 +36,7 @@ CHECK_DEF_rpa_top := $(TOP_LAYOUT)/$(TOP_STAGE).def
 CHECK_CHAINS_rpa_top := $(TOP_LAYOUT)/scan_chains.txt
 CHECK_CLOCKS_rpa_top := ideal
 endif
+CHECK_PLACED_DEF_rpa_top := $(TOP_LAYOUT)/2_place.def
 CHECK_BENCH_rpa_top := top
 
 # Sign-off extracts every level again from its DEF into its run folder under
@@ -71,7 +73,7 @@ layout_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_des
   CHECK_START_UTILIZATION='$(3)' PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef' CHECK_OUT='$(@D)'
 
 # The lines that each check prints about its figures.
-CHECK_LINES := '^(check|clock|hold|slvt|utilization|flat|scan|four-state|edit): |$(TOOL_ERROR_LINES)'
+CHECK_LINES := '^(check|clock|hold|slvt|utilization|flat|scan|four-state|spares|edit): |$(TOOL_ERROR_LINES)'
 
 # CELL MODELS
 # A run-time copy of the kit's models, with every threshold flavour.
@@ -185,6 +187,27 @@ $(CHECKS)/%/four-state.status: $(CHECKS)/models/cells.v FORCE
 	status=$$?; \
 	grep -E $(CHECK_LINES) $(@D)/four-state.log; \
 	grep -q '^four-state: PASS' $(@D)/four-state.log || status=1; \
+	echo $$status > $@
+
+# SPARE REACH
+# A logic cell farther than SPARE_LIMIT from the nearest spare of some kind
+# passes only in a square that held too few logic cells at placement for an
+# island. Pitch and count come from the level's placement settings.
+SPARE_LIMIT := 25
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+spare_setting = $(shell sed -n 's/^set $(2) \([0-9.]*\).*/\1/p' flow/$(call check_design,$(1)).tcl)
+
+# $(call spare_far,DEF,PLACED_DEF,LEVEL,LOG)
+define spare_far
+$(CHECK_PYTHON) checks/spare_far.py --def $(1) --placed-def $(2) --lef $(CELL_LEFS) --limit $(SPARE_LIMIT) \
+  --pitch '$(call spare_setting,$(3),spare_pitch)' --min-cells '$(call spare_setting,$(3),spare_min_cells)' > $(4) 2>&1
+endef
+
+$(CHECKS)/%/spares.status: FORCE
+	@mkdir -p $(@D)
+	@$(call spare_far,$(CHECK_DEF_$*),$(CHECK_PLACED_DEF_$*),$*,$(@D)/spare-far.log); \
+	status=$$?; \
+	grep -E $(CHECK_LINES) $(@D)/spare-far.log | grep -v '^spares: FAR .*, so it has no island$$'; \
 	echo $$status > $@
 
 # TARGETS
