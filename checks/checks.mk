@@ -281,10 +281,10 @@ define edited_netlist
 endef
 
 .PHONY: check-cases check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
-  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case check-spares-case
 
 check-cases: check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
-  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case check-spares-case
 
 # $(call signoff_clock_case,LOG,FOLDER) runs the clock-tree check of the
 # partition on a folder of corner SPEFs as sign-off writes them.
@@ -383,3 +383,27 @@ check-four-state-case: $(CHECKS)/models/cells.v
 	@$(call netlist_simulation,$(CASES)/four-state.f,four_state_port_tb,$(CASES)/four-state.log,); \
 	echo $$? > $(CASES)/four-state.log.status
 	$(call expect_failure,$(CASES)/four-state.log,'rx_tready is unknown after reset' 'four-state: FAIL')
+
+# The top's placement without island 16, which stands in square (4, 3) among
+# some 950 logic cells on release 1.2's layout. The same copy with its old
+# component count, and a layout that does not exist, cannot be read.
+SPARE_CASE_ISLAND := 16
+SPARE_CASE_SQUARE := 4$(comma) 3
+spare_case_lines = '^ *- $(SPARE_CASE_ISLAND:%=spare_%_)[a-z0-9]+_[0-9]+ '
+
+check-spares-case:
+	@mkdir -p $(CASES)
+	@removed=$$(grep -cE $(spare_case_lines) $(TOP_LAYOUT)/2_place.def); \
+	awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ { $$2 -= removed } !/'$(spare_case_lines)'/ { print }' \
+	  $(TOP_LAYOUT)/2_place.def > $(CASES)/spare_island_gone.def
+	@$(call spare_far,$(CASES)/spare_island_gone.def,$(CASES)/spare_island_gone.def,rpa_top,$(CASES)/spares.log); \
+	echo $$? > $(CASES)/spares.log.status
+	$(call expect_failure,$(CASES)/spares.log,'squares with 20 or more logic cells at placement$(comma) 1 of them without an island' \
+	  'no reason$(comma) square \($(SPARE_CASE_SQUARE)\) holds [0-9]+ logic cells$(comma) and no island' 'spares: FAIL$(comma) [0-9]+ far cells')
+	@grep -vE $(spare_case_lines) $(TOP_LAYOUT)/2_place.def > $(CASES)/spare_count_wrong.def
+	@$(call spare_far,$(CASES)/spare_count_wrong.def,$(CASES)/spare_count_wrong.def,rpa_top,$(CASES)/spares-count.log); \
+	echo $$? > $(CASES)/spares-count.log.status
+	$(call expect_failure,$(CASES)/spares-count.log,'spares: FAIL$(comma) .*spare_count_wrong.def declares [0-9]+ components and lists [0-9]+')
+	@$(call spare_far,$(CASES)/missing/final.def,$(CASES)/missing/final.def,rpa_top,$(CASES)/spares-missing.log); \
+	echo $$? > $(CASES)/spares-missing.log.status
+	$(call expect_failure,$(CASES)/spares-missing.log,'spares: FAIL$(comma) cannot read $(CASES)/missing/final.def')
