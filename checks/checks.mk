@@ -8,7 +8,7 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
 CHECK_LEVELS := rpa_port rpa_top
-CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state
+CHECK_NAMES := clock-tree clock-tree-signoff hold slvt utilization flat-timing scan four-state spares
 CHECK_MODES := func shift
 
 # LEVEL INPUTS
@@ -19,6 +19,7 @@ TOP_STAGE ?= 6_final
 CHECK_NETLIST_rpa_port := $(PORT_LAYOUT)/6_final.v
 CHECK_SPEF_rpa_port := $(PORT_LAYOUT)/6_final.spef
 CHECK_DEF_rpa_port := $(PORT_LAYOUT)/final.def
+CHECK_PLACED_DEF_rpa_port := $(PORT_LAYOUT)/2_place.def
 CHECK_CHAINS_rpa_port := $(PORT_LAYOUT)/final_scan_chains.txt
 CHECK_CLOCKS_rpa_port := propagated
 CHECK_BENCH_rpa_port := port
@@ -35,7 +36,17 @@ CHECK_DEF_rpa_top := $(TOP_LAYOUT)/$(TOP_STAGE).def
 CHECK_CHAINS_rpa_top := $(TOP_LAYOUT)/scan_chains.txt
 CHECK_CLOCKS_rpa_top := ideal
 endif
+CHECK_PLACED_DEF_rpa_top := $(TOP_LAYOUT)/2_place.def
 CHECK_BENCH_rpa_top := top
+
+# Sign-off extracts every level again from its DEF into its run folder under
+# build/signoff, one SPEF a corner. A top's partition copies take the
+# partition's files. Checks on them run once both folders exist.
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_CHECKS := clock-tree-signoff
+signoff_parasitics = $(SIGNOFF_RUNS)/$(1)/parasitics
+signoff_extracted = $(and $(wildcard $(call signoff_parasitics,$(1))/SS.spef),$(wildcard $(call signoff_parasitics,rpa_port)/SS.spef))
+level_checks = $(if $(call signoff_extracted,$(1)),$(CHECK_NAMES),$(filter-out $(SIGNOFF_CHECKS),$(CHECK_NAMES)))
 
 # The design that a level's scripts and constraints take.
 check_design = $(or $(CHECK_AS_$(1)),$(1))
@@ -62,7 +73,7 @@ layout_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_des
   CHECK_START_UTILIZATION='$(3)' PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef' CHECK_OUT='$(@D)'
 
 # The lines that each check prints about its figures.
-CHECK_LINES := '^(check|clock|hold|slvt|utilization|flat|scan|four-state|edit): |$(TOOL_ERROR_LINES)'
+CHECK_LINES := '^(check|clock|hold|slvt|utilization|flat|scan|four-state|spares|edit): |$(TOOL_ERROR_LINES)'
 
 # CELL MODELS
 # A run-time copy of the kit's models, with every threshold flavour.
@@ -178,6 +189,27 @@ $(CHECKS)/%/four-state.status: $(CHECKS)/models/cells.v FORCE
 	grep -q '^four-state: PASS' $(@D)/four-state.log || status=1; \
 	echo $$status > $@
 
+# SPARE REACH
+# A logic cell farther than SPARE_LIMIT from the nearest spare of some kind
+# passes only in a square that held too few logic cells at placement for an
+# island. Pitch and count come from the level's placement settings.
+SPARE_LIMIT := 25
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+spare_setting = $(shell sed -n 's/^set $(2) \([0-9.]*\).*/\1/p' flow/$(call check_design,$(1)).tcl)
+
+# $(call spare_far,DEF,PLACED_DEF,LEVEL,LOG)
+define spare_far
+$(CHECK_PYTHON) checks/spare_far.py --def $(1) --placed-def $(2) --lef $(CELL_LEFS) --limit $(SPARE_LIMIT) \
+  --pitch '$(call spare_setting,$(3),spare_pitch)' --min-cells '$(call spare_setting,$(3),spare_min_cells)' > $(4) 2>&1
+endef
+
+$(CHECKS)/%/spares.status: FORCE
+	@mkdir -p $(@D)
+	@$(call spare_far,$(CHECK_DEF_$*),$(CHECK_PLACED_DEF_$*),$*,$(@D)/spare-far.log); \
+	status=$$?; \
+	grep -E $(CHECK_LINES) $(@D)/spare-far.log | grep -v '^spares: FAR .*, so it has no island$$'; \
+	echo $$status > $@
+
 # TARGETS
 # check-NAME-LEVEL runs one check, and checks runs them all for every level
 # whose final database exists. checks fails while a level has none, or has no
@@ -249,10 +281,10 @@ define edited_netlist
 endef
 
 .PHONY: check-cases check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
-  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case check-spares-case
 
 check-cases: check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
-  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case
+  check-utilization-case check-flat-timing-case check-scan-case check-four-state-case check-spares-case
 
 # $(call signoff_clock_case,LOG,FOLDER) runs the clock-tree check of the
 # partition on a folder of corner SPEFs as sign-off writes them.
@@ -351,3 +383,27 @@ check-four-state-case: $(CHECKS)/models/cells.v
 	@$(call netlist_simulation,$(CASES)/four-state.f,four_state_port_tb,$(CASES)/four-state.log,); \
 	echo $$? > $(CASES)/four-state.log.status
 	$(call expect_failure,$(CASES)/four-state.log,'rx_tready is unknown after reset' 'four-state: FAIL')
+
+# The top's placement without island 16, which stands in square (4, 3) among
+# some 950 logic cells on release 1.2's layout. The same copy with its old
+# component count, and a layout that does not exist, cannot be read.
+SPARE_CASE_ISLAND := 16
+SPARE_CASE_SQUARE := 4$(comma) 3
+spare_case_lines = '^ *- $(SPARE_CASE_ISLAND:%=spare_%_)[a-z0-9]+_[0-9]+ '
+
+check-spares-case:
+	@mkdir -p $(CASES)
+	@removed=$$(grep -cE $(spare_case_lines) $(TOP_LAYOUT)/2_place.def); \
+	awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ { $$2 -= removed } !/'$(spare_case_lines)'/ { print }' \
+	  $(TOP_LAYOUT)/2_place.def > $(CASES)/spare_island_gone.def
+	@$(call spare_far,$(CASES)/spare_island_gone.def,$(CASES)/spare_island_gone.def,rpa_top,$(CASES)/spares.log); \
+	echo $$? > $(CASES)/spares.log.status
+	$(call expect_failure,$(CASES)/spares.log,'squares with 20 or more logic cells at placement$(comma) 1 of them without an island' \
+	  'no reason$(comma) square \($(SPARE_CASE_SQUARE)\) holds [0-9]+ logic cells$(comma) and no island' 'spares: FAIL$(comma) [0-9]+ far cells')
+	@grep -vE $(spare_case_lines) $(TOP_LAYOUT)/2_place.def > $(CASES)/spare_count_wrong.def
+	@$(call spare_far,$(CASES)/spare_count_wrong.def,$(CASES)/spare_count_wrong.def,rpa_top,$(CASES)/spares-count.log); \
+	echo $$? > $(CASES)/spares-count.log.status
+	$(call expect_failure,$(CASES)/spares-count.log,'spares: FAIL$(comma) .*spare_count_wrong.def declares [0-9]+ components and lists [0-9]+')
+	@$(call spare_far,$(CASES)/missing/final.def,$(CASES)/missing/final.def,rpa_top,$(CASES)/spares-missing.log); \
+	echo $$? > $(CASES)/spares-missing.log.status
+	$(call expect_failure,$(CASES)/spares-missing.log,'spares: FAIL$(comma) cannot read $(CASES)/missing/final.def')
