@@ -119,7 +119,7 @@ $(TOP_LAYOUT)/5_eco.odb: $(TOP_LAYOUT)/eco.sha
 	$(call eco_stage,rpa_top,$(TOP_BACKEND_ENV))
 
 $(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_eco.odb FORCE
-	@$(call content_stamp,$(TOP_LAYOUT)/5_eco.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
+	@$(call content_stamp,$(TOP_LAYOUT)/5_eco.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) flow/finish.tcl flow/extract.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS))
 
 $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds &: $(TOP_LAYOUT)/finish.sha
 	$(call backend_stage,rpa_top,finish,finish,$(TOP_BACKEND_ENV) FINISH_STEP=layout PYTHON_EXE='$(PYTHON_EXE)')

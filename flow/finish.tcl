@@ -20,7 +20,11 @@ if {$step eq "shift"} {
   read_spef $results/6_final.spef
   read_constraints $::env(SHIFT_SDC)
   set clocks_of_stage scan_clk
-  extracted_timing $rules $results/6_final_shift.spef
+  if {$level eq "rpa_top"} {
+    file copy -force $results/6_final.spef $results/6_final_shift.spef
+  } else {
+    extracted_timing $rules $results/6_final_shift.spef
+  }
   report_stage final_shift
   if {[report_targets] > 0} {
     error "finish: targets missed in shift mode"
@@ -107,7 +111,20 @@ exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py --def $results/final.def --tech 
   >@ stdout 2>@ stderr
 
 # TIMING
-extracted_timing $rules $results/6_final.spef
+# The top is timed on OpenRCX's parasitics of final.def, which sign-off
+# extracts the same way (flow/extract.tcl). The partition keeps the router's
+# extraction, which agrees with sign-off there.
+if {$level eq "rpa_top"} {
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $results/final.def
+  set ::env(EXTRACT_RULES) $rules
+  set ::env(EXTRACT_SPEF) $results/6_final.spef
+  exec openroad -no_splash -no_init -exit $flow_dir/extract.tcl >& $results/extract.log
+  puts "finish: 6_final.spef extracted by OpenRCX, log $results/extract.log"
+  read_spef $results/6_final.spef
+} else {
+  extracted_timing $rules $results/6_final.spef
+}
 report_stage final
 write_hold_summary $reports/hold_summary.rpt $reports/hold_cells_final.tsv
 set missed_targets [report_targets]

@@ -72,7 +72,7 @@ define r02_stage
 endef
 
 $(R02_LAYOUT)/eco.sha: $(TOP_LAYOUT)/6_final.odb FORCE
-	@$(call content_stamp,$(TOP_LAYOUT)/6_final.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) $(R02_SCRIPTS) flow/finish.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS) $(R02_REVISION) $(R02_LAYERS) $(R02_HOP_UM) $(R02_PASS_OVER))
+	@$(call content_stamp,$(TOP_LAYOUT)/6_final.odb $(PORT_FINAL) $(TOP_BACKEND_SDC) $(TOP_BACKEND_COMMON) $(R02_SCRIPTS) flow/finish.tcl flow/extract.tcl flow/stream_gds.py,$(LAYOUT_SETTINGS) $(R02_REVISION) $(R02_LAYERS) $(R02_HOP_UM) $(R02_PASS_OVER))
 
 $(R02_LAYOUT)/5_eco.odb: $(R02_LAYOUT)/eco.sha
 	$(call r02_stage,eco/r02/eco.tcl,eco)
