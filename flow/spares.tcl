@@ -87,15 +87,29 @@ proc spare_sites {block pitch} {
       lassign $cell cell_x cell_y
       lappend ranked [list [expr {hypot($cell_x - $centre_x, $cell_y - $centre_y)}] $cell_x $cell_y]
     }
+    # Where no cell of the square stands within a micron of a row slot, as
+    # in the channels beside the SRAMs before legalization, the island takes
+    # the slot that lies nearest to one of its cells.
     set x ""
+    set nearest ""
     foreach entry [lsort -real -index 0 $ranked] {
       lassign $entry distance cell_x cell_y
       set slot [row_slot $block $cell_x $cell_y 0]
-      if {$slot ne "" && abs([um [lindex $slot 0]] - $cell_x) < 1.0} {
+      if {$slot eq ""} {
+        continue
+      }
+      set miss [expr {abs([um [lindex $slot 0]] - $cell_x)}]
+      if {$miss < 1.0} {
         set x $cell_x
         set y $cell_y
         break
       }
+      if {$nearest eq "" || $miss < [lindex $nearest 0]} {
+        set nearest [list $miss [um [lindex $slot 0]] $cell_y]
+      }
+    }
+    if {$x eq "" && $nearest ne ""} {
+      lassign $nearest miss x y
     }
     if {$x eq ""} {
       continue
