@@ -582,7 +582,7 @@ registers. Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:8] block identifier, [7:0] revision
-     - 0x52504101 in revision 0x01, 0x52504102 in revision 0x02
+     - 0x52504101, 0x52504102 or 0x52504103 by revision (section Interrupt)
    * - 0x004
      - CTRL
      - RW
@@ -602,7 +602,7 @@ registers. Bits not listed read 0 and ignore writes.
    * - 0x010
      - IRQ_STATUS
      - RO, write 1 to clear
-     - [3:0] length error seen on port p (in revision 0x02 also a short
+     - [3:0] length error seen on port p (from revision 0x02 also a short
        frame), [7:4] sequence drop seen on port p
      - 0x00 after a core reset
    * - 0x014
@@ -739,8 +739,9 @@ Interrupt
 
 Each port has two sticky flags in the core clock. The sequence-drop flag of
 port p (IRQ_STATUS bit 4+p) is set by each ``DROP_SEQUENCE`` event. The
-length-error flag (bit p) is set as the table gives for the two revisions of
-the block, which software tells apart by the ID register.
+length-error flag (bit p) is set as the table gives for the revisions of
+the block, which software tells apart by the revision field of the ID
+register.
 
 .. list-table::
    :header-rows: 1
@@ -751,12 +752,18 @@ the block, which software tells apart by the ID register.
    * - 0x01 (release 1.1)
      - 0x52504101
      - each ``LENGTH_ERROR`` event of port p
-   * - 0x02 (metal revision)
+   * - 0x02 (metal revision, release 1.2)
      - 0x52504102
      - each ``LENGTH_ERROR`` event and each ``DROP_SHORT`` event of port p
+   * - 0x03 (all layers, release 1.3)
+     - 0x52504103
+     - as in revision 0x02
 
-In revision 0x02 a frame cut short before its last header byte is thus seen
-as a length error. The counters are the same in both revisions, so
+Software reads the revision field (ID bits 7 to 0). At 0x01 it counts a
+short frame only by its ``DROP_SHORT`` counter. At 0x02 and above the
+length-error flag also covers short frames. From revision 0x02 a frame cut
+short before its last header byte is thus seen as a length error. The
+counters are the same in every revision, so
 ``DROP_SHORT`` and ``LENGTH_ERROR`` still count apart. A flag stays set until
 software writes 1 to its bit or the core is reset. ``apb_irq`` is high while
 any flag is set whose IRQ_ENABLE bit is set. It follows a new event within 4
