@@ -770,6 +770,10 @@ Spares of revision 0x02):
   chains and the four new next states), and the four nets of revision bits 0
   and 1 at their tie pairs. The tie nets of the 14 islands keep their wiring
   and lose only the branches to the inputs that were taken off them.
+* Sign-off counts 48 nets rerouted: 34 of the 36 and the 14 tie nets. The
+  two nets of revision bits 0 and 1 that move between tie pins have no
+  wiring, so their wiring does not change. The run record of revision 0x02
+  lists the 48.
 * 22 spares are used: 4 ``INVx2``, 14 buffers and 4 ``AO22x1``, in 14
   islands. Revision bits 0 and 1 are flipped at their tie pairs.
 

@@ -106,3 +106,28 @@ The flow's final report of run 27 and the project's checks on it:
 
 The sign-off figures of the revision are those of the release run
 (``release.rst`` and ``runs/signoff.csv``).
+
+Nets that sign-off counts as rerouted
+-------------------------------------
+
+Sign-off's frozen check of the revision counts 48 nets whose wiring differs
+from run 26's final DEF. We compared the NETS sections of the two DEFs that
+the check reads (``start.def`` and ``final.def`` of its ``frozen`` folder in
+the release run of 1.2). 50 nets differ in some way: the 36 nets of
+``eco_r02_nets.txt`` and the 14 tie nets of ``eco_r02_untied.txt``. Two of
+the 36, ``_28040_`` and ``_28042_``, are the nets of revision bits 0 and 1
+at their tie pairs. They move from one tie cell's pin to the other's and
+have no wiring in either DEF, so the check does not count them. Its 48 are
+the other 34 routed nets and every one of the 14 tie nets:
+
+* existing signal nets (12): ``_08191_``, ``_08201_``, ``_08211_``,
+  ``_26377_``, ``_26392_``, ``_27989_``, ``_27990_``, ``_27991_``,
+  ``_27992_``, ``net16543``, ``net7860``, ``net7891``
+* new nets (22): ``eco_r02_drop_short_0_0``, ``eco_r02_drop_short_1_0``,
+  ``eco_r02_drop_short_2_0`` to ``_2_2``, ``eco_r02_drop_short_3_0`` to
+  ``_3_3``, ``eco_r02_length_error_next_0`` to ``_3``,
+  ``eco_r02_reset_0_1`` to ``_0_3``, ``eco_r02_reset_1_1``,
+  ``eco_r02_reset_1_2``, ``eco_r02_reset_2_1`` to ``_2_3``,
+  ``eco_r02_reset_3_1``
+* island tie nets (14): ``spare_N_tie`` of islands 5, 8, 9, 11, 12, 19, 20,
+  22, 23, 29, 30, 33, 37 and 48
