@@ -199,21 +199,21 @@ set column_net [clock_buffer clock_trunk_column $trunk_cell $east_x [expr {$band
 lappend trunk_nets $middle_net $west_net $east_net $column_net
 
 # TAPS AND CLUSTER ROOTS
-# A tap drives its partition's pin and the root of its cluster's tree. The
-# column tap drives the column's tree alone.
+# Each branch drives the clk_core pins of its two partitions and the roots
+# of their clusters' trees at the taps below them, and the column branch the
+# column's root alone. A tap buffer of its own would add a stage of some
+# 30 ps at SS to every path.
 set tap_names {0 1 2 3 column}
 set branches [list $west_net $west_net $east_net $east_net $column_net]
 set cluster_nets {}
 foreach tap $tap_names branch $branches place $tap_places {
-  set tap_net [clock_buffer clock_tap_$tap $tap_cell {*}$place $branch]
-  lappend trunk_nets $tap_net
   lassign $place x y
-  lappend cluster_nets [clock_buffer clock_cluster_$tap $cluster_cell $x [expr {$y - 2 * $row_height}] $tap_net]
+  lappend cluster_nets [clock_buffer clock_cluster_$tap $cluster_cell $x [expr {$y - 2 * $row_height}] $branch]
 }
 
 # SINKS TO TAPS
-# Each partition's pin goes to the tap under it, the east column to its own
-# tree, and every other sink to the cluster nearest to it along the band.
+# Each partition's pin goes to its branch, the east column to its own tree,
+# and every other sink to the cluster nearest to it along the band.
 set moved 0
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -224,7 +224,7 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
   if {[[$inst getMaster] getName] eq $partition_master} {
     regexp {([0-9]+)$} [$inst getName] -> port
-    $iterm connect [$block findNet clock_tap_${port}_out]
+    $iterm connect [lindex $branches $port]
     continue
   }
   if {$x >= $column_west} {
@@ -243,10 +243,12 @@ foreach iterm [$root_net getITerms] {
 puts "cts: $moved sinks moved from the root to [llength $cluster_nets] cluster trees"
 
 # RULES OF THE TRUNK
-# The width tables of M6 and M7 admit 0.032 um and then 0.16 um, so a rule of
-# double width is drawn at the least width, without its spacing.
+# The trunk keeps the least width, with wide spacing on the upper clock
+# layers. Sign-off's extraction rules hold one width a layer and give a wider
+# wire the least width's resistance, so a wide trunk read 25 to 36 ps later
+# at the partition pins in sign-off than in the flow.
 set trunk_rule_layers [string map {- :} $trunk_layers]
-create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_width] -spacing [list $trunk_rule_layers $trunk_wire_spacing]
+create_ndr -name clock_trunk -spacing [list $trunk_rule_layers $trunk_wire_spacing]
 set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
@@ -419,13 +421,17 @@ foreach tap $tap_names cluster_net $cluster_nets target $targets place $tap_plac
   set mean [mean_arrival $sinks]
 
   # A tree that came out later than the target by more than
-  # cluster_tolerance takes its root from the branch ahead of its tap.
+  # cluster_tolerance takes its root from the net ahead of its branch.
   if {$mean - $target > $cluster_tolerance} {
     set root_input [[$block findInst clock_cluster_$tap] findITerm A]
-    set tap_input [[$block findInst clock_tap_$tap] findITerm A]
-    hang_pin $root_input [$tap_input getNet]
+    foreach iterm [[$root_input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set ahead [[$iterm getInst] findITerm A]
+      }
+    }
+    hang_pin $root_input [$ahead getNet]
     set mean [mean_arrival $sinks]
-    puts [format "cts: cluster %s rooted on %s" $tap [[$tap_input getNet] getName]]
+    puts [format "cts: cluster %s rooted on %s" $tap [[$ahead getNet] getName]]
   }
   while {$target - $mean > 0 && $stages < $delay_stages_max} {
     set loads {}
@@ -485,11 +491,10 @@ proc gate_cluster {gate} {
 }
 
 proc retap_gate {inst} {
-  global block sram_gates tap_names cluster_means cluster_nets sram_lead sram_trials gate_tolerance gate_wire_cost
+  global block sram_gates tap_names branches cluster_means cluster_nets sram_lead sram_trials gate_tolerance gate_wire_cost
   set is_sram [expr {$inst in $sram_gates}]
   set tap [gate_cluster $inst]
-  set tap_net [$block findNet clock_tap_[lindex $tap_names $tap]_out]
-  set candidates [lsort -unique [concat [tree_nets $tap_net] [tree_nets [lindex $cluster_nets $tap]]]]
+  set candidates [lsort -unique [concat [list [lindex $branches $tap]] [tree_nets [lindex $cluster_nets $tap]]]]
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL"} {
     hang_gate $inst [lindex $cluster_nets $tap]

@@ -49,14 +49,12 @@ set scan_first_bit 32
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 set root_cell OA222x2_ASAP7_75t_L        ;# the core root multiplexer
 set trunk_cell BUFx24_ASAP7_75t_L
-set tap_cell BUFx16f_ASAP7_75t_L
 set trunk_spacing 160.0             ;# most wire between two trunk buffers
 set cluster_cell BUFx12f_ASAP7_75t_L
 set sram_gate_cell ICGx4_ASAP7_75t_L
 set register_gate_cell ICGx2_ASAP7_75t_L
 set trunk_layers M6-M7
-set trunk_width 0.16                ;# um, the next width in the layers' tables
-set trunk_wire_spacing 0.072        ;# um, the layers' spacing for wide wires
+set trunk_wire_spacing 0.12         ;# um, to the trunk's neighbours on M6 and M7
 set tree_skew 50
 set tree_sink_slew 50                ;# ps at SS, for sign-off's 60 ps at TT after routing
 set tree_root_cell BUFx16f_ASAP7_75t_L
@@ -71,7 +69,7 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 
 # BACK END
 set functional_clocks {clk_core pclk}
-set routed_hold_margin {func 10 shift 20}  ;# ps; sign-off read shift hold 12 ps worse than the flow at FF
+set routed_hold_margin {func 15 shift 25}  ;# ps; the flow reads hold at FF up to 18 ps better than sign-off behind the trunk
 set output_hold_margin 15              ;# ps more at the outputs in shift mode, which flat timing reads about 25 ps worse
 set hold_steps {sram func shift outputs setup}
 
