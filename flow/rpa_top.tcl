@@ -69,7 +69,7 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 
 # BACK END
 set functional_clocks {clk_core pclk}
-set routed_hold_margin {func 15 shift 25}  ;# ps; the flow reads hold at FF up to 18 ps better than sign-off behind the trunk
+set routed_hold_margin {func 10 shift 15}  ;# ps; sign-off reads hold at most 6.3 ps worse than the flow (run 29)
 set output_hold_margin 15              ;# ps more at the outputs in shift mode, which flat timing reads about 25 ps worse
 set hold_steps {sram func shift outputs setup}
 
