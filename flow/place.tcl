@@ -46,7 +46,12 @@ repair_timing -setup
 
 # SPARE CELLS
 # After the port buffers and repairs, so that islands also go where these
-# cells stand.
+# cells stand. A level may legalize first (spares_on_legal_rows): at the top,
+# global placement leaves the cells of the SRAM channels off their rows, and
+# a square that legalization later fills had no island.
+if {[info exists spares_on_legal_rows] && $spares_on_legal_rows} {
+  detailed_placement
+}
 insert_spares $block
 if {[info exists revision_ties]} {
   place_revision_ties $block $revision_ties

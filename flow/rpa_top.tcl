@@ -85,6 +85,7 @@ set path_count 20
 # One island of each level's most used gates and drive strengths, two scan
 # flops and a tie-high cell, about 2.0 um2 with its input tie.
 set spare_pitch 30.0
+set spares_on_legal_rows 1
 set spare_min_cells 20
 set spare_mix {
   INVx1_ASAP7_75t_R 2
