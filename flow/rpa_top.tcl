@@ -61,8 +61,8 @@ set tree_root_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx12f_ASAP7_75t_L
 set delay_stages_max 12
 set cluster_tolerance 15.0          ;# ps a cluster's tree may come out late
-set sram_lead 12.0                  ;# ps, within the 40 ps that the SRAM clock may lead
-set sram_trials 6
+set sram_lead 18.0                  ;# ps, near the middle of the 0 to 40 ps that the SRAM clock may lead
+set sram_trials 10
 set gate_tolerance 10.0             ;# ps off the target before a gate is moved
 set gate_wire_cost 0.1              ;# ps a micron of wire to a gate's new net
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
