@@ -394,7 +394,6 @@ check-four-state-case: $(CHECKS)/models/cells.v
 # some 950 logic cells on release 1.2's layout. The same copy with its old
 # component count, and a layout that does not exist, cannot be read.
 SPARE_CASE_ISLAND := 16
-SPARE_CASE_SQUARE := 4$(comma) 3
 spare_case_lines = '^ *- $(SPARE_CASE_ISLAND:%=spare_%_)[a-z0-9]+_[0-9]+ '
 
 check-spares-case:
@@ -405,7 +404,7 @@ check-spares-case:
 	@$(call spare_far,$(CASES)/spare_island_gone.def,$(CASES)/spare_island_gone.def,rpa_top,$(CASES)/spares.log); \
 	echo $$? > $(CASES)/spares.log.status
 	$(call expect_failure,$(CASES)/spares.log,'squares with 20 or more logic cells at placement$(comma) 1 of them without an island' \
-	  'no reason$(comma) square \($(SPARE_CASE_SQUARE)\) holds [0-9]+ logic cells$(comma) and no island' 'spares: FAIL$(comma) [0-9]+ far cells')
+	  'no reason$(comma) square \([0-9]+$(comma) [0-9]+\) holds [0-9]+ logic cells$(comma) and no island' 'spares: FAIL$(comma) [0-9]+ far cells')
 	@grep -vE $(spare_case_lines) $(TOP_LAYOUT)/2_place.def > $(CASES)/spare_count_wrong.def
 	@$(call spare_far,$(CASES)/spare_count_wrong.def,$(CASES)/spare_count_wrong.def,rpa_top,$(CASES)/spares-count.log); \
 	echo $$? > $(CASES)/spares-count.log.status

@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--min-cells", type=int, required=True, help="spare_min_cells of the level")
     parser.add_argument("--limit", type=float, default=25.0, help="um")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--island-extent", type=float, default=5.0,
+                        help="um; an island spread wider was pulled apart by the legalizer")
     args = parser.parse_args()
 
     sizes, sites = read_sizes(args.lef)
@@ -187,12 +189,17 @@ def main():
     square_centres = numpy.array([(grid.low_x + (column + 0.5) * grid.width, grid.low_y + (row + 0.5) * grid.height)
                                   for column, row in dense])
     square_islands = {}
+    whole_islands = set()
     for island, places in sorted(layout.islands.items()):
         places = numpy.array(places)
         middle = places.mean(axis=0)
         extent = places.max(axis=0) - places.min(axis=0)
-        home = dense[int(numpy.argmin(numpy.hypot(*(square_centres - middle).T)))]
-        square_islands.setdefault(home, []).append(f"island {island} over {extent[0]:.1f} by {extent[1]:.1f} um")
+        offset = numpy.hypot(*(square_centres - middle).T)
+        home = dense[int(numpy.argmin(offset))]
+        square_islands.setdefault(home, []).append(f"island {island} over {extent[0]:.1f} by {extent[1]:.1f} um, "
+                                                   f"{offset.min():.1f} um off the square's centre")
+        if max(extent) <= args.island_extent:
+            whole_islands.add(home)
 
     print(f"spares: {layout.design} from {layout.path}, squares counted on {placed.path}")
     print(f"spares: {len(layout.names)} logic cells, {len(layout.islands)} islands, "
@@ -215,10 +222,14 @@ def main():
             square += f" holds {count} logic cells"
         else:
             square += f" held {count} logic cells at placement, {counts[(column, row)]} here"
+        held = ", ".join(square_islands.get((column, row), ["no island"]))
         if count < args.min_cells:
             reason = f"{square}, under {args.min_cells}, so it has no island"
+        elif (column, row) in whole_islands:
+            # An island stands at the logic cell nearest its square's centre,
+            # so a cell at the far side of the square can lie beyond the limit.
+            reason = f"{square}, at the far side from its {held}"
         else:
-            held = ", ".join(square_islands.get((column, row), ["no island"]))
             reason = f"no reason, {square}, and {held}"
             unexplained += 1
         x, y = layout.origins[cell]
@@ -226,8 +237,7 @@ def main():
               f"beyond {args.limit:g} um from {which}, farthest {farthest[cell]:.2f} um, {reason}")
 
     print(f"spares: {len(far)} of {len(layout.names)} logic cells of {layout.design} lie more than {args.limit:g} um "
-          f"from a spare of some kind, {len(far) - unexplained} in squares under {args.min_cells} logic cells, "
-          f"{unexplained} with no reason")
+          f"from a spare of some kind, {len(far) - unexplained} with a reason, {unexplained} with no reason")
     if unexplained:
         print(f"spares: FAIL, {unexplained} far cells of {layout.design} have no reason")
         sys.exit(1)
