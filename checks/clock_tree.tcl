@@ -6,9 +6,10 @@ if {!$::clock_tree_built} {
 
 # LIMITS
 # The insertion and skew limits bind the core tree. The receive and APB trees
-# are measured against no limit.
+# are measured against no limit. Insertion is held to 560 ps, which keeps
+# 40 ps of the specification's 600 ps for extraction and on-chip variation.
 set judged_tree clk_core
-set insertion_limit 600.0
+set insertion_limit 560.0
 set partition_skew_limit 80.0
 set hierarchy_skew_limit 100.0
 
@@ -231,6 +232,29 @@ dict for {tree tree_sinks} $trees {
       if {$skew > [lindex $worst_skew 0]} {
         set worst_skew [list $skew "$early_pin to $late_pin, $label"]
       }
+    }
+  }
+}
+
+# PARTITION PINS
+# The core clock's late arrival at the first cell behind each partition's
+# clk_core pin, beside the plan's 200 ps. No limit binds it.
+if {$level eq "rpa_top" && $mode eq "func"} {
+  foreach instance $partitions {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk_core] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      lappend missed "no cell behind $instance/clk_core"
+      continue
+    }
+    set load [get_full_name [lindex $loads 0]]
+    foreach corner $corners {
+      set times [arrival $load clk_core $corner]
+      if {[llength $times] == 0} {
+        lappend missed "$load has no arrival of clk_core at $corner"
+        continue
+      }
+      puts [format "clock: %s/clk_core at %s, %s SPEF, %.1f ps at %s (plan 200 ps)" $instance $corner $parasitics \
+        [lindex $times 0] $load]
     }
   }
 }
