@@ -247,7 +247,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: finish-port views-port finish-top bumps-check
+signoff: finish-port views-port finish-top handoff bumps-check
 	@failed=0; \
 	for level in rpa_port rpa_top; do \
 	  rm -rf $(FULL_SIGNOFF)/$$level; \
