@@ -896,11 +896,13 @@ power.
 Clock trees
 -----------
 
-The core root sits at the southwest corner beside the core PLL. A trunk with
-a double width and spacing rule runs to the middle of the band and splits
-into two branches, then into four port taps, each under its partition's
-``clk_core`` pin. A tap drives the partition pin, its cluster's tree and its
-three SRAM clock pins. The east column has a separate tap at the same delay.
+The core root sits at the southwest corner beside the core PLL. A trunk of
+``BUFx24`` at most 160 um apart, at the least width with 0.12 um spacing on
+M7 and M6, runs to the middle of the band and splits into a west, an east
+and a column branch. Each branch drives the ``clk_core`` pins of its two
+partitions and the roots of their clusters' trees at a tap under each pin,
+and the column branch drives the east column's root at the same delay. The
+three SRAM clock gates of a cluster hang on its tree.
 
 This is the block's clock risk. The farthest partition's flops are the latest
 leaves, while the SRAMs sit near the root, and the residual fetch crosses

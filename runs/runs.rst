@@ -466,6 +466,71 @@ committed when the run read it.
      - 15.3%
      - 5558.1
      - 5216157
+   * - 28
+     - 2026-12-26 14:41
+     - rpa_top
+     - final
+     - 73.0
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.4%
+     - 5608.5
+     - acc9335
+   * - 29
+     - 2026-12-26 15:09
+     - rpa_top
+     - final
+     - 37.8
+     - 0
+     - 14.4
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.8%
+     - 5756.6
+     - acc9335
+   * - 30
+     - 2026-12-26 15:18
+     - rpa_top
+     - final
+     - 36.6
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5451.5
+     - acc9335
+   * - 31
+     - 2026-12-26 15:27
+     - rpa_top
+     - final
+     - 52.2
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5439.3
+     - acc9335
+   * - 32
+     - 2026-12-26 15:33
+     - rpa_top
+     - final
+     - 83.9
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5435.3
+     - acc9335
 
 Records:
 
@@ -506,3 +571,9 @@ the top as committed.
   cell area leaves out the spare cells, and utilization counts them.
 - Revision 0x02 of the top, made on run 26 in metal and via layers, run
   27: ``revision_r02.rst``
+- The top's clock trunk of revision 0x03, on the RTL with revision 0x02's
+  function, runs 28 to 32, and the partition of run 26 rebuilt bit for bit:
+  ``top_clock_trunk.rst``. Run 31 stopped on its SRAM clock lead.
+- The gaps between the flow's extraction and sign-off's, measured on runs
+  26 and 27: ``correlation.rst``. From run 29 on, the top's final timing is
+  on parasitics extracted as sign-off extracts them.
