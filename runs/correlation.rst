@@ -70,7 +70,22 @@ The three gaps
   trunk that came to 12.1 to 14.5 ps at FF and 13.7 to 16.0 ps at SS at the
   partition pins. The router's extraction has no option that lumps a piece
   in the same way.
-* **Revision 0x02's own path.** @@R02PATH@@
+* **Revision 0x02's own path.** The flow's final report read +82.7 ps on port 3's new
+  path into ``u_cluster3.u_event_counters.flag_length_error``, and sign-off
+  read +135.5 ps on the same endpoint. Sign-off's worst setup of the
+  revision, +130.4 ps, is a path of the base. Timed in one session, with
+  only the SPEF changed, the path reads +83.2 ps on the flow's SPEF and
+  +135.5 ps on sign-off's. The data arcs account for 54.6 ps of the
+  difference, the launch and capture clocks for -3.8 ps together, and the
+  flow's own timer for 0.5 ps. The router puts 1 to 4 fF more ground
+  capacitance than OpenRCX on each net of the spare chain, with R within 1%
+  and the same coupling partners. The largest is
+  ``eco_r02_drop_short_3_0``, the output of ``spare_48_invx2_0`` (24.1 fF
+  against 20.2 fF, R 3376 against 3397 ohm), on which the ``INVx2`` arc alone
+  is 17.4 ps slower in the flow. Reading sign-off's parasitics for the six
+  data nets alone over the flow's SPEF moves the slack from +83.2 to
+  +138.8 ps. We have not traced why the router's extraction prices more
+  ground capacitance on these M2 and M3 wires.
 
 Fix
 ---
