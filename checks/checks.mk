@@ -257,12 +257,6 @@ hold-report: $(foreach level,$(CHECK_FINAL_LEVELS),$(CHECKS)/$(level)/hold.statu
 	HOLD_REPORT_DRAFT=$(HOLD_REPORT_DRAFT) tclsh checks/hold_report.tcl doc/hold_report.rst $(BUILD) \
 	  $(CHECKS)/rpa_port/hold_rpa_port.tsv $(CHECKS)/rpa_top/hold_rpa_top.tsv
 
-# CLOCK POWER
-# The power of the top's clock network at sign-off's power corner, from the
-# clock group and instance table of its last power run.
-clock-power:
-	@$(CHECK_PYTHON) checks/clock_power.py $(SIGNOFF_RUNS)/rpa_top/power
-
 # BAD INPUTS
 # Every check must fail on its case of tests/cases, for the reason that the
 # case names. Cases on a netlist edit a copy of the partition's final one.
@@ -286,7 +280,7 @@ define edited_netlist
 	  --chains $(CHECK_CHAINS_rpa_port) --case $(1) --out $(2)
 endef
 
-.PHONY: clock-power check-cases check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
+.PHONY: check-cases check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
   check-utilization-case check-flat-timing-case check-scan-case check-four-state-case check-spares-case
 
 check-cases: check-clock-tree-case check-hold-case check-hold-report-case check-slvt-case \
