@@ -177,4 +177,6 @@ margins carry it:
   at sign-off (release 1.2's 20 ps left 2.3 ps there, behind an 18 ps gap)
 
 On run 32 the routed shift pass ended at +15.1 ps at FF on the router's
-extraction, and the final report, on OpenRCX's, read +12.2 ps. @@SHIFTHOLD@@
+extraction, and the final report, on OpenRCX's, read +12.2 ps. Sign-off's
+run on run 32 read its worst shift hold at +12.2 ps at FF, and +12.2 ps in
+functional mode (+9.7 ps in the flow's final report).

@@ -184,13 +184,13 @@ the same file, *Flow and sign-off extraction of the top*):
      - 0 to 40 ps
    * - clock network power at TT
      - 2.400 mW
-     - @@POWER@@
+     - 2.410 mW
      -
 
 Run 32's insertion and skew come from the project's clock check
 (``clock-tree`` on the flow's final SPEF, ``clock-tree-signoff`` on sign-off's),
-the leads from the flow's final report, and the power from ``make
-clock-power`` on sign-off's power run.
+the leads from the flow's final report, and the power from sign-off's own
+``clock_power_mw``, on its sign-off run.
 
 Stages of the path to ``u_port3/clk_core`` at SS on sign-off's parasitics:
 
