@@ -163,16 +163,16 @@ the same file, *Flow and sign-off extraction of the top*):
      - 534.3 ps
      - at most 560 ps
    * - skew across the hierarchy, SS
-     - 67.6 ps
-     - 64.3 ps
+     - 67.6 ps (sign-off's SPEF), 63.5 ps (flow)
+     - 64.7 ps (sign-off's SPEF), 64.3 ps (flow)
      - at most 100 ps
    * - skew within a partition, SS
      - 17.3 ps
-     - 17.3 ps
+     - 16.6 ps (sign-off's SPEF), 17.3 ps (flow)
      - at most 80 ps
    * - partition ``clk_core`` pins, SS
      - 404 to 417 ps
-     - 336.4 to 341.7 ps
+     - 336.3 to 341.6 ps (flow: 336.4 to 341.7 ps)
      - plan 200 ps
    * - partition ``clk_core`` pins, FF
      - 266 to 276 ps
