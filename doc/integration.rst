@@ -7,12 +7,12 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-The layout figures below come from routed run 26 of both levels, the
-layouts of release 1.1 (*Spare cells and the revision ties*). The release
-run rebuilt them from a clean checkout, and its hand-off manifest is the
-same, sum for sum, as the one kept under ``handoff/``. Each figure names
-its run or file. Figures that sign-off measures (slack, clock arrival, IR
-drop and power) name the sign-off that gave them.
+These notes describe release 1.3. Its top is routed run 32, laid out again
+on all layers with a new ``clk_core`` trunk, and is revision 0x03 of the
+block. The partition is run 26, the layout of release 1.1 (*Spare cells and
+the revision ties*), rebuilt bit for bit with the same hand-off sums. Each
+figure names its run or file. Figures that sign-off measures (slack, clock
+arrival, IR drop and power) name the sign-off that gave them.
 
 Hand-off views
 --------------
@@ -68,7 +68,9 @@ views are given in the repository by their SHA-256 in the manifest only.
      - SS, TT and FF
      - yes
      - SHA-256
-     - from the routed layout, with the kit's one set of extraction rules
+     - from the routed layout, with the kit's one set of extraction rules.
+       The top's file is extracted by OpenRCX from its final DEF, as
+       sign-off extracts it, and the partition's by the router
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
