@@ -267,16 +267,31 @@ Clocks
 
 The receive clocks and ``pclk`` are asynchronous to every other clock.
 
-The core tree starts at the root multiplexer beside the ``clk_core`` pin. Its
-trunk splits into a tap under each partition, which drives the partition's
-``clk_core`` pin, its cluster's tree and its SRAM clock gates, and a tap for
-the east column. The ``pclk`` tree stays in the southwest corner. The receive
-trees are local to each partition, from its ``rx_clk`` pin, and at the top
-each receive clock runs from its pin to the partition pin below it. The
-flow aims each SRAM clock pin 12 ps ahead of its cluster's registers, low in
-the window of 0 to 40 ps, because routing spreads the twelve leads apart.
+The core tree starts at the root multiplexer beside the ``clk_core`` pin at
+the southwest corner. Two ``BUFx24`` stages, at most 160 um apart, carry the
+trunk up M7 and along M6 to the middle of the band under the partitions'
+``clk_core`` pins. The trunk is drawn at the least width with 0.12 um
+spacing to its neighbours. A wider wire is read by sign-off's extraction
+with the least width's resistance, because its rules hold one width a layer,
+and the spacing lowers the coupling. From the middle a buffer drives a west,
+an east and a column branch. The west and east branches each drive the
+``clk_core`` pins of their two partitions and the roots of those partitions'
+cluster trees directly, with no tap buffer, and the column branch drives the
+east column's root. Each SRAM clock gate hangs on its cluster's tree, on the
+net that brings the SRAM clock pin 18 ps ahead of the cluster's registers,
+near the middle of the window of 0 to 40 ps, because routing spreads the
+twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Hung below
+the cluster roots, the gates load no trunk net. The ``pclk`` tree stays in
+the southwest corner. The receive trees are local to each partition, from
+its ``rx_clk`` pin, and at the top each receive clock runs from its pin to
+the partition pin below it.
+
 The figures below are those of the flow's final report of each level
-(``finish.log``).
+(``finish.log``), except the arrival at the partition pins, which is the
+project's clock check. The top's final SPEF, which the final report, the
+checks and the hand-off read, is extracted by OpenRCX from the final DEF as
+sign-off extracts it, and on run 32 it is sign-off's SS file but for the
+date line.
 
 .. list-table::
    :header-rows: 1
@@ -287,25 +302,30 @@ The figures below are those of the flow's final report of each level
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 485.8 to 549.3 ps, mean 520.1 ps
-     - 304.0 to 352.9 ps, mean 330.7 ps
+     - 432.3 to 496.3 ps, mean 466.2 ps
+     - 278.5 to 322.0 ps, mean 302.3 ps
      - 600 ps
-     - run 26
+     - run 32
    * - ``pclk`` insertion
-     - 206.0 to 224.7 ps
-     - 122.1 to 132.4 ps
+     - 227.9 to 241.1 ps
+     - 135.3 to 143.5 ps
      -
-     - run 26
+     - run 32
    * - ``clk_core`` skew across both levels
-     - 63.5 ps
-     - 48.9 ps
+     - 64.0 ps
+     - 43.4 ps
      - 100 ps
-     - run 26
+     - run 32
    * - lead of the SRAM clock pins over their cluster's registers
-     - 9.7 to 34.3 ps
-     - 10.0 to 26.7 ps
+     - 11.1 to 33.9 ps
+     - 8.3 to 23.7 ps
      - 0 to 40 ps
-     - run 26
+     - run 32
+   * - ``clk_core`` arrival at the partition pins, with the late derate
+     - 336.4 to 341.7 ps
+     - 229.2 to 234.5 ps
+     - plan 200 ps
+     - run 32, clock check
    * - ``clk_core`` insertion behind the partition pin
      - 174.9 to 192.2 ps, mean 182.8 ps
      - 101.1 to 112.9 ps, mean 106.6 ps
@@ -319,11 +339,18 @@ The figures below are those of the flow's final report of each level
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
-are higher. On run 26 it gives 591.5 ps as the worst ``clk_core`` insertion
-at SS (571.5 ps on ``scan_clk`` in shift mode), at a link register of
-cluster 0, and 63.5 ps of skew across both levels, within the limits of 600
-and 100 ps. That leaves 8.5 ps of the insertion limit. The spare flops are
-sinks of these trees and are counted in every figure here.
+are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
+under the 600 ps limit, to leave room for extraction and on-chip variation.
+On run 32 it gives 534.3 ps at SS (514.2 ps on ``scan_clk`` in shift mode),
+at a link register of cluster 0, on the flow's final SPEF and on sign-off's
+alike, and 64.3 ps of skew across both levels. That leaves 25.7 ps under the
+target. The partitions' ``clk_core`` pins take the clock at 336.4 to
+341.7 ps at SS, later than the plan's 200 ps (*Dennisonite-RPA
+specification*, section Clock trees). The port buffer and root multiplexer
+take about 65 ps before the first trunk buffer, and each of the four stages
+after it 51 to 66 ps on sign-off's parasitics, so we hold the block to the
+insertion target instead of the plan. The spare flops are sinks of these
+trees and are counted in every figure here.
 
 Latency in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +391,7 @@ The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-153.0 ps (run 26, ``cts.log``). The view writer leaves out path exceptions
+153.0 ps (run 32, ``cts.log``). The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
 partition's own timing.
 
