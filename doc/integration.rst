@@ -95,7 +95,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 26
+.. list-table:: ``rpa_top``, final DEF of run 32
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -222,7 +222,9 @@ nothing across the block on those layers.
 
 The partition of run 26 has 1,198 signal pins, 293 on the north edge and 905
 on the south edge, and routes up to M6. Every figure of both pin maps is the
-same as on runs 21, 24 and 25. The top's east and west pins are placed from
+same as on runs 21, 24 and 25, and the top's map of run 32 is run 26's.
+The top's LEF abstract of run 32 is the same file as release 1.2's. The
+top's east and west pins are placed from
 the list that release 1.0's final DEF gave (``flow/rpa_top_pins.txt``), so
 its LEF pins are 1.0's, except that the 561 M6 pins of the east edge reach
 1 nm further into the block.
@@ -454,10 +456,11 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 26 meets setup at SS by 36.8 ps and hold at FF by
-8.4 ps (sign-off in the release run). Read flat, the block of run 26 meets
-setup at SS by 57.4 ps and hold at FF by 10.1 ps in functional mode and
-10.0 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
+The partition of run 26 meets setup at SS by @@SIGNOFF:rpa_port setup
+slack at SS@@ and hold at FF by @@SIGNOFF:rpa_port hold slack at FF@@
+(sign-off of release 1.3). Read flat with the partitions of run 26, the top
+of run 32 meets setup at SS by 58.0 ps and hold at FF by 9.7 ps in
+functional mode and 9.9 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
 tree's latency at FF, is paid for out of that setup margin.
 
 Corners and derates
@@ -557,7 +560,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 26
+6 um apart, on every M9 strap of its rail under it. On the top of run 32
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -620,9 +623,9 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop and power figures below are those of the sign-off in
-the release run, on run 26 of both levels, with the sustained workload's
-activity and, at the top, the bumps as sources.
+The static IR-drop and power figures below are those of the sign-off of
+release 1.3, on run 26 of the partition and run 32 of the top, with the
+sustained workload's activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -633,15 +636,15 @@ activity and, at the top, the bumps as sources.
      - power at TT
      - source
    * - ``rpa_port``
-     - 0.30% (2.1 mV)
-     - 0.5%
-     - 13.5 mW
-     - sign-off, release run
+     - @@SIGNOFF:rpa_port static IR drop@@
+     - @@SIGNOFF:rpa_port share of the 3%@@
+     - @@SIGNOFF:rpa_port power at TT@@
+     - sign-off, run 26
    * - ``rpa_top``
-     - 1.50% (10.5 mV)
-     - 2.5%
-     - 81.9 mW
-     - sign-off, release run
+     - @@SIGNOFF:rpa_top static IR drop@@
+     - @@SIGNOFF:rpa_top share of the 3%@@
+     - @@SIGNOFF:rpa_top power at TT@@
+     - sign-off, run 32
 
 Modes and scan
 --------------
@@ -674,7 +677,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 26
+.. list-table:: chain lists of run 26 (partition) and run 32 (top)
    :header-rows: 1
 
    * - chains
