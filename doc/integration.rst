@@ -730,14 +730,15 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 57
-  at the top (*Dennisonite-RPA specification*, section Spare cells). They are
+* Spare cells stand in islands over each core, 36 in each partition and 59
+  at the top of run 32, where they take 2.07% of the area of its other cells
+  (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
   taking its inputs off that net and wiring them, and its output, to the
   logic that it joins. The spare flops are already on the clock tree of the
   register nearest to them and only their D, SI and SE pins need rewiring.
-* The revision field of the ID register (bits 7 to 0, 0x01 in this release)
+* The revision field of the ID register (bits 7 to 0, 0x03 in this release)
   comes from 16 tie cells, a tie-high and a tie-low for each bit, standing
   side by side on two rows at the read logic, in bit order
   (``u_apb_regs.u_revision.gen_bit[B].u_high`` then ``.u_low``). Each bit's
@@ -753,15 +754,62 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
+A next metal revision of this release starts from run 32's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 32's
+``final.def`` as the frozen start. Every spare of run 32 is free, and the
+islands are listed with their places in ``reports/spare_islands.txt`` of the
+top's layout. A spare counts as free while all its inputs are on its
+island's tie net. Main has no metal-revision stage of its own. The stage of
+revision 0x02, in release 1.2's commit, shows the method.
+
+Revisions
+---------
+
+Software tells the revisions apart by the revision field of the ID register
+(bits 7 to 0), as *Dennisonite-RPA interface*, section Interrupt, gives. At
+0x01 a short frame is counted only by its ``DROP_SHORT`` counter. At 0x02
+and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
+(IRQ_STATUS bit p). Every revision uses the partition of run 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - release
+     - layers
+     - top's views
+   * - 0x01
+     - 0x52504101
+     - 1.1 (commit 3561031)
+     - all, run 26 of the top
+     - ``rpa_top/`` of releases 1.1 and 1.2
+   * - 0x02
+     - 0x52504102
+     - 1.2 (commit 5d06f69)
+     - metal and via only, on release 1.1's base layers, run 27
+     - ``rpa_top_r02/`` of release 1.2
+   * - 0x03
+     - 0x52504103
+     - 1.3
+     - all, run 32 of the top
+     - ``rpa_top/`` of this hand-off
+
+This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
+release 1.2's hand-off and commit.
+
 Revision 0x02
 -------------
 
-Revision 0x02 of the top is release 1.1's layout with a fix in metal: a
-``DROP_SHORT`` event of port p also sets the length-error flag (IRQ_STATUS
-bit p), and the ID register reads 0x52504102 (*Dennisonite-RPA interface*).
-The partition is unchanged. ``make finish-r02`` makes the revision from the
-top's final database of run 26, and its sign-off configuration is
-``signoff/rpa_top_r02.toml``.
+Revision 0x02 is release 1.2's metal revision, for chips on release 1.2's
+base layers, which are release 1.1's. It is release 1.1's layout with a fix
+in metal: a ``DROP_SHORT`` event of port p also sets the length-error flag
+(IRQ_STATUS bit p), and the ID register reads 0x52504102
+(*Dennisonite-RPA interface*). The partition is unchanged. The revision
+lives in release 1.2's commit (5d06f69), where ``make finish-r02`` makes it
+from the top's final database of run 26 and its sign-off configuration is
+``signoff/rpa_top_r02.toml``. Main no longer builds it. The views below are
+those of release 1.2's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -852,13 +900,13 @@ cell and its complex gates other than the AO22.
      - 281.5, 78.2; 406.5, 108.1
      - ``INVx2``
 
-A further metal revision starts from this one. Its stage reads
+A further metal revision of chips on release 1.2's base layers starts from
+this one, in release 1.2's commit. Its stage reads
 ``build/layout/rpa_top_r02/6_final.odb`` as the base database, and its
 sign-off configuration names ``build/layout/rpa_top_r02/final.def`` as the
-frozen start. A spare counts as free while all its inputs are on its
-island's tie net, so the cells above are skipped by the same query, and the
-revision bits are found by the tie cell that carries their loads. The list
-of free spares of every island is ``reports/spares_r02.txt`` of the
+frozen start. The spares above are skipped by the query for free spares,
+and the revision bits are found by the tie cell that carries their loads.
+The list of free spares of every island is ``reports/spares_r02.txt`` of the
 revision's layout.
 
 Open items
