@@ -912,8 +912,8 @@ revision's layout.
 Open items
 ----------
 
-Both levels pass sign-off in the release run (SIGNOFF PASS), and no sign-off
-row is listed as pending. The open points are these.
+Sign-off of release 1.3 gives @@SIGNOFF:verdict of rpa_port (run 26) and
+rpa_top (run 32), and any row left pending@@. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -927,23 +927,21 @@ row is listed as pending. The open points are these.
        in shift mode on the MAC inputs, on the receive chains' scan inputs
        and on ``cfg_opcode`` is seen only by the flat check. The partition
        pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
-       clock runs about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF. Flat shift hold is +10.0 ps at FF.
-     - project flat timing check on run 26
+       clock ran about 135 ps ahead of the partition's ``clk_core`` pin at
+       FF on the top of run 26. Flat shift hold of run 32 is +9.9 ps at FF.
+     - project flat timing check on run 32
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       the top of run 26 that stage found 72 pins on 5 nets over 0.288 ns
-       at SS (worst 0.458 ns on a ``scan_en`` branch, over the 0.32 ns limit
-       itself). It resized four drivers to twice their drive, after which no
-       pin was over the limit. It kept one hold delay cell, which has no
-       stronger cell of its family, and which drives ``alu3_offset[10]`` at
-       0.319 ns. The partition's stage found no pin.
-     - run 26, ``eco_slews.log`` and ``eco.log`` of each level
+       the top of run 32 that stage found 1 pin over 0.288 ns at SS, on
+       ``net16611``, and resized its driver (``load_slew17277``, ``BUFx2``
+       to ``BUFx4``), after which no pin was over the 0.32 ns limit. The
+       partition's stage of run 26 found no pin.
+     - runs 32 and 26, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
-     - 25,617 cells against an estimate of 16,000
-     - synthesis
+     - 26,049 cells against an estimate of 16,000
+     - synthesis of the RTL of revision 0x03
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in
