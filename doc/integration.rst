@@ -224,10 +224,9 @@ The partition of run 26 has 1,198 signal pins, 293 on the north edge and 905
 on the south edge, and routes up to M6. Every figure of both pin maps is the
 same as on runs 21, 24 and 25, and the top's map of run 32 is run 26's.
 The top's LEF abstract of run 32 is the same file as release 1.2's. The
-top's east and west pins are placed from
-the list that release 1.0's final DEF gave (``flow/rpa_top_pins.txt``), so
-its LEF pins are 1.0's, except that the 561 M6 pins of the east edge reach
-1 nm further into the block.
+top's east and west pins are placed from the list that release 1.0's final
+DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's, except that
+the 561 M6 pins of the east edge reach 1 nm further into the block.
 
 Clocks
 ------
@@ -277,9 +276,9 @@ spacing to its neighbours. A wider wire is read by sign-off's extraction
 with the least width's resistance, because its rules hold one width a layer,
 and the spacing lowers the coupling. From the middle a buffer drives a west,
 an east and a column branch. The west and east branches each drive the
-``clk_core`` pins of their two partitions and the roots of those partitions'
-cluster trees directly, with no tap buffer, and the column branch drives the
-east column's root. Each SRAM clock gate hangs on its cluster's tree, on the
+``clk_core`` pins of their two partitions and the roots of their clusters'
+trees directly, with no tap buffer, and the column branch drives the east
+column's root. Each SRAM clock gate hangs on its cluster's tree, on the
 net that brings the SRAM clock pin 18 ps ahead of the cluster's registers,
 near the middle of the window of 0 to 40 ps, because routing spreads the
 twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Hung below
