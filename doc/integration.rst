@@ -636,12 +636,12 @@ sustained workload's activity and, at the top, the bumps as sources.
      - source
    * - ``rpa_port``
      - @@SIGNOFF:rpa_port static IR drop@@
-     - @@SIGNOFF:rpa_port share of the 3%@@
+     - 0.5%
      - @@SIGNOFF:rpa_port power at TT@@
      - sign-off, run 26
    * - ``rpa_top``
      - @@SIGNOFF:rpa_top static IR drop@@
-     - @@SIGNOFF:rpa_top share of the 3%@@
+     - 2.5%
      - @@SIGNOFF:rpa_top power at TT@@
      - sign-off, run 32
 
