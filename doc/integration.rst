@@ -455,9 +455,9 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 26 meets setup at SS by @@SIGNOFF:rpa_port setup
-slack at SS@@ and hold at FF by @@SIGNOFF:rpa_port hold slack at FF@@
-(sign-off of release 1.3). Read flat with the partitions of run 26, the top
+The partition of run 26 meets setup at SS by
+@@SIGNOFF:rpa_port setup slack at SS@@ and hold at FF by
+@@SIGNOFF:rpa_port hold slack at FF@@ (sign-off of release 1.3). Read flat with the partitions of run 26, the top
 of run 32 meets setup at SS by 58.0 ps and hold at FF by 9.7 ps in
 functional mode and 9.9 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
 tree's latency at FF, is paid for out of that setup margin.
@@ -911,8 +911,9 @@ revision's layout.
 Open items
 ----------
 
-Sign-off of release 1.3 gives @@SIGNOFF:verdict of rpa_port (run 26) and
-rpa_top (run 32), and any row left pending@@. The open points are these.
+Sign-off of release 1.3 gives
+@@SIGNOFF:verdict of rpa_port and rpa_top, and any row left pending@@.
+The open points are these.
 
 .. list-table::
    :header-rows: 1
