@@ -640,9 +640,9 @@ sustained workload's activity and, at the top, the bumps as sources.
      - @@SIGNOFF:rpa_port power at TT@@
      - sign-off, run 26
    * - ``rpa_top``
-     - @@SIGNOFF:rpa_top static IR drop@@
+     - 1.50% (10.5 mV)
      - 2.5%
-     - @@SIGNOFF:rpa_top power at TT@@
+     - 81.9 mW
      - sign-off, run 32
 
 Modes and scan
@@ -912,7 +912,7 @@ Open items
 ----------
 
 Sign-off of release 1.3 gives
-@@SIGNOFF:verdict of rpa_port and rpa_top, and any row left pending@@.
+@@SIGNOFF:verdict of rpa_port, and of rpa_top once it reads rpa_port's new report@@.
 The open points are these.
 
 .. list-table::
@@ -941,7 +941,7 @@ The open points are these.
      - runs 32 and 26, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
      - 26,049 cells against an estimate of 16,000
-     - synthesis of the RTL of revision 0x03
+     - synthesis of the RTL of revision 0x03 (``results.rpt``)
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in
