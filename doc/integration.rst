@@ -457,10 +457,11 @@ sign-off.
 
 The partition of run 26 meets setup at SS by
 @@SIGNOFF:rpa_port setup slack at SS@@ and hold at FF by
-@@SIGNOFF:rpa_port hold slack at FF@@ (sign-off of release 1.3). Read flat with the partitions of run 26, the top
-of run 32 meets setup at SS by 58.0 ps and hold at FF by 9.7 ps in
-functional mode and 9.9 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
-tree's latency at FF, is paid for out of that setup margin.
+@@SIGNOFF:rpa_port hold slack at FF@@ (sign-off of release 1.3).
+Read flat with the partitions of run 26, the top of run 32 meets setup at SS
+by 58.0 ps and hold at FF by 9.7 ps in functional mode and 9.9 ps in shift
+mode (project flat timing check). The padding on each MAC bit, about the
+receive tree's latency at FF, is paid for out of that setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
