@@ -7,12 +7,12 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-The layout figures below come from routed run 26 of both levels, the
-layouts of release 1.1 (*Spare cells and the revision ties*). The release
-run rebuilt them from a clean checkout, and its hand-off manifest is the
-same, sum for sum, as the one kept under ``handoff/``. Each figure names
-its run or file. Figures that sign-off measures (slack, clock arrival, IR
-drop and power) name the sign-off that gave them.
+These notes describe release 1.3. Its top is routed run 32, laid out again
+on all layers with a new ``clk_core`` trunk, and is revision 0x03 of the
+block. The partition is run 26, the layout of release 1.1 (*Spare cells and
+the revision ties*), rebuilt bit for bit with the same hand-off sums. Each
+figure names its run or file. Figures that sign-off measures (slack, clock
+arrival, IR drop and power) name the sign-off that gave them.
 
 Hand-off views
 --------------
@@ -68,7 +68,9 @@ views are given in the repository by their SHA-256 in the manifest only.
      - SS, TT and FF
      - yes
      - SHA-256
-     - from the routed layout, with the kit's one set of extraction rules
+     - from the routed layout, with the kit's one set of extraction rules.
+       The top's file is extracted by OpenRCX from its final DEF, as
+       sign-off extracts it, and the partition's by the router
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
@@ -93,7 +95,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 26
+.. list-table:: ``rpa_top``, final DEF of run 32
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -220,10 +222,11 @@ nothing across the block on those layers.
 
 The partition of run 26 has 1,198 signal pins, 293 on the north edge and 905
 on the south edge, and routes up to M6. Every figure of both pin maps is the
-same as on runs 21, 24 and 25. The top's east and west pins are placed from
-the list that release 1.0's final DEF gave (``flow/rpa_top_pins.txt``), so
-its LEF pins are 1.0's, except that the 561 M6 pins of the east edge reach
-1 nm further into the block.
+same as on runs 21, 24 and 25, and the top's map of run 32 is run 26's.
+The top's LEF abstract of run 32 is the same file as release 1.2's. The
+top's east and west pins are placed from the list that release 1.0's final
+DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's, except that
+the 561 M6 pins of the east edge reach 1 nm further into the block.
 
 Clocks
 ------
@@ -265,16 +268,31 @@ Clocks
 
 The receive clocks and ``pclk`` are asynchronous to every other clock.
 
-The core tree starts at the root multiplexer beside the ``clk_core`` pin. Its
-trunk splits into a tap under each partition, which drives the partition's
-``clk_core`` pin, its cluster's tree and its SRAM clock gates, and a tap for
-the east column. The ``pclk`` tree stays in the southwest corner. The receive
-trees are local to each partition, from its ``rx_clk`` pin, and at the top
-each receive clock runs from its pin to the partition pin below it. The
-flow aims each SRAM clock pin 12 ps ahead of its cluster's registers, low in
-the window of 0 to 40 ps, because routing spreads the twelve leads apart.
+The core tree starts at the root multiplexer beside the ``clk_core`` pin at
+the southwest corner. Two ``BUFx24`` stages, at most 160 um apart, carry the
+trunk up M7 and along M6 to the middle of the band under the partitions'
+``clk_core`` pins. The trunk is drawn at the least width with 0.12 um
+spacing to its neighbours. A wider wire is read by sign-off's extraction
+with the least width's resistance, because its rules hold one width a layer,
+and the spacing lowers the coupling. From the middle a buffer drives a west,
+an east and a column branch. The west and east branches each drive the
+``clk_core`` pins of their two partitions and the roots of their clusters'
+trees directly, with no tap buffer, and the column branch drives the east
+column's root. Each SRAM clock gate hangs on its cluster's tree, on the
+net that brings the SRAM clock pin 18 ps ahead of the cluster's registers,
+near the middle of the window of 0 to 40 ps, because routing spreads the
+twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Hung below
+the cluster roots, the gates load no trunk net. The ``pclk`` tree stays in
+the southwest corner. The receive trees are local to each partition, from
+its ``rx_clk`` pin, and at the top each receive clock runs from its pin to
+the partition pin below it.
+
 The figures below are those of the flow's final report of each level
-(``finish.log``).
+(``finish.log``), except the arrival at the partition pins, which is the
+project's clock check. The top's final SPEF, which the final report, the
+checks and the hand-off read, is extracted by OpenRCX from the final DEF as
+sign-off extracts it, and on run 32 it is sign-off's SS file but for the
+date line.
 
 .. list-table::
    :header-rows: 1
@@ -285,25 +303,30 @@ The figures below are those of the flow's final report of each level
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 485.8 to 549.3 ps, mean 520.1 ps
-     - 304.0 to 352.9 ps, mean 330.7 ps
+     - 432.3 to 496.3 ps, mean 466.2 ps
+     - 278.5 to 322.0 ps, mean 302.3 ps
      - 600 ps
-     - run 26
+     - run 32
    * - ``pclk`` insertion
-     - 206.0 to 224.7 ps
-     - 122.1 to 132.4 ps
+     - 227.9 to 241.1 ps
+     - 135.3 to 143.5 ps
      -
-     - run 26
+     - run 32
    * - ``clk_core`` skew across both levels
-     - 63.5 ps
-     - 48.9 ps
+     - 64.0 ps
+     - 43.4 ps
      - 100 ps
-     - run 26
+     - run 32
    * - lead of the SRAM clock pins over their cluster's registers
-     - 9.7 to 34.3 ps
-     - 10.0 to 26.7 ps
+     - 11.1 to 33.9 ps
+     - 8.3 to 23.7 ps
      - 0 to 40 ps
-     - run 26
+     - run 32
+   * - ``clk_core`` arrival at the partition pins, with the late derate
+     - 336.4 to 341.7 ps
+     - 229.2 to 234.5 ps
+     - plan 200 ps
+     - run 32, clock check
    * - ``clk_core`` insertion behind the partition pin
      - 174.9 to 192.2 ps, mean 182.8 ps
      - 101.1 to 112.9 ps, mean 106.6 ps
@@ -317,11 +340,18 @@ The figures below are those of the flow's final report of each level
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
-are higher. On run 26 it gives 591.5 ps as the worst ``clk_core`` insertion
-at SS (571.5 ps on ``scan_clk`` in shift mode), at a link register of
-cluster 0, and 63.5 ps of skew across both levels, within the limits of 600
-and 100 ps. That leaves 8.5 ps of the insertion limit. The spare flops are
-sinks of these trees and are counted in every figure here.
+are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
+under the 600 ps limit, to leave room for extraction and on-chip variation.
+On run 32 it gives 534.3 ps at SS (514.2 ps on ``scan_clk`` in shift mode),
+at a link register of cluster 0, on the flow's final SPEF and on sign-off's
+alike, and 64.3 ps of skew across both levels. That leaves 25.7 ps under the
+target. The partitions' ``clk_core`` pins take the clock at 336.4 to
+341.7 ps at SS, later than the plan's 200 ps (*Dennisonite-RPA
+specification*, section Clock trees). The port buffer and root multiplexer
+take about 65 ps before the first trunk buffer, and each of the four stages
+after it 51 to 66 ps on sign-off's parasitics, so we hold the block to the
+insertion target instead of the plan. The spare flops are sinks of these
+trees and are counted in every figure here.
 
 Latency in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +392,7 @@ The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-153.0 ps (run 26, ``cts.log``). The view writer leaves out path exceptions
+153.0 ps (run 32, ``cts.log``). The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
 partition's own timing.
 
@@ -425,11 +455,13 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 26 meets setup at SS by 36.8 ps and hold at FF by
-8.4 ps (sign-off in the release run). Read flat, the block of run 26 meets
-setup at SS by 57.4 ps and hold at FF by 10.1 ps in functional mode and
-10.0 ps in shift mode (project flat timing check). The padding on each MAC bit, about the receive
-tree's latency at FF, is paid for out of that setup margin.
+The partition of run 26 meets setup at SS by
+@@SIGNOFF:rpa_port setup slack at SS@@ and hold at FF by
+@@SIGNOFF:rpa_port hold slack at FF@@ (sign-off of release 1.3).
+Read flat with the partitions of run 26, the top of run 32 meets setup at SS
+by 58.0 ps and hold at FF by 9.7 ps in functional mode and 9.9 ps in shift
+mode (project flat timing check). The padding on each MAC bit, about the
+receive tree's latency at FF, is paid for out of that setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
@@ -528,7 +560,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 26
+6 um apart, on every M9 strap of its rail under it. On the top of run 32
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -591,9 +623,9 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop and power figures below are those of the sign-off in
-the release run, on run 26 of both levels, with the sustained workload's
-activity and, at the top, the bumps as sources.
+The static IR-drop and power figures below are those of the sign-off of
+release 1.3, on run 26 of the partition and run 32 of the top, with the
+sustained workload's activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -604,15 +636,15 @@ activity and, at the top, the bumps as sources.
      - power at TT
      - source
    * - ``rpa_port``
-     - 0.30% (2.1 mV)
+     - @@SIGNOFF:rpa_port static IR drop@@
      - 0.5%
-     - 13.5 mW
-     - sign-off, release run
+     - @@SIGNOFF:rpa_port power at TT@@
+     - sign-off, run 26
    * - ``rpa_top``
      - 1.50% (10.5 mV)
      - 2.5%
      - 81.9 mW
-     - sign-off, release run
+     - sign-off, run 32
 
 Modes and scan
 --------------
@@ -645,7 +677,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 26
+.. list-table:: chain lists of run 26 (partition) and run 32 (top)
    :header-rows: 1
 
    * - chains
@@ -698,14 +730,15 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 57
-  at the top (*Dennisonite-RPA specification*, section Spare cells). They are
+* Spare cells stand in islands over each core, 36 in each partition and 59
+  at the top of run 32, where they take 2.07% of the area of its other cells
+  (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
   taking its inputs off that net and wiring them, and its output, to the
   logic that it joins. The spare flops are already on the clock tree of the
   register nearest to them and only their D, SI and SE pins need rewiring.
-* The revision field of the ID register (bits 7 to 0, 0x01 in this release)
+* The revision field of the ID register (bits 7 to 0, 0x03 in this release)
   comes from 16 tie cells, a tie-high and a tie-low for each bit, standing
   side by side on two rows at the read logic, in bit order
   (``u_apb_regs.u_revision.gen_bit[B].u_high`` then ``.u_low``). Each bit's
@@ -721,15 +754,62 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
+A next metal revision of this release starts from run 32's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 32's
+``final.def`` as the frozen start. Every spare of run 32 is free, and the
+islands are listed with their places in ``reports/spare_islands.txt`` of the
+top's layout. A spare counts as free while all its inputs are on its
+island's tie net. Main has no metal-revision stage of its own. The stage of
+revision 0x02, in release 1.2's commit, shows the method.
+
+Revisions
+---------
+
+Software tells the revisions apart by the revision field of the ID register
+(bits 7 to 0), as *Dennisonite-RPA interface*, section Interrupt, gives. At
+0x01 a short frame is counted only by its ``DROP_SHORT`` counter. At 0x02
+and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
+(IRQ_STATUS bit p). Every revision uses the partition of run 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - release
+     - layers
+     - top's views
+   * - 0x01
+     - 0x52504101
+     - 1.1 (commit 3561031)
+     - all, run 26 of the top
+     - ``rpa_top/`` of releases 1.1 and 1.2
+   * - 0x02
+     - 0x52504102
+     - 1.2 (commit 5d06f69)
+     - metal and via only, on release 1.1's base layers, run 27
+     - ``rpa_top_r02/`` of release 1.2
+   * - 0x03
+     - 0x52504103
+     - 1.3
+     - all, run 32 of the top
+     - ``rpa_top/`` of this hand-off
+
+This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
+release 1.2's hand-off and commit.
+
 Revision 0x02
 -------------
 
-Revision 0x02 of the top is release 1.1's layout with a fix in metal: a
-``DROP_SHORT`` event of port p also sets the length-error flag (IRQ_STATUS
-bit p), and the ID register reads 0x52504102 (*Dennisonite-RPA interface*).
-The partition is unchanged. ``make finish-r02`` makes the revision from the
-top's final database of run 26, and its sign-off configuration is
-``signoff/rpa_top_r02.toml``.
+Revision 0x02 is release 1.2's metal revision, for chips on release 1.2's
+base layers, which are release 1.1's. It is release 1.1's layout with a fix
+in metal: a ``DROP_SHORT`` event of port p also sets the length-error flag
+(IRQ_STATUS bit p), and the ID register reads 0x52504102
+(*Dennisonite-RPA interface*). The partition is unchanged. The revision
+lives in release 1.2's commit (5d06f69), where ``make finish-r02`` makes it
+from the top's final database of run 26 and its sign-off configuration is
+``signoff/rpa_top_r02.toml``. Main no longer builds it. The views below are
+those of release 1.2's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -820,20 +900,21 @@ cell and its complex gates other than the AO22.
      - 281.5, 78.2; 406.5, 108.1
      - ``INVx2``
 
-A further metal revision starts from this one. Its stage reads
+A further metal revision of chips on release 1.2's base layers starts from
+this one, in release 1.2's commit. Its stage reads
 ``build/layout/rpa_top_r02/6_final.odb`` as the base database, and its
 sign-off configuration names ``build/layout/rpa_top_r02/final.def`` as the
-frozen start. A spare counts as free while all its inputs are on its
-island's tie net, so the cells above are skipped by the same query, and the
-revision bits are found by the tie cell that carries their loads. The list
-of free spares of every island is ``reports/spares_r02.txt`` of the
+frozen start. The spares above are skipped by the query for free spares,
+and the revision bits are found by the tie cell that carries their loads.
+The list of free spares of every island is ``reports/spares_r02.txt`` of the
 revision's layout.
 
 Open items
 ----------
 
-Both levels pass sign-off in the release run (SIGNOFF PASS), and no sign-off
-row is listed as pending. The open points are these.
+Sign-off of release 1.3 gives
+@@SIGNOFF:verdict of rpa_port, and of rpa_top once it reads rpa_port's new report@@.
+The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -847,23 +928,21 @@ row is listed as pending. The open points are these.
        in shift mode on the MAC inputs, on the receive chains' scan inputs
        and on ``cfg_opcode`` is seen only by the flat check. The partition
        pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
-       clock runs about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF. Flat shift hold is +10.0 ps at FF.
-     - project flat timing check on run 26
+       clock ran about 135 ps ahead of the partition's ``clk_core`` pin at
+       FF on the top of run 26. Flat shift hold of run 32 is +9.9 ps at FF.
+     - project flat timing check on run 32
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       the top of run 26 that stage found 72 pins on 5 nets over 0.288 ns
-       at SS (worst 0.458 ns on a ``scan_en`` branch, over the 0.32 ns limit
-       itself). It resized four drivers to twice their drive, after which no
-       pin was over the limit. It kept one hold delay cell, which has no
-       stronger cell of its family, and which drives ``alu3_offset[10]`` at
-       0.319 ns. The partition's stage found no pin.
-     - run 26, ``eco_slews.log`` and ``eco.log`` of each level
+       the top of run 32 that stage found 1 pin over 0.288 ns at SS, on
+       ``net16611``, and resized its driver (``load_slew17277``, ``BUFx2``
+       to ``BUFx4``), after which no pin was over the 0.32 ns limit. The
+       partition's stage of run 26 found no pin.
+     - runs 32 and 26, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
-     - 25,617 cells against an estimate of 16,000
-     - synthesis
+     - 26,049 cells against an estimate of 16,000
+     - synthesis of the RTL of revision 0x03 (``results.rpt``)
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in
