@@ -508,7 +508,7 @@ committed when the run read it.
    * - 31
      - 2026-12-26 15:27
      - rpa_top
-     - final
+     - final (SRAM lead missed)
      - 52.2
      - 0
      - 10.1
