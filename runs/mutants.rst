@@ -413,3 +413,22 @@ Both runs of release 1.1, the recording run on 3d4a6a8 and the release run
 on 3561031 (``release.rst``), gave the same mutant results: 29 of 30 and 18 of 20 at the partition, with survivors 15,
 91 and 95, and 27 of 30 and 20 of 20 at the top, with survivors 4, 9 and
 21.
+
+Release 1.3
+~~~~~~~~~~~
+
+The sign-off of run 32 on 9db03ea caught 27 of 30 and 20 of 20 mutants at
+the top, with survivors 4, 9 and 21 as before. Its random draw held no
+mutant of the new flag logic in ``rtl/event_counters.sv``. A copy of the RTL
+outside the repository, in which a clear beats a same-cycle event
+(``flag_length_error <= (flag_length_error || event_seen[9] ||
+event_seen[6]) && !clear_length_error``), failed the bench's run ``apb``
+(``signoff run signoff/rpa_top.toml --only bench``, 20 of 21 items)::
+
+    ERROR at 37217.000 ns: port 0: the length flag never survived a clear in the cycle of its DROP_SHORT event
+
+and the same on ports 1 to 3. The unchanged RTL passes all 21 items.
+
+The release run on a511707 (``release.rst``) gave the same results at the
+top, and 29 of 30 and 18 of 20 at the partition, with survivors 15, 91 and
+95 as at release 1.2.

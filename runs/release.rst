@@ -1,3 +1,62 @@
+Release 1.3: make signoff from a clean checkout
+===============================================
+
+Release 1.3 was built once by ``make signoff SIGNOFF_THREADS=12`` on a clean
+clone of a511707, with an empty build folder and an empty ``HOME``. The
+top's record that the run checks was written before, by ``signoff run
+signoff/rpa_top.toml --record`` on the top of run 32 at 9db03ea, whose tree
+differs from the release commit in that record and in documents. That run
+passed every check but levels, which read release 1.2's partition report
+from before the top's RTL change. The partition's record is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - release
+     - a511707
+     - ``make signoff SIGNOFF_THREADS=12``
+     - 2026-12-26 16:21 to 18:09 (108 min)
+     - SIGNOFF PASS at both levels with the record check, own checks passed, hold report written
+
+The run synthesized both levels, built run 26 of the partition and run 32 of
+the top again and the hand-off views. The partition's views, the top's LEF
+abstract and the constraints equalled the sums kept under ``handoff/``
+since release 1.2, and the top's final DEF, GDS, netlist and SPEF equalled
+those of run 32. Sign-off passed at both levels, the record check
+included::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 31 passed; not applicable: frozen, antenna, faults
+
+At the top, setup was +84.6 ps at SS and hold +12.2 ps at FF in both modes,
+IR drop 1.50% and power 81.90 mW, of which the clock network took 2.410 mW
+at TT. Coverage was 99.5% and 99.3% at the partition and 99.1% and 98.5% at
+the top. The mutants came out at 29 of 30 and 18 of 20 for the partition
+and 27 of 30 and 20 of 20 for the top, with release 1.2's survivors
+(``mutants.rst``). All 18 of the project's own checks passed, nine on each
+level::
+
+    clock: worst insertion 534.3 ps at u_cluster0.u_link_out.stage_data[57]$_DFF_P_/CLK, clk_core tree on clk_core at ss, flow SPEF, rpa_top
+    clock: worst insertion 534.3 ps at u_cluster0.u_link_out.stage_data[57]$_DFF_P_/CLK, clk_core tree on clk_core at ss, sign-off SPEF, rpa_top
+    flat: func ss setup WNS 58.0 ps TNS 0.0 ps, hold WNS 32.1 ps TNS 0.0 ps
+    flat: func ff setup WNS 295.8 ps TNS 0.0 ps, hold WNS 9.7 ps TNS 0.0 ps
+    flat: shift ff setup WNS 4624.3 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+    spares: PASS, rpa_top
+    hold report: rpa_port, 260.22 um2 of hold buffers, 4.85% of cell area
+    hold report: rpa_top, 134.34 um2 of hold buffers, 2.47% of cell area
+    hold report: wrote doc/hold_report.rst at commit a51170771efd
+
+The run took 108 minutes at twelve sign-off threads. CI's function sign-off
+ran beside it for its first 30 minutes. The hold report that it wrote and the hand-off manifest
+with the top's new sums are the commits after the release commit. ``.ci/run``
+on a clean clone of 7b89774 with an empty ``HOME`` passed in 37 minutes;
+the commits after it change documents, records and one make target.
+
 Release 1.2: make signoff from a clean checkout
 ===============================================
 
