@@ -52,7 +52,7 @@ level::
     hold report: wrote doc/hold_report.rst at commit a51170771efd
 
 The run took 108 minutes at twelve sign-off threads. CI's function sign-off
-ran beside it for its first 30 minutes. The hold report that it wrote and the hand-off manifest
+ran beside it for its first 23 minutes. The hold report that it wrote and the hand-off manifest
 with the top's new sums are the commits after the release commit. ``.ci/run``
 on a clean clone of 7b89774 with an empty ``HOME`` passed in 37 minutes;
 the commits after it change documents, records and one make target.
