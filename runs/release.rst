@@ -54,8 +54,8 @@ level::
 The run took 108 minutes at twelve sign-off threads. CI's function sign-off
 ran beside it for its first 23 minutes. The hold report that it wrote and the hand-off manifest
 with the top's new sums are the commits after the release commit. ``.ci/run``
-on a clean clone of 7b89774 with an empty ``HOME`` passed in 37 minutes;
-the commits after it change documents, records and one make target.
+on a clean clone with an empty ``HOME`` passed in 37 minutes on 7b89774
+and in 31 minutes on 8dbcad3, after the release record.
 
 Release 1.2: make signoff from a clean checkout
 ===============================================
