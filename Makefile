@@ -232,6 +232,7 @@ ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signof
 # BACK END AND OWN SIGN-OFF CHECKS
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/power.mk
 -include checks/checks.mk
 
 # FULL SIGN-OFF
