@@ -20,6 +20,10 @@ $(POWER_OUT)/%.txt: $(POWER_OUT)/%/clock_only.tsv signoff/%.limits.toml
 	python3 flow/power_report.py report --root $(POWER_ROOT) --level $* --clock-only $< \
 	  --limits signoff/$*.limits.toml --out $@
 
-.PHONY: power-report
+# Bad inputs must stop the report
+power-report-check: $(POWER_OUT)/rpa_port/clock_only.tsv
+	python3 flow/check_power_report.py --root $(POWER_ROOT) --clock-only $<
+
+.PHONY: power-report power-report-check
 
 power-report: $(foreach level,$(POWER_LEVELS),$(POWER_OUT)/$(level).txt)
