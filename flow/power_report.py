@@ -75,7 +75,9 @@ def read_lef(paths):
 
 
 def lef_paths(root, level):
-    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set, so the kit's LEF cannot be found")
+    kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
     paths = [os.path.join(kit, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     paths += sorted(glob.glob(os.path.join(kit, "fakeram*.lef")))
     if level != "rpa_port":
@@ -610,9 +612,8 @@ def report(design, clock_only, limits, port_report):
     gates = sorted(name for name in clock_names if design.is_gate(name))
     tree = [name for name in clock_names if not design.is_gate(name)]
     only = clock_only
-    for name in register_names + clock_names:
-        if name not in only:
-            fail(f"the clock-only run has no instance {name}")
+    if set(only) != set(power):
+        fail(f"the clock-only run lists {len(only)} instances and instances.tsv {len(power)}")
     register_clock = sum(only[name][1] + only[name][2] for name in register_names)
     register_leakage = sum(power[name][3] for name in register_names)
     register_total = sum(power[name][4] for name in register_names)
@@ -682,8 +683,9 @@ def report(design, clock_only, limits, port_report):
                        for name in members_of_bank]
         per_cycle = sum(output_rate) / len(output_rate) / cycles if cycles else 0.0
         rows.append([bank, root, len(members_of_bank), f"{per_cycle:.4f}",
-                     mw(sum(power[name][4] for name in members_of_bank))])
-    lines.append(table(["bank", "clock", "registers", "output toggles a cycle", "mW"], rows))
+                     mw(sum(power[name][4] for name in members_of_bank)),
+                     mw(sum(only[name][1] + only[name][2] for name in members_of_bank))])
+    lines.append(table(["bank", "clock", "registers", "output toggles a cycle", "mW", "clock-pin mW"], rows))
 
     # HOLD CELLS AND MAC INPUTS
     hold = [name for name in names if name.startswith("hold_")]
