@@ -6,10 +6,10 @@ The block is four copies of the partition ``rpa_port`` and the top
 activity of the bench's workload (16,247.3 ns), from each level's final
 layout and extracted parasitics. This record breaks that power down by unit,
 by kind of cell and by clock, for the release run of release 1.3 (commit
-a511707), whose outputs are kept in ``/var/cache/rpa-release13``. Every
-figure below comes from::
+a511707). Every figure below comes from that run's build folder, read
+with::
 
-    make power-report POWER_ROOT=/var/cache/rpa-release13
+    make power-report POWER_ROOT=RELEASE_BUILD
 
 which writes ``build/power/rpa_port.txt`` and ``build/power/rpa_top.txt``.
 Both reports first check their sums against the level's ``report.json``, and
@@ -797,3 +797,64 @@ Observations
   (2.35 mW).
 - Hold padding costs little power: 0.27 mW a partition, of which 0.24 mW on
   the MAC inputs, and 0.11 mW at the top.
+
+Plan for release 1.4
+--------------------
+
+The plan was written from this record before the numbered runs of release
+1.4. Gains are per partition at TT unless said otherwise, and a partition
+counts four times in the block. The function and the register map stay as
+they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause in the record
+     - expected gain
+     - timing cost
+     - needs RTL
+   * - clock gates on the table banks ``u_lookup.entry_bytes``,
+       ``u_residual_cache.entry_bytes`` and ``u_payload_align.array_data``
+     - 2,752 free registers, 3.16 mW at their clock pins, outputs change in
+       0.2% to 0.7% of cycles
+     - about 3.0 mW (12 mW a block); their hold multiplexers go
+     - enable setup at each gate, which sits ahead of its subtree
+     - yes
+   * - clock gates on the data path banks (``in_data``, ``aligned_data``,
+       ``chunk_data``, ``word_data``, ``leftover`` and the like)
+     - about 1,300 free registers that change in about 23% of cycles, about
+       1.5 mW at their clock pins
+     - 0.5 to 1.0 mW, and their multiplexers
+     - as above, on the busiest enables
+     - yes
+   * - capture register in front of the receive FIFO
+     - 290 MAC bits captured by eight rows 141.6 ps (FF) and 239.6 ps (SS)
+       behind the ``rx_clk`` pin, 1,563 hold cells (156.59 um2, 0.24 mW)
+     - pads shortened by the capture clock's lead on the rows; 290 registers
+       added (about 106 um2 and, gated at the writes' 65% duty, about
+       0.18 mW)
+     - none on the MAC budget; one more receive cycle of FIFO latency
+     - yes
+   * - row and capture gates hung on the receive root's own net
+     - the tree builder hangs the FIFO gates on a leaf 40 ps behind the
+       root at FF
+     - rows and capture register earlier by that much
+     - none
+     - no
+
+RTL is needed for the gates because the specification puts every clock gate
+behind the project's wrapper, and for the capture register because it adds
+a pipeline stage. The gates hang high in the ``clk_core`` tree, so that they
+take the place of a buffer level: the top's ``clk_core`` insertion stands at
+534.3 ps of its 560 ps limit.
+
+Expected at release: the block at 60 to 70 mW against the limit of 77.8 mW,
+the partition's cell area lower by its multiplexers, and the MAC pads
+shorter by the capture clock's lead. Exploratory placements of the capture
+register before the plan put its clock 95 to 110 ps behind the pin at FF:
+the port buffer, the root multiplexer, a driver, the gate and a leaf take
+about that, so the pads are not expected to fall to a third of release
+1.3's. Spare flip-flops on the free clock (72 a partition, 0.08 mW) and the
+top's repair buffers (3.05 mW) are left as they are unless a target needs
+them.
