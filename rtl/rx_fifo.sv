@@ -92,17 +92,17 @@ module rx_fifo (
 
   // WRITE SIDE
   logic [3:0] read_binary_synced;
+  logic [3:0] rows_used;
   logic [3:0] used;
+  logic [3:0] used_next;
   logic       accept;
   logic       write;
   logic       dropping;
   logic [3:0] write_binary_next;
 
   assign read_binary_synced = gray_to_binary(read_gray_synced);
-  assign used = write_binary - read_binary_synced;
   assign accept = rx_tvalid & rx_tready;
   assign write = accept & ~dropping;
-  assign write_binary_next = write_binary + 4'(write);
 
   // The MAC may be in the middle of a packet when a reset ends, so every
   // beat up to and including the next tlast is accepted and discarded.
@@ -114,6 +114,33 @@ module rx_fifo (
     end
   end
 
+  // CAPTURE REGISTER
+  logic                  capture_valid;
+  logic                  capture_clk;
+  logic [ENTRY_BITS-1:0] capture_value;
+
+  always_ff @(posedge rx_clk) begin
+    if (!write_rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= write;
+    end
+  end
+
+  rpa_clock_gate u_capture_gate (
+    .clk       (rx_clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .clk_gated (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_value <= {rx_tlast, rx_tkeep, rx_tdata};
+  end
+
+  // WRITE POINTER
+  assign write_binary_next = write_binary + 4'(capture_valid);
+
   always_ff @(posedge rx_clk) begin
     if (!write_rst_n) begin
       write_binary <= '0;
@@ -124,14 +151,19 @@ module rx_fifo (
     end
   end
 
-  // The read pointer seen here only lags, so the entry count is never under-estimated.
+  // READY
+  // A beat counts from its acceptance, first in the capture register and then
+  // in its row. The read pointer seen here only lags, so the count is never
+  // under-estimated.
+  assign rows_used = write_binary - read_binary_synced;
+  assign used = rows_used + 4'(capture_valid);
+  assign used_next = used + 4'(write);
+
   always_ff @(posedge rx_clk) begin
     if (!write_rst_n) begin
       rx_tready <= 1'b0;
-    end else if (write) begin
-      rx_tready <= table_ready_synced & (used < 4'(ENTRIES - 1));
     end else begin
-      rx_tready <= table_ready_synced & (used < 4'(ENTRIES));
+      rx_tready <= table_ready_synced & (used_next < 4'(ENTRIES));
     end
   end
 
@@ -144,13 +176,13 @@ module rx_fifo (
 
     rpa_clock_gate u_row_gate (
       .clk       (rx_clk),
-      .enable    (write && (write_binary[2:0] == 3'(row))),
+      .enable    (capture_valid && (write_binary[2:0] == 3'(row))),
       .scan_en   (scan_en),
       .clk_gated (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      row_value <= {rx_tlast, rx_tkeep, rx_tdata};
+      row_value <= capture_value;
     end
 
     assign entry[row] = row_value;
@@ -214,6 +246,9 @@ module rx_fifo (
 
   write_entries_bounded : assert property (@(posedge rx_clk) disable iff (write_rst_n !== 1'b1)
     used <= 4'(ENTRIES));
+
+  no_row_overwrite : assert property (@(posedge rx_clk) disable iff (write_rst_n !== 1'b1)
+    capture_valid |-> rows_used < 4'(ENTRIES));
 
   read_entries_bounded : assert property (@(posedge clk_core) disable iff (read_rst_n !== 1'b1)
     visible <= 4'(ENTRIES));
