@@ -154,9 +154,45 @@ Receive FIFO
 last). Its pointers are Gray coded and cross through ``rpa_sync``. The write
 side runs on ``rx_clk`` and the read side on ``clk_core``.
 
+An accepted beat is first held in a capture register and written to its row
+on the next receive edge, when the write pointer also advances. The capture
+register is placed beside the MAC pins on a short branch of the receive
+clock. The MAC inputs then meet one register bank with a small clock
+insertion, not eight rows spread over the partition whose late capture clock
+costs hold delay cells on every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - loads
+   * - ``capture_valid``
+     - 1
+     - 0 in write-side reset
+     - every receive cycle, high when a beat is accepted and not discarded
+   * - ``capture_value``
+     - 289
+     - none
+     - the beat, only when it is accepted and not discarded (own clock gate)
+   * - ``g_entry[*].row_value``
+     - 8 x 289
+     - none
+     - ``capture_value``, in the row at the write pointer while
+       ``capture_valid`` is high
+
 ``rx_tready`` is high when the write side is out of reset, the flow tables
 are ready (``tbl_ready`` synchronized into ``rx_clk``) and the FIFO is not
-full. After a reset the write side discards beats up to and including the
+full. A beat counts against the 8 entries from its acceptance on, in the
+capture register as well as in a row. The write side counts the rows between
+its write pointer and the synchronized read pointer, adds ``capture_valid``,
+and adds a beat accepted and not discarded in the current cycle.
+``rx_tready`` stays high for the next cycle only while that sum is below 8,
+so the rows and the capture register together never hold more than 8 beats
+and no row is written before it has been read.
+
+After a reset the write side discards beats up to and including the
 next ``tlast``. It keeps ``rx_tready`` high while it discards, whatever the
 fill level, so that the MAC can finish the cut packet. The core side
 therefore only sees whole packets.
@@ -1238,14 +1274,22 @@ which is the spacing that the table's one-entry write register needs.
 Receive FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
-The FIFO must not report full while the core side keeps up. A beat written
-at a receive edge reaches the read side's synchronizer in 2 to 3 core edges
-(3 ns at most) and is read on the next edge (4 ns). The freed entry reaches
-the write side's synchronizer in 2 to 3 receive edges (3.84 ns). The write
-side thus sees an entry freed at most 7.84 ns, 6.1 receive periods, after it
-was written, so at most 7 beats are in flight at one beat per period. Eight
-entries, the next power of two for the Gray pointers, do not fill at line rate
-while the core side reads. When the parser stalls, the FIFO fills and
+The FIFO must not report full while the core side keeps up. A beat accepted
+at a receive edge is written to its row one receive period later (1.28 ns),
+when the write pointer moves. The pointer reaches the read side's
+synchronizer in 2 to 3 core edges (3 ns at most) and the beat is read on the
+next edge (4 ns). The freed entry reaches the write side's synchronizer in 2
+to 3 receive edges (3.84 ns). The write side thus sees an entry freed at most
+9.12 ns, 7.1 receive periods, after the beat was accepted.
+
+Because ``rx_tready`` is a register, it stays high at one beat per period
+only while at most 7 beats are in flight, counting the one accepted in the
+current cycle. The bound above allows 8 when both synchronizers take their
+third edge for the same beat. In that case ``rx_tready`` can fall for one
+receive cycle. Without the late edges the write side sees the entry freed
+within 6.84 ns, 5.3 receive periods, so at most 6 beats are in flight. Eight
+entries, the next power of two for the Gray pointers, then do not fill at line
+rate while the core side reads. When the parser stalls, the FIFO fills and
 ``rx_tready`` falls, which the MAC stream allows.
 
 Response latency
