@@ -580,26 +580,40 @@ module hdr_parse (
 
   // A stalled header beat is captured again with the same values, so these
   // registers load without waiting for the late ready inputs.
-  always_ff @(posedge clk) begin
-    if (header_step) begin
-      if (beat_index == 2'd0) begin
-        shape <= first_shape;
-        header_end_index <= first_shape[0] ? 2'd1 : 2'd2;
-        packet_ip_fail <= first_ip_fail;
-        packet_ip_expect <= first_ip_expect;
-      end
-      if (beat_index == 2'd1) begin
-        packet_udp_length <= beat_udp_length;
-        packet_udp_fail <= |(shape & shape_udp_fail);
-        packet_ip_length_fail <= |(shape & shape_ip_length_fail);
-        packet_opcode_fail <= |(shape & shape_opcode_fail);
-        packet_range_bad <= |(shape & shape_range_bad);
-        packet_header_claim_end <= |(shape & shape_claim_end);
-        packet_header_left <= beat_header_left;
-        for (int position = 0; position < 6; position++) begin
-          carry[position] <= lane_byte(beat_data, 26 + position);
-        end
-      end
+  logic first_clk;
+  logic second_clk;
+
+  rpa_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (header_step && (beat_index == 2'd0)),
+    .scan_en   (scan_en),
+    .clk_gated (first_clk)
+  );
+
+  rpa_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (header_step && (beat_index == 2'd1)),
+    .scan_en   (scan_en),
+    .clk_gated (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    shape <= first_shape;
+    header_end_index <= first_shape[0] ? 2'd1 : 2'd2;
+    packet_ip_fail <= first_ip_fail;
+    packet_ip_expect <= first_ip_expect;
+  end
+
+  always_ff @(posedge second_clk) begin
+    packet_udp_length <= beat_udp_length;
+    packet_udp_fail <= |(shape & shape_udp_fail);
+    packet_ip_length_fail <= |(shape & shape_ip_length_fail);
+    packet_opcode_fail <= |(shape & shape_opcode_fail);
+    packet_range_bad <= |(shape & shape_range_bad);
+    packet_header_claim_end <= |(shape & shape_claim_end);
+    packet_header_left <= beat_header_left;
+    for (int position = 0; position < 6; position++) begin
+      carry[position] <= lane_byte(beat_data, 26 + position);
     end
   end
 
@@ -766,15 +780,22 @@ module hdr_parse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_load) begin
-      lkp_req_flow <= rh_byte[1];
-      lkp_req_seq <= {rh_byte[2], rh_byte[3]};
-      lkp_req_format <= rh_format;
-      lkp_req_first <= rh_byte[0][1];
-      lkp_req_last <= rh_byte[0][0];
-      lkp_req_length <= header_claimed;
-    end
+  logic request_clk;
+
+  rpa_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (header_load),
+    .scan_en   (scan_en),
+    .clk_gated (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    lkp_req_flow <= rh_byte[1];
+    lkp_req_seq <= {rh_byte[2], rh_byte[3]};
+    lkp_req_format <= rh_format;
+    lkp_req_first <= rh_byte[0][1];
+    lkp_req_last <= rh_byte[0][0];
+    lkp_req_length <= header_claimed;
   end
 
   // EVENTS

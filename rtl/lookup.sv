@@ -48,7 +48,10 @@ module lookup #(
   input  logic [7:0]   restart_flow,
   output logic         restart_seen,
 
-  output logic         empty
+  output logic         empty,
+
+  // TEST
+  input  logic         scan_en
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -120,15 +123,22 @@ module lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      lkp_flow <= req_flow;
-      lkp_seq <= req_seq;
-      lkp_format <= req_format;
-      lkp_first <= req_first;
-      lkp_last <= req_last;
-      lkp_length <= req_length;
-    end
+  logic lookup_clk;
+
+  rpa_clock_gate u_lookup_gate (
+    .clk       (clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .clk_gated (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lkp_flow <= req_flow;
+    lkp_seq <= req_seq;
+    lkp_format <= req_format;
+    lkp_first <= req_first;
+    lkp_last <= req_last;
+    lkp_length <= req_length;
   end
 
   // RESPONSE QUEUE
@@ -175,12 +185,30 @@ module lookup #(
         entry_first[i] <= entry_first[(i + 1) % DEPTH];
         entry_last[i] <= entry_last[(i + 1) % DEPTH];
       end
-      if (rsp_valid_q && (answer_slot == COUNT_BITS'(i))) begin
+    end
+  end
+
+  // Response fields, one gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_answer
+    logic answer_load;
+    logic answer_clk;
+
+    assign answer_load = rsp_valid_q && (answer_slot == COUNT_BITS'(i));
+
+    rpa_clock_gate u_answer_gate (
+      .clk       (clk),
+      .enable    (answer_load || (head_pop && (i < DEPTH - 1))),
+      .scan_en   (scan_en),
+      .clk_gated (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      if (answer_load) begin
         entry_accept[i] <= rsp_accept_q;
         entry_offset[i] <= rsp_offset_q;
         entry_count[i] <= rsp_count_q;
         entry_bytes[i] <= rsp_bytes_q;
-      end else if (head_pop && (i < DEPTH - 1)) begin
+      end else begin
         entry_accept[i] <= entry_accept[(i + 1) % DEPTH];
         entry_offset[i] <= entry_offset[(i + 1) % DEPTH];
         entry_count[i] <= entry_count[(i + 1) % DEPTH];

@@ -52,7 +52,10 @@ module merge (
   output logic         evt_pkt_done,
   output logic         evt_drop_sequence,
   output logic         evt_length_error,
-  output logic         busy
+  output logic         busy,
+
+  // TEST
+  input  logic         scan_en
 );
 
   typedef enum logic [1:0] {
@@ -224,12 +227,29 @@ module merge (
   always_ff @(posedge clk) begin
     if (load) begin
       leftover_count <= start_count;
-      leftover <= start_bytes;
     end else if (advance) begin
       leftover_count <= (run_end && packet_last) ? 5'd0 : sum[4:0];
-      leftover <= next_leftover;
     end else if (flush_go && packet_last) begin
       leftover_count <= 5'd0;
+    end
+  end
+
+  // The enable comes from the count through the adder, so it settles in
+  // mid-cycle, well ahead of the leftover's own data.
+  logic leftover_clk;
+
+  rpa_clock_gate u_leftover_gate (
+    .clk       (clk),
+    .enable    (load || advance),
+    .scan_en   (scan_en),
+    .clk_gated (leftover_clk)
+  );
+
+  always_ff @(posedge leftover_clk) begin
+    if (load) begin
+      leftover <= start_bytes;
+    end else begin
+      leftover <= next_leftover;
     end
   end
 

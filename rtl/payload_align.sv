@@ -24,7 +24,10 @@ module payload_align #(
   output logic         chunk_eop,
   output logic         chunk_error,
 
-  output logic         empty
+  output logic         empty,
+
+  // TEST
+  input  logic         scan_en
 );
 
   // INPUT REGISTER
@@ -90,15 +93,22 @@ module payload_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (raw_ready && raw_valid) begin
-      in_data <= raw_data;
-      in_offset <= raw_offset;
-      in_bytes <= raw_bytes;
-      in_sop <= raw_sop;
-      in_eop <= raw_eop;
-      in_error <= raw_error;
-    end
+  logic in_clk;
+
+  rpa_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (raw_ready && raw_valid),
+    .scan_en   (scan_en),
+    .clk_gated (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= raw_data;
+    in_offset <= raw_offset;
+    in_bytes <= raw_bytes;
+    in_sop <= raw_sop;
+    in_eop <= raw_eop;
+    in_error <= raw_error;
   end
 
   // ROTATE AND MASK
@@ -128,11 +138,24 @@ module payload_align #(
     end
   end
 
+  // A fold rewrites only the end flags, so they stay on the free clock.
+  logic aligned_clk;
+
+  rpa_clock_gate u_aligned_gate (
+    .clk       (clk),
+    .enable    (in_move),
+    .scan_en   (scan_en),
+    .clk_gated (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
+    aligned_data <= masked;
+    aligned_bytes <= in_bytes;
+    aligned_sop <= in_sop;
+  end
+
   always_ff @(posedge clk) begin
     if (in_move) begin
-      aligned_data <= masked;
-      aligned_bytes <= in_bytes;
-      aligned_sop <= in_sop;
       aligned_eop <= in_eop;
       aligned_error <= in_error;
     end else if (fold) begin
@@ -178,15 +201,22 @@ module payload_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ARRAY_DEPTH; i++) begin
-      if (array_write && (write_pointer == POINTER_BITS'(i))) begin
-        array_data[i] <= aligned_data;
-        array_bytes[i] <= aligned_bytes;
-        array_sop[i] <= aligned_sop;
-        array_eop[i] <= aligned_eop;
-        array_error[i] <= aligned_error;
-      end
+  for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_array
+    logic entry_clk;
+
+    rpa_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (array_write && (write_pointer == POINTER_BITS'(i))),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      array_data[i] <= aligned_data;
+      array_bytes[i] <= aligned_bytes;
+      array_sop[i] <= aligned_sop;
+      array_eop[i] <= aligned_eop;
+      array_error[i] <= aligned_error;
     end
   end
 
@@ -216,14 +246,24 @@ module payload_align #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (array_read) begin
+  logic chunk_clk;
+
+  rpa_clock_gate u_chunk_gate (
+    .clk       (clk),
+    .enable    (array_read || bypass),
+    .scan_en   (scan_en),
+    .clk_gated (chunk_clk)
+  );
+
+  // While the gate is open, an empty array means a bypass.
+  always_ff @(posedge chunk_clk) begin
+    if (!array_empty) begin
       chunk_data <= head_data;
       chunk_bytes <= head_bytes;
       chunk_sop <= head_sop;
       chunk_eop <= head_eop;
       chunk_error <= head_error;
-    end else if (bypass) begin
+    end else begin
       chunk_data <= aligned_data;
       chunk_bytes <= aligned_bytes;
       chunk_sop <= aligned_sop;

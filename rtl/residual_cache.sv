@@ -18,7 +18,10 @@ module residual_cache #(
   input  logic [7:0]   write_flow,
   input  logic [4:0]   write_count,
   input  logic [247:0] write_bytes,
-  input  logic         write_broken
+  input  logic         write_broken,
+
+  // TEST
+  input  logic         scan_en
 );
 
   localparam int RANK_BITS = $clog2(DEPTH);
@@ -124,14 +127,21 @@ module residual_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_valid && write_way[i]) begin
-        entry_flow[i] <= write_flow;
-        entry_count[i] <= write_count;
-        entry_bytes[i] <= write_bytes;
-        entry_broken[i] <= write_broken;
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_way
+    logic way_clk;
+
+    rpa_clock_gate u_way_gate (
+      .clk       (clk),
+      .enable    (write_valid && write_way[i]),
+      .scan_en   (scan_en),
+      .clk_gated (way_clk)
+    );
+
+    always_ff @(posedge way_clk) begin
+      entry_flow[i] <= write_flow;
+      entry_count[i] <= write_count;
+      entry_bytes[i] <= write_bytes;
+      entry_broken[i] <= write_broken;
     end
   end
 

@@ -250,7 +250,8 @@ module rpa_port #(
     .broken_load  (broken_load),
     .restart_flow (end_flow),
     .restart_seen (restart_seen),
-    .empty        (lookup_empty)
+    .empty        (lookup_empty),
+    .scan_en      (scan_en)
   );
 
   // PAYLOAD ALIGN
@@ -281,7 +282,8 @@ module rpa_port #(
     .chunk_sop   (chunk_sop),
     .chunk_eop   (chunk_eop),
     .chunk_error (chunk_error),
-    .empty       (align_empty)
+    .empty       (align_empty),
+    .scan_en     (scan_en)
   );
 
   // RESIDUAL CACHE
@@ -311,7 +313,8 @@ module rpa_port #(
     .write_flow   (cache_write_flow),
     .write_count  (cache_write_count),
     .write_bytes  (cache_write_bytes),
-    .write_broken (cache_write_broken)
+    .write_broken (cache_write_broken),
+    .scan_en      (scan_en)
   );
 
   // MERGE
@@ -371,7 +374,8 @@ module rpa_port #(
     .evt_pkt_done      (evt_pkt_done),
     .evt_drop_sequence (evt_drop_sequence),
     .evt_length_error  (evt_length_error),
-    .busy              (merge_busy)
+    .busy              (merge_busy),
+    .scan_en           (scan_en)
   );
 
   // WRITE-BACK
@@ -394,7 +398,8 @@ module rpa_port #(
     .wb_error     (wb_error),
     .wb_flow      (wb_flow),
     .wb_count     (wb_count),
-    .wb_bytes     (wb_bytes)
+    .wb_bytes     (wb_bytes),
+    .scan_en      (scan_en)
   );
 
   // WORD OUTPUT
@@ -418,7 +423,8 @@ module rpa_port #(
     .word_format     (word_format),
     .word_last       (word_last),
     .word_error      (word_error),
-    .word_byte_count (word_byte_count)
+    .word_byte_count (word_byte_count),
+    .scan_en         (scan_en)
   );
 
   // IDLE

@@ -25,7 +25,10 @@ module word_out (
   output logic [1:0]   word_format,
   output logic         word_last,
   output logic         word_error,
-  output logic [5:0]   word_byte_count
+  output logic [5:0]   word_byte_count,
+
+  // TEST
+  input  logic         scan_en
 );
 
   // CREDITS
@@ -55,16 +58,23 @@ module word_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      word_data <= emit_data;
-      word_flow <= emit_flow;
-      word_offset <= emit_offset;
-      word_format <= emit_format;
-      word_last <= emit_last;
-      word_error <= emit_error;
-      word_byte_count <= emit_byte_count;
-    end
+  logic word_clk;
+
+  rpa_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .clk_gated (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= emit_data;
+    word_flow <= emit_flow;
+    word_offset <= emit_offset;
+    word_format <= emit_format;
+    word_last <= emit_last;
+    word_error <= emit_error;
+    word_byte_count <= emit_byte_count;
   end
 
   // ASSERTIONS

@@ -24,7 +24,10 @@ module writeback (
   output logic         wb_error,
   output logic [7:0]   wb_flow,
   output logic [4:0]   wb_count,
-  output logic [247:0] wb_bytes
+  output logic [247:0] wb_bytes,
+
+  // TEST
+  input  logic         scan_en
 );
 
   // CACHE
@@ -52,13 +55,20 @@ module writeback (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid) begin
-      wb_error <= end_error;
-      wb_flow <= end_flow;
-      wb_count <= end_count;
-      wb_bytes <= end_bytes;
-    end
+  logic store_clk;
+
+  rpa_clock_gate u_store_gate (
+    .clk       (clk),
+    .enable    (end_valid),
+    .scan_en   (scan_en),
+    .clk_gated (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    wb_error <= end_error;
+    wb_flow <= end_flow;
+    wb_count <= end_count;
+    wb_bytes <= end_bytes;
   end
 
   // ASSERTIONS

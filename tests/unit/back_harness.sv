@@ -111,14 +111,14 @@ module back_harness #(
     .head_valid, .head_flow, .head_format, .head_first, .head_last, .head_accept,
     .head_offset, .head_count, .head_bytes, .head_pop,
     .broken_load, .restart_flow(end_flow), .restart_seen,
-    .empty(lookup_empty)
+    .empty(lookup_empty), .scan_en(1'b0)
   );
 
   payload_align u_payload_align (
     .clk, .rst_n,
     .raw_valid, .raw_ready, .raw_data, .raw_offset, .raw_bytes, .raw_sop, .raw_eop, .raw_error,
     .chunk_valid, .chunk_ready, .chunk_data, .chunk_bytes, .chunk_sop, .chunk_eop, .chunk_error,
-    .empty(align_empty)
+    .empty(align_empty), .scan_en(1'b0)
   );
 
   residual_cache #(.DEPTH(DEPTH)) u_residual_cache (
@@ -127,7 +127,7 @@ module back_harness #(
     .read_flow(head_flow), .read_hit(cache_hit), .read_count(cache_count),
     .read_bytes(cache_bytes), .read_broken(cache_broken),
     .write_valid(cache_write), .write_flow(cache_write_flow), .write_count(cache_write_count),
-    .write_bytes(cache_write_bytes), .write_broken(cache_write_broken)
+    .write_bytes(cache_write_bytes), .write_broken(cache_write_broken), .scan_en(1'b0)
   );
 
   merge u_merge (
@@ -141,7 +141,7 @@ module back_harness #(
     .word_error(merge_error), .word_byte_count(merge_byte_count),
     .end_valid, .end_flow, .end_count, .end_bytes, .end_error,
     .evt_pkt_done, .evt_drop_sequence, .evt_length_error,
-    .busy(merge_busy)
+    .busy(merge_busy), .scan_en(1'b0)
   );
 
   writeback u_writeback (
@@ -149,7 +149,7 @@ module back_harness #(
     .end_valid, .end_flow, .end_count, .end_bytes, .end_error, .restart_seen, .broken_load,
     .cache_write, .cache_flow(cache_write_flow), .cache_count(cache_write_count),
     .cache_bytes(cache_write_bytes), .cache_broken(cache_write_broken),
-    .wb_valid, .wb_error, .wb_flow, .wb_count, .wb_bytes
+    .wb_valid, .wb_error, .wb_flow, .wb_count, .wb_bytes, .scan_en(1'b0)
   );
 
   word_out u_word_out (
@@ -159,7 +159,7 @@ module back_harness #(
     .emit_format(merge_format), .emit_last(merge_last), .emit_error(merge_error),
     .emit_byte_count(merge_byte_count),
     .word_valid, .word_data, .word_flow, .word_offset, .word_format, .word_last, .word_error,
-    .word_byte_count
+    .word_byte_count, .scan_en(1'b0)
   );
 
   logic idle;

@@ -11,8 +11,8 @@ if [ ! -f "$cells" ] || ! command -v verilator > /dev/null; then
     exit 1
 fi
 
-back_end="rtl/lookup.sv rtl/payload_align.sv rtl/residual_cache.sv rtl/merge.sv rtl/writeback.sv rtl/word_out.sv"
-front_end="rtl/rpa_sync.sv rtl/rpa_reset_sync.sv rtl/rpa_clock_mux.sv rtl/rpa_clock_gate.sv rtl/rx_fifo.sv rtl/hdr_parse.sv"
+back_end="rtl/lookup.sv rtl/payload_align.sv rtl/residual_cache.sv rtl/merge.sv rtl/writeback.sv rtl/word_out.sv rtl/rpa_clock_gate.sv"
+front_end="rtl/rpa_sync.sv rtl/rpa_reset_sync.sv rtl/rpa_clock_mux.sv rtl/rx_fifo.sv rtl/hdr_parse.sv"
 passed=0
 failed=0
 
@@ -49,7 +49,7 @@ run() {
 
 # BACK END WITH A MODEL OF THE PARSER
 for depth in 2 3 4 5 6; do
-    if build tb_back $depth $back_end tests/unit/back_harness.sv tests/unit/tb_back.sv; then
+    if build tb_back $depth $back_end "$cells" tests/unit/back_harness.sv tests/unit/tb_back.sv; then
         for seed in 1 2 3; do
             run tb_back $depth $seed +packets=$packets +flows=$((depth + 2))
             run tb_back $depth $seed +packets=$packets +small +flows=5 +round_robin +credit_stall=20
