@@ -154,8 +154,9 @@ Receive FIFO
 last). Its pointers are Gray coded and cross through ``rpa_sync``. The write
 side runs on ``rx_clk`` and the read side on ``clk_core``.
 
-An accepted beat is first held in a capture register and written to its row
-on the next receive edge, when the write pointer also advances. The capture
+The MAC inputs are first taken by a capture register, and an accepted beat
+is written from it to its row on the next receive edge, when the write
+pointer also advances. The capture
 register is placed beside the MAC pins on a short branch of the receive
 clock. The MAC inputs then meet one register bank with a small clock
 insertion, not eight rows spread over the partition whose late capture clock
@@ -175,7 +176,8 @@ costs hold delay cells on every input.
    * - ``capture_value``
      - 289
      - none
-     - the beat, only when it is accepted and not discarded (own clock gate)
+     - the MAC inputs, every receive cycle (no clock gate, so that its
+       clock stays short)
    * - ``g_entry[*].row_value``
      - 8 x 289
      - none

@@ -115,8 +115,10 @@ module rx_fifo (
   end
 
   // CAPTURE REGISTER
+  // The capture register takes the MAC inputs on every receive cycle, on a
+  // clock branch of its own close behind the pin. It has no clock gate,
+  // because a gate in that branch would lengthen the inputs' hold padding.
   logic                  capture_valid;
-  logic                  capture_clk;
   logic [ENTRY_BITS-1:0] capture_value;
 
   always_ff @(posedge rx_clk) begin
@@ -127,14 +129,7 @@ module rx_fifo (
     end
   end
 
-  rpa_clock_gate u_capture_gate (
-    .clk       (rx_clk),
-    .enable    (write),
-    .scan_en   (scan_en),
-    .clk_gated (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge rx_clk) begin
     capture_value <= {rx_tlast, rx_tkeep, rx_tdata};
   end
 
