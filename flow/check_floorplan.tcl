@@ -14,8 +14,7 @@ if {![info exists misses]} {
 # TARGETS
 set targets [dict create \
   rpa_port {
-    utilization 0.54
-    utilization_tolerance 0.01
+    core {94.392 94.500}
     top_layer M6
     chains {rx_clk 2 clk_core 6}
     first_bit 0
@@ -59,17 +58,17 @@ foreach inst [$block getInsts] {
 }
 set placed_stage [expr {$placed_cells > 0}]
 
-# UTILIZATION
-if {[dict exists $target utilization]} {
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set used [expr {$cell_area / $core_area}]
-  puts [format "check: cells %.1f um2 in a core of %.1f um2, %.1f%%" $cell_area $core_area [expr {100 * $used}]]
-  if {!$placed_stage} {
-    incr checked
-    if {abs($used - [dict get $target utilization]) > [dict get $target utilization_tolerance]} {
-      miss [format "utilization %.1f%% at the floorplan, target %.1f%%" \
-        [expr {100 * $used}] [expr {100 * [dict get $target utilization]}]]
-    }
+# OUTLINE
+# The partition's core was frozen with the RTL. Its utilization is printed.
+if {[dict exists $target core]} {
+  incr checked
+  lassign [dict get $target core] frozen_width frozen_height
+  set core_width [um [$core dx]]
+  set core_height [um [$core dy]]
+  puts [format "check: cells %.1f um2 in a core of %.3f x %.3f um, %.1f%%" $cell_area $core_width $core_height \
+    [expr {100 * $cell_area / $core_width / $core_height}]]
+  if {abs($core_width - $frozen_width) > 0.0005 || abs($core_height - $frozen_height) > 0.0005} {
+    miss [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
   }
 }
 

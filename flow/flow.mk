@@ -134,7 +134,7 @@ check-floorplan-case:
 	  openroad -no_splash -exit flow/check_floorplan.tcl > $(LAYOUT)/cases/floorplan_bad.log 2>&1; \
 	status=$$?; grep '^check:' $(LAYOUT)/cases/floorplan_bad.log; \
 	if [ $$status -ne 1 ]; then echo "the check did not fail on tests/cases/floorplan_bad.def"; exit 1; fi; \
-	for miss in 'utilization 2.7%' 'rx_tdata\[0\] on the bottom edge' 'lkp_valid on M7' \
+	for miss in 'core 10.800 x 2.160 um, frozen' 'rx_tdata\[0\] on the bottom edge' 'lkp_valid on M7' \
 	    'wb_valid on the inside edge' 'clk_core at x'; do \
 	  grep -q "MISS.*$$miss" $(LAYOUT)/cases/floorplan_bad.log || { echo "not reported: $$miss"; exit 1; }; \
 	done; \

@@ -1,5 +1,5 @@
 # FLOORPLAN
-set utilization 0.54
+set core_size {94.392 94.500}      ;# frozen with the RTL, 54% used at the first synthesis
 set core_margin 1.08                ;# four rows, room for the pins' wires
 set tap_distance 25                 ;# cells stay within 30 um of a tap on both wells
 
@@ -8,6 +8,7 @@ set north_ports {rx_t* rx_clk rx_rst_n}
 set south_centre_port clk_core
 set pin_layers {M3 M5}
 set pin_spacing_tracks 2
+set pin_places rpa_port_pins.txt     ;# every pin as handed off in release 1.3
 
 # South edge from west to east, in the order of the cluster's units below.
 set south_groups {
