@@ -161,10 +161,11 @@ proc flop_tree {inst trees} {
 }
 
 # CHAIN ORDER
-# A tree's flops are cut into slices of equal count that run away from the
-# edge of the scan ports. Each chain leaves that edge through one half of its
-# slice and comes back through the other, snaking in bands of four rows, so
-# that both of its ends lie near its ports.
+# Flops are grouped by the net on their clock pin, that is by the clock gate
+# in front of them, because the subtrees of two gates can sit some picoseconds
+# apart and a scan link between them then needs hold cells. Groups follow
+# each other from the edge of the scan ports inward, and each snakes in bands
+# of four rows. The order is then cut into chains of equal count.
 proc snake {entries band} {
   set keyed {}
   foreach entry $entries {
@@ -180,27 +181,35 @@ proc snake {entries band} {
 }
 
 proc order_chains {flops count band scan_edge} {
-  set entries {}
+  set groups {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     switch $scan_edge {
-      bottom { lappend entries [list $inst $y $x] }
-      top { lappend entries [list $inst [expr {-$y}] $x] }
-      left { lappend entries [list $inst $x $y] }
-      right { lappend entries [list $inst [expr {-$x}] $y] }
+      bottom { set entry [list $inst $y $x] }
+      top { set entry [list $inst [expr {-$y}] $x] }
+      left { set entry [list $inst $x $y] }
+      right { set entry [list $inst [expr {-$x}] $y] }
     }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $entry
   }
-  set entries [lsort -integer -index 2 $entries]
-  set total [llength $entries]
+  set keyed {}
+  dict for {net entries} $groups {
+    set along 0
+    foreach entry $entries {
+      set along [expr {$along + [lindex $entry 1]}]
+    }
+    lappend keyed [list [expr {$along / [llength $entries]}] $net]
+  }
+  set ordered {}
+  foreach key [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[snake [dict get $groups [lindex $key 1]] $band]
+  }
+  set total [llength $ordered]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set slice [lrange $entries $first $last]
-    set half [expr {[llength $slice] / 2}]
-    set out [snake [lrange $slice 0 [expr {$half - 1}]] $band]
-    set back [lreverse [snake [lrange $slice $half end] $band]]
-    lappend chains [end_off_first_stage [concat $out $back]]
+    lappend chains [end_off_first_stage [lrange $ordered $first $last]]
   }
   return $chains
 }
