@@ -286,10 +286,10 @@ proc report_targets {} {
       }
       lassign $figures count mean earliest latest skew
       if {$level eq "rpa_port"} {
-        if {$clock ne "scan_clk"} {
-          incr missed [expr {![target "$clock skew at $corner" $skew <= 80 ps]}]
-        }
+        # The receive tree leads its capture register on purpose, and the
+        # specification bounds the skew of the core tree alone.
         if {$clock eq "clk_core"} {
+          incr missed [expr {![target "$clock skew at $corner" $skew <= 80 ps]}]
           incr missed [expr {![target "$clock insertion at $corner" $latest <= 220 ps]}]
         }
       } elseif {$clock eq "clk_core"} {

@@ -6,7 +6,7 @@ lassign [receive_root] receive_nets receive_root
 if {[llength $receive_nets] == 1} {
   set pin_box [[$block findBTerm rx_clk] getBBox]
   set core_top [um [[$block getCoreArea] yMax]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net rx_clk -buffer_name rx_clk_port -net_name rx_clk_root \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net rx_clk -buffer_name rx_clk_port -net_name rx_clk_root \
     -location [list [um [$pin_box xCenter]] [expr {$core_top - 2 * $row_height}]]
   puts "cts: rx_clk buffered ahead of the receive root [$receive_root getName]"
 }
@@ -26,6 +26,125 @@ set tree_skew 50
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 build_clock_trees $tree_skew BUFx24_ASAP7_75t_L $tree_buffers
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# RECEIVE BRANCHES
+# The tree builder balances the whole receive side to the FIFO rows, whose
+# gates it hangs on a leaf 40 ps behind the root at FF, and the capture
+# register with them. The MAC inputs are padded for every picosecond of it.
+# Two branches replace that, each behind its own driver on the root's net,
+# which keeps the multiplexer's load light: the FIFO's row gates with the
+# capture side's free registers and the rest of the receive tree, and the
+# capture register, which gets a leaf buffer for each stretch of the north
+# edge.
+set db [ord::get_db]
+lassign [receive_root] receive_nets receive_root
+set root_net [[$receive_root getFirstOutput] getNet]
+
+proc branch_driver {name master input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc hang {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  return $old
+}
+
+proc centre_of {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set gates_driver [branch_driver receive_gates $receive_branch_master $root_net]
+set rest_driver [branch_driver receive_rest $receive_branch_master [[$gates_driver findITerm Y] getNet]]
+set capture_driver [branch_driver capture_root $receive_branch_master $root_net]
+set left_nets {}
+set gate_loads {}
+set capture_flops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $capture_registers $name]} {
+    lappend capture_flops $inst
+    continue
+  }
+  foreach pattern $receive_gate_loads {
+    if {[string match $pattern $name]} {
+      lappend gate_loads $inst
+      lappend left_nets [hang [$inst findITerm CLK] [[$gates_driver findITerm Y] getNet]]
+      break
+    }
+  }
+}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni [list $gates_driver $rest_driver $capture_driver]} {
+    hang $iterm [[$rest_driver findITerm Y] getNet]
+  }
+}
+
+# Capture leaves, each over a stretch of the register ordered along x
+set capture_flops [lsort -command {apply {{a b} {expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}}}} $capture_flops]
+set per_leaf [expr {int(ceil([llength $capture_flops] / double($capture_leaves)))}]
+set leaves {}
+for {set leaf 0} {$leaf < $capture_leaves} {incr leaf} {
+  set group [lrange $capture_flops [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+  if {[llength $group] == 0} {
+    break
+  }
+  set buffer [branch_driver capture_leaf_$leaf $capture_leaf_master [[$capture_driver findITerm Y] getNet]]
+  foreach inst $group {
+    lappend left_nets [hang [$inst findITerm CLK] [[$buffer findITerm Y] getNet]]
+  }
+  lassign [centre_of $group] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend leaves $buffer
+}
+lassign [centre_of $leaves] x y
+$capture_driver setLocation $x $y
+$capture_driver setPlacementStatus PLACED
+
+# The tree builder's buffers that fed the moved pins alone go.
+set pruned 0
+foreach net [lsort -unique $left_nets] {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr pruned
+    set net $input
+  }
+}
+
+# The FIFO's drivers go among its gates, where the tree builder has put them
+# beside the rows that they clock, and the root multiplexer halfway to the
+# capture register's driver.
+lassign [centre_of $gate_loads] x y
+foreach inst [list $gates_driver $rest_driver] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+lassign [centre_of [list $gates_driver $capture_driver]] x y
+$receive_root setLocation $x $y
+$receive_root setPlacementStatus PLACED
+puts [format "cts: receive branches: %d gate and register clock pins, %d capture registers on %d leaves, %d buffers left without loads removed" \
+  [llength $gate_loads] [llength $capture_flops] [llength $leaves] $pruned]
 
 # SHIFT CLOCK INTO THE RECEIVE TREE
 # In shift mode scan_clk enters the receive tree through the clk_core inputs

@@ -30,6 +30,13 @@ set scan_trees {rx_clk 2 clk_core 6}
 set scan_first_bit 0
 
 # BACK END
+# Receive branches behind the root: the FIFO's gates and the capture side's
+# free registers, and the capture register on leaves of its own.
+set receive_gate_loads {u_rx_fifo.*_gate.u_icg u_rx_fifo.capture_valid* u_rx_fifo.dropping* u_rx_fifo.rx_tready*}
+set capture_registers {u_rx_fifo.capture_value*}
+set receive_branch_master BUFx24_ASAP7_75t_L
+set capture_leaf_master BUFx16f_ASAP7_75t_L
+set capture_leaves 8
 set functional_clocks {clk_core rx_clk}
 set routed_hold_margin {func 10 shift 10}  ;# ps; hold inside a block reads 4 to 6 ps worse in flat timing
 set hold_steps {func shift setup}
