@@ -811,9 +811,11 @@ is disabled and the reset outputs are forced inactive, so they hold no state
 that the shift depends on.
 
 Chain lengths follow the trees. In a partition the receive tree holds the
-FIFO rows (8 times 289 flops) and pointers, so each receive chain has about
-1,200 flops and each core chain about 900 (estimates from the planned 7,700
-scan flops).
+FIFO rows (8 times 289 flops), the capture register (289 flops) and the
+pointers, so each receive chain has about 1,300 flops and each core chain
+about 1,000. Within a tree a chain takes the flops of one clock gate after
+another, so that it crosses from one gate's subtree to the next only once a
+group.
 
 Floorplan
 ---------
@@ -843,7 +845,9 @@ at RTL freeze.
 
 The outlines frozen at RTL freeze come from the floorplan stage of both
 levels (``make place-port`` and ``make place-top``). The core sits 1.08 um
-inside the die on every side.
+inside the die on every side. Since release 1.4 the partition's floorplan
+takes its core size and its pin boxes as frozen, from ``flow/rpa_port.tcl``
+and ``flow/rpa_port_pins.txt``, because its cells no longer fill 54% of it.
 
 .. list-table::
    :header-rows: 1
