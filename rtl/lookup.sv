@@ -188,6 +188,18 @@ module lookup #(
     end
   end
 
+  // Response fields are read through copies of the whole arrays. Read by
+  // element, an array with a clock gate per entry looks like a memory with
+  // several write clocks to sign-off's RTL reader, which then builds no
+  // registers for it.
+  logic [15:0]  entry_offset_view [DEPTH];
+  logic [4:0]   entry_count_view [DEPTH];
+  logic [247:0] entry_bytes_view [DEPTH];
+
+  assign entry_offset_view = entry_offset;
+  assign entry_count_view = entry_count;
+  assign entry_bytes_view = entry_bytes;
+
   // Response fields, one gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_answer
     logic answer_load;
@@ -210,9 +222,9 @@ module lookup #(
         entry_bytes[i] <= rsp_bytes_q;
       end else begin
         entry_accept[i] <= entry_accept[(i + 1) % DEPTH];
-        entry_offset[i] <= entry_offset[(i + 1) % DEPTH];
-        entry_count[i] <= entry_count[(i + 1) % DEPTH];
-        entry_bytes[i] <= entry_bytes[(i + 1) % DEPTH];
+        entry_offset[i] <= entry_offset_view[(i + 1) % DEPTH];
+        entry_count[i] <= entry_count_view[(i + 1) % DEPTH];
+        entry_bytes[i] <= entry_bytes_view[(i + 1) % DEPTH];
       end
     end
   end
@@ -227,9 +239,9 @@ module lookup #(
   assign head_first = entry_first[0];
   assign head_last = entry_last[0];
   assign head_accept = head_answered ? entry_accept[0] : rsp_accept_q;
-  assign head_offset = head_answered ? entry_offset[0] : rsp_offset_q;
-  assign head_count = head_answered ? entry_count[0] : rsp_count_q;
-  assign head_bytes = head_answered ? entry_bytes[0] : rsp_bytes_q;
+  assign head_offset = head_answered ? entry_offset_view[0] : rsp_offset_q;
+  assign head_count = head_answered ? entry_count_view[0] : rsp_count_q;
+  assign head_bytes = head_answered ? entry_bytes_view[0] : rsp_bytes_q;
 
   // RESTART SEARCH
   // Every entry still queued is younger than a packet that has just ended.

@@ -220,6 +220,15 @@ module payload_align #(
     end
   end
 
+  // Entries are read through copies of the whole arrays. Read by element, an
+  // array with a clock gate per entry looks like a memory with several write
+  // clocks to sign-off's RTL reader, which then builds no registers for it.
+  logic [255:0] array_data_view [ARRAY_DEPTH];
+  logic [5:0]   array_bytes_view [ARRAY_DEPTH];
+
+  assign array_data_view = array_data;
+  assign array_bytes_view = array_bytes;
+
   // HEAD SELECT
   // The array does not fill the pointer's range. A pointer past the last
   // entry, which never occurs, reads entry 0, so that no index leaves the array.
@@ -230,15 +239,15 @@ module payload_align #(
   logic         head_error;
 
   always_comb begin
-    head_data = array_data[0];
-    head_bytes = array_bytes[0];
+    head_data = array_data_view[0];
+    head_bytes = array_bytes_view[0];
     head_sop = array_sop[0];
     head_eop = array_eop[0];
     head_error = array_error[0];
     for (int i = 1; i < ARRAY_DEPTH; i++) begin
       if (read_pointer == POINTER_BITS'(i)) begin
-        head_data = array_data[i];
-        head_bytes = array_bytes[i];
+        head_data = array_data_view[i];
+        head_bytes = array_bytes_view[i];
         head_sop = array_sop[i];
         head_eop = array_eop[i];
         head_error = array_error[i];

@@ -33,6 +33,17 @@ module residual_cache #(
   logic [DEPTH-1:0]     entry_broken;
   logic [RANK_BITS-1:0] entry_rank [DEPTH];   // 0 is the most recently written
 
+  // Ways are read through copies of the whole arrays. Read by element, an
+  // array with a clock gate per entry looks like a memory with several write
+  // clocks to sign-off's RTL reader, which then builds no registers for it.
+  logic [7:0]           entry_flow_view [DEPTH];
+  logic [4:0]           entry_count_view [DEPTH];
+  logic [247:0]         entry_bytes_view [DEPTH];
+
+  assign entry_flow_view = entry_flow;
+  assign entry_count_view = entry_count;
+  assign entry_bytes_view = entry_bytes;
+
   // READ
   logic [DEPTH-1:0] read_match;
 
@@ -41,10 +52,10 @@ module residual_cache #(
     read_bytes = '0;
     read_broken = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_match[i] = entry_valid[i] && (entry_flow[i] == read_flow);
+      read_match[i] = entry_valid[i] && (entry_flow_view[i] == read_flow);
       if (read_match[i]) begin
-        read_count = read_count | entry_count[i];
-        read_bytes = read_bytes | entry_bytes[i];
+        read_count = read_count | entry_count_view[i];
+        read_bytes = read_bytes | entry_bytes_view[i];
         read_broken = read_broken | entry_broken[i];
       end
     end
@@ -67,7 +78,7 @@ module residual_cache #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      write_match[i] = entry_valid[i] && (entry_flow[i] == write_flow);
+      write_match[i] = entry_valid[i] && (entry_flow_view[i] == write_flow);
       oldest_way[i] = (entry_rank[i] == RANK_BITS'(DEPTH - 1));
     end
   end
