@@ -577,3 +577,5 @@ the top as committed.
 - The gaps between the flow's extraction and sign-off's, measured on runs
   26 and 27: ``correlation.rst``. From run 29 on, the top's final timing is
   on parasitics extracted as sign-off extracts them.
+- Clock gates on the partition's datapath banks, with a partition layout
+  and its power that are not numbered runs: ``datapath_clock_gates.rst``
