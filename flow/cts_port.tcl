@@ -32,10 +32,11 @@ puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 # gates it hangs on a leaf 40 ps behind the root at FF, and the capture
 # register with them. The MAC inputs are padded for every picosecond of it.
 # Two branches replace that, each behind its own driver on the root's net,
-# which keeps the multiplexer's load light: the FIFO's row gates with the
-# capture side's free registers and the rest of the receive tree, and the
-# capture register, which gets a leaf buffer for each stretch of the north
-# edge.
+# which keeps the multiplexer's load light: the FIFO's row gates and the
+# rest of the receive tree, and the capture register with the capture side's
+# free registers, which get a leaf buffer for each stretch of the north edge.
+# Sign-off holds port registers within 5% of the period of the clock's mean
+# arrival, which bounds how far the capture register may lead the rows.
 set db [ord::get_db]
 lassign [receive_root] receive_nets receive_root
 set root_net [[$receive_root getFirstOutput] getNet]
@@ -70,22 +71,21 @@ proc centre_of {insts} {
 
 set gates_driver [branch_driver receive_gates $receive_branch_master $root_net]
 set rest_driver [branch_driver receive_rest $receive_branch_master [[$gates_driver findITerm Y] getNet]]
-set capture_driver [branch_driver capture_root $receive_branch_master $root_net]
+set capture_driver [branch_driver capture_root $capture_root_master $root_net]
 set left_nets {}
 set gate_loads {}
 set capture_flops {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match $capture_registers $name]} {
-    lappend capture_flops $inst
-    continue
-  }
-  foreach pattern $receive_gate_loads {
+  foreach pattern $capture_registers {
     if {[string match $pattern $name]} {
-      lappend gate_loads $inst
-      lappend left_nets [hang [$inst findITerm CLK] [[$gates_driver findITerm Y] getNet]]
+      lappend capture_flops $inst
       break
     }
+  }
+  if {[string match $receive_gate_loads $name]} {
+    lappend gate_loads $inst
+    lappend left_nets [hang [$inst findITerm CLK] [[$gates_driver findITerm Y] getNet]]
   }
 }
 foreach iterm [$root_net getITerms] {
@@ -143,7 +143,7 @@ foreach inst [list $gates_driver $rest_driver] {
 lassign [centre_of [list $gates_driver $capture_driver]] x y
 $receive_root setLocation $x $y
 $receive_root setPlacementStatus PLACED
-puts [format "cts: receive branches: %d gate and register clock pins, %d capture registers on %d leaves, %d buffers left without loads removed" \
+puts [format "cts: receive branches: %d row gates, %d capture side registers on %d leaves, %d buffers left without loads removed" \
   [llength $gate_loads] [llength $capture_flops] [llength $leaves] $pruned]
 
 # SHIFT CLOCK INTO THE RECEIVE TREE

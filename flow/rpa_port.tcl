@@ -30,12 +30,13 @@ set scan_trees {rx_clk 2 clk_core 6}
 set scan_first_bit 0
 
 # BACK END
-# Receive branches behind the root: the FIFO's gates and the capture side's
-# free registers, and the capture register on leaves of its own.
-set receive_gate_loads {u_rx_fifo.*_gate.u_icg u_rx_fifo.capture_valid* u_rx_fifo.dropping* u_rx_fifo.rx_tready*}
-set capture_registers {u_rx_fifo.capture_value*}
+# Receive branches behind the root: the FIFO's row gates, and the capture
+# register with the capture side's free registers on leaves of their own.
+set receive_gate_loads {u_rx_fifo.g_entry*.u_row_gate.u_icg}
+set capture_registers {u_rx_fifo.capture_value* u_rx_fifo.capture_valid* u_rx_fifo.dropping* u_rx_fifo.rx_tready*}
 set receive_branch_master BUFx24_ASAP7_75t_L
-set capture_leaf_master BUFx16f_ASAP7_75t_L
+set capture_root_master BUFx4f_ASAP7_75t_L  ;# a lead of about 50 ps at SS on the rows
+set capture_leaf_master BUFx12f_ASAP7_75t_L
 set capture_leaves 8
 set functional_clocks {clk_core rx_clk}
 set routed_hold_margin {func 10 shift 10}  ;# ps; hold inside a block reads 4 to 6 ps worse in flat timing
