@@ -31,12 +31,14 @@ puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 # The tree builder balances the whole receive side to the FIFO rows, whose
 # gates it hangs on a leaf 40 ps behind the root at FF, and the capture
 # register with them. The MAC inputs are padded for every picosecond of it.
-# Two branches replace that, each behind its own driver on the root's net,
-# which keeps the multiplexer's load light: the FIFO's row gates and the
-# rest of the receive tree, and the capture register with the capture side's
-# free registers, which get a leaf buffer for each stretch of the north edge.
-# Sign-off holds port registers within 5% of the period of the clock's mean
-# arrival, which bounds how far the capture register may lead the rows.
+# Two branches replace that. The root multiplexer drives one BUFx24 alone,
+# which keeps its load light, and that drives the FIFO's row gates, the rest
+# of the receive tree and the capture register's driver, which feeds a leaf
+# buffer for each stretch of the north edge. The capture side's free
+# registers share the leaves. The capture register then leads the rows by
+# about 15 ps at FF. Sign-off holds port registers within 5% of the period
+# of the clock's mean arrival, and with the register further ahead its
+# links to the rows took as many delay cells as its inputs saved.
 set db [ord::get_db]
 lassign [receive_root] receive_nets receive_root
 set root_net [[$receive_root getFirstOutput] getNet]
@@ -71,7 +73,7 @@ proc centre_of {insts} {
 
 set gates_driver [branch_driver receive_gates $receive_branch_master $root_net]
 set rest_driver [branch_driver receive_rest $receive_branch_master [[$gates_driver findITerm Y] getNet]]
-set capture_driver [branch_driver capture_root $capture_root_master $root_net]
+set capture_driver [branch_driver capture_root $capture_root_master [[$gates_driver findITerm Y] getNet]]
 set left_nets {}
 set gate_loads {}
 set capture_flops {}

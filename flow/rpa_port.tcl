@@ -35,7 +35,7 @@ set scan_first_bit 0
 set receive_gate_loads {u_rx_fifo.g_entry*.u_row_gate.u_icg}
 set capture_registers {u_rx_fifo.capture_value* u_rx_fifo.capture_valid* u_rx_fifo.dropping* u_rx_fifo.rx_tready*}
 set receive_branch_master BUFx24_ASAP7_75t_L
-set capture_root_master BUFx4f_ASAP7_75t_L  ;# a lead of about 50 ps at SS on the rows
+set capture_root_master BUFx4f_ASAP7_75t_L
 set capture_leaf_master BUFx12f_ASAP7_75t_L
 set capture_leaves 8
 set functional_clocks {clk_core rx_clk}
