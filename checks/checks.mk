@@ -57,9 +57,12 @@ CHECK_PARTITION_rpa_top := $(CHECK_NETLIST_rpa_port)
 CHECK_PARTITION_CHAINS_rpa_top := $(CHECK_CHAINS_rpa_port)
 CHECK_MACRO_MODELS_rpa_top := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 
-# The partition's outline comes from its utilization at the floorplan.
+# The partition's outline comes from its utilization at the floorplan. It was
+# frozen with the RTL, and a later netlist keeps it (checks/utilization.tcl).
 CHECK_START_DEF_rpa_port := $(PORT_LAYOUT)/1_floorplan.def
 START_UTILIZATION := 54
+FROZEN_CORE_rpa_port := 94.392 94.500
+FROZEN_BASIS_rpa_port := 4,809 um2 of cells at 53.9% when it was frozen
 
 # $(call timing_environment,LEVEL,MODE,NETLIST)
 timing_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_design,$(1)) CHECK_MODE="$(2)" \
@@ -70,7 +73,8 @@ timing_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_des
 
 # $(call layout_environment,LEVEL,DEF,START_UTILIZATION)
 layout_environment = PLATFORM_DIR='$(PLATFORM_DIR)' CHECK_LEVEL=$(call check_design,$(1)) CHECK_DEF='$(2)' \
-  CHECK_START_UTILIZATION='$(3)' PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef' CHECK_OUT='$(@D)'
+  CHECK_START_UTILIZATION='$(3)' CHECK_FROZEN_CORE='$(FROZEN_CORE_$(1))' CHECK_FROZEN_BASIS='$(FROZEN_BASIS_$(1))' \
+  PARTITION_LEF='$(PORT_LAYOUT)/rpa_port.lef' CHECK_OUT='$(@D)'
 
 # The lines that each check prints about its figures.
 CHECK_LINES := '^(check|clock|hold|slvt|utilization|flat|scan|four-state|spares|edit): |$(TOOL_ERROR_LINES)'

@@ -31,12 +31,25 @@ set utilization [expr {100 * $cell_area / $free_area}]
 puts [format "utilization: %s %s, cells %.1f um2 in %.1f um2 of core outside macros, %.1f%%" \
   $level [file tail $::env(CHECK_DEF)] $cell_area $free_area $utilization]
 
-# The partition's outline is set by its utilization at the floorplan.
+# The partition's outline is set by its utilization at the floorplan. An
+# outline frozen with the RTL was sized so once and is kept, so that the
+# top's wiring stands: a later netlist's start utilization is then printed
+# as a waived miss, with the outline's basis.
 if {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne ""} {
   set target $::env(CHECK_START_UTILIZATION)
   if {abs($utilization - $target) > $start_tolerance} {
-    lappend misses [format "utilization %.1f%% at the start, more than %.0f point from the target of %.0f%%" \
+    set frozen 0
+    if {[info exists ::env(CHECK_FROZEN_CORE)] && $::env(CHECK_FROZEN_CORE) ne ""} {
+      lassign $::env(CHECK_FROZEN_CORE) frozen_width frozen_height
+      set frozen [expr {abs([um [$core dx]] - $frozen_width) < 0.0005 && abs([um [$core dy]] - $frozen_height) < 0.0005}]
+    }
+    set text [format "utilization %.1f%% at the start, more than %.0f point from the target of %.0f%%" \
       $utilization $start_tolerance $target]
+    if {$frozen} {
+      puts "utilization: WAIVED $text, in the outline frozen with the RTL ($::env(CHECK_FROZEN_BASIS))"
+    } else {
+      lappend misses $text
+    }
   }
 }
 
