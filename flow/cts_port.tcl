@@ -43,10 +43,12 @@ set db [ord::get_db]
 lassign [receive_root] receive_nets receive_root
 set root_net [[$receive_root getFirstOutput] getNet]
 
+# A driver's output net takes its name with _clock, because a netlist may
+# not give a cell and a wire one name.
 proc branch_driver {name master input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
