@@ -531,6 +531,32 @@ committed when the run read it.
      - 15.0%
      - 5435.3
      - acc9335
+   * - 33
+     - 2026-12-26 21:35
+     - rpa_port
+     - final
+     - 47.2
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 55.5%
+     - 4846.2
+     - 877f917
+   * - 34
+     - 2026-12-26 21:12
+     - rpa_top
+     - final
+     - 64.0
+     - 0
+     - 9.1
+     - 1
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5422.4
+     - 877f917
 
 Records:
 
@@ -579,3 +605,9 @@ the top as committed.
   on parasitics extracted as sign-off extracts them.
 - Clock gates on the partition's datapath banks, with a partition layout
   and its power that are not numbered runs: ``datapath_clock_gates.rst``
+- Release 1.4's partition, run 33, with the clock gates, the capture
+  register for the MAC inputs, chains grouped by clock gate and the outline
+  and pins of release 1.3, and the trials before it:
+  ``capture_register.rst``. Run 34 is the top of release 1.3's scripts on
+  run 33's views. Its last global route left one track short, which
+  detailed routing cleared. The power of both: ``power.rst``.
