@@ -432,3 +432,139 @@ and the same on ports 1 to 3. The unchanged RTL passes all 21 items.
 The release run on a511707 (``release.rst``) gave the same results at the
 top, and 29 of 30 and 18 of 20 at the partition, with survivors 15, 91 and
 95 as at release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 puts a capture register in front of the receive FIFO's rows and
+clock gates on the partition's datapath banks. We ran ``make
+signoff-function`` on 0d7c9b9, which runs the lock, design, bench, coverage
+and mutant checks of both levels side by side. Both ended with ``SIGNOFF
+PARTIAL`` and 5 checks passed, in 31 minutes.
+
+.. code-block:: text
+
+   rpa_port
+   PASS  bench        16 of 16 items passed, 868 s
+   PASS  coverage     3 of 3 items passed, 873 s
+   PASS  mutants      2 of 2 items passed, 1731 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+   rpa_top
+   PASS  bench        21 of 21 items passed, 867 s
+   PASS  coverage     3 of 3 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 1837 s
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - partition mutants, all
+     - 29 of 30
+     - 29 of 30
+   * - partition mutants, control
+     - 18 of 20
+     - 17 of 20
+   * - partition lines / branches
+     - 99.5 / 99.3 %
+     - 99.5 / 99.3 % (661 of 664, 279 of 281)
+   * - top mutants, all
+     - 27 of 30
+     - 27 of 30
+   * - top mutants, control
+     - 20 of 20
+     - 20 of 20
+   * - top lines / branches
+     - 99.1 / 98.5 %
+     - 99.1 / 98.5 % (1062 of 1072, 446 of 453)
+
+With the top bench alone, which is what counts at a release, the partition
+catches 93.3 % and 80.0 %. The partition bench ``rpa_port_tb`` caught
+mutants 7 and 98. The top's mutant 1 was proved equivalent and its mutant
+10 (a scan enable pin of a clock gate) was set aside by rule, and both
+were redrawn.
+
+The draws held seven mutants on lines that changed since a511707: 1, 3, 20
+and 29 at the partition (the lookup's answer gates, the chunk register and
+the input register of the payload align) and 16, 91 and 94 at the top (the
+word register, the parser's first header gate and a FIFO row gate). All
+seven were caught. Every survivor lies on a line that is unchanged since
+a511707, so no new test was written and no bench was added.
+
+Survivors
+~~~~~~~~~
+
+* Partition 15 (``rtl/hdr_parse.sv:466``, ``~lkp_req_valid`` stuck at 0
+  in ``lookup_free``) is survivor 15 of the earlier releases. Not killed.
+* Partition 91 (``rtl/lookup.sv:257``, ``empty`` stuck at 1) is the
+  earlier survivor 91, now 40 lines lower. Equivalent, as before.
+* Partition 95 (``rtl/hdr_parse.sv:657``, ``held_sop`` stuck at 1) is the
+  earlier survivor 95, now 14 lines lower. Equivalent for legal streams, as
+  before.
+* Partition 107 (``rtl/payload_align.sv:84``, ``!fold_candidate`` stuck at
+  1 in ``in_move``) is new. The line is unchanged since release 1.3, but
+  ``in_move`` now also opens the aligned register's clock gate, which
+  loads the same bits that ``if (in_move)`` loaded before. It is read
+  below.
+* Top 4 (``rtl/rpa_sync.sv:14``, port 3's table-ready ``stage2`` without
+  its reset) is the earlier survivor 4. Equivalent for resets of at least
+  one receive cycle, as before.
+* Top 9 (``rtl/residual_store.sv:124``, the older of two buffered writes
+  read) is the earlier survivor 9. Not killed, as before.
+* Top 20 (``rtl/link_out.sv:31``, the reset of cluster 2's link stage
+  stuck inactive, in the logic of ``word_credit``) is the change of the
+  earlier survivor 21 under a new number. ``link_out.sv`` is unchanged, and
+  the reading of survivor 21 holds.
+
+Partition survivor 107
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets a beat move from the input register to the aligned register
+while it is an empty end beat (``in_eop``, not ``in_sop``, no bytes). It
+differs from the RTL only when such a beat sits in the input register and
+the aligned register is free, that is empty, or holding an end beat that
+leaves in the same cycle.
+
+* A beat in the aligned register that is not an end beat leaves only when
+  the next beat of its packet is in the input register and is not an
+  empty end beat. That beat moves into the aligned register in the same
+  cycle. The aligned register therefore holds the newest beat of a packet
+  from its first beat until its end beat.
+* The parser gives every packet's first raw beat ``raw_sop``, because its
+  header end beat is the first that it loads into its held register (the
+  unit bench of the parser checks that no payload beat comes without a
+  start flag).
+* An empty end beat without the start flag therefore always finds the
+  previous beat of its own packet in the aligned register, not an end beat
+  and not free. The RTL folds it there, and the mutant does the same.
+
+In the RTL the state in which the two differ would stop the payload align
+for good, because nothing can take the beat from the input register. The
+mutant cannot change any output for the inputs that the interface allows.
+Not killed (equivalent).
+
+To check the argument, we placed counters in a copy of the RTL outside the
+repository and built the five runs of the partition bench and the twelve
+runs of the top bench with the simulator. Every run passed. No run had an
+empty end beat in the input register, so the fold branch
+(``rtl/payload_align.sv:161``, reported uncovered at both levels) and the
+state that the mutant changes were never reached.
+
+.. code-block:: text
+
+   seed=1: in_move 26596 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   seed=2: in_move 24417 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   seed=3: in_move 2993 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   seed=4: in_move 2101 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   seed=5: in_move 3059 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   test=workload, u_port0: in_move 7612 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+   test=resets, u_port0: in_move 4078 fold_candidate 0 fold 0 candidate_with_aligned_free 0
+
+The other ports and the other ten runs of the top bench also count no
+empty end beat. The counters only show that the benches never reach the
+state. The argument above is what makes the mutant equivalent.
