@@ -7,11 +7,13 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-These notes describe release 1.3. Its top is routed run 32, laid out again
-on all layers with a new ``clk_core`` trunk, and is revision 0x03 of the
-block. The partition is run 26, the layout of release 1.1 (*Spare cells and
-the revision ties*), rebuilt bit for bit with the same hand-off sums. Each
-figure names its run or file. Figures that sign-off measures (slack, clock
+These notes describe release 1.4. Its partition is run 33, with clock gates
+on its datapath banks and a capture register for the MAC inputs, on the
+outline and pins of release 1.3 (*Partition: capture register for the MAC
+inputs*). Its top is run 34, release 1.3's scripts and trunk laid out on run
+33's views, and is revision 0x03 of the block. The LEF abstracts of both
+levels and the constraints are release 1.3's files, and the partition's
+Liberty views are new. Each figure names its run or file. Figures that sign-off measures (slack, clock
 arrival, IR drop and power) name the sign-off that gave them.
 
 Hand-off views
@@ -220,10 +222,12 @@ nothing across the block on those layers.
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition of run 26 has 1,198 signal pins, 293 on the north edge and 905
-on the south edge, and routes up to M6. Every figure of both pin maps is the
-same as on runs 21, 24 and 25, and the top's map of run 32 is run 26's.
-The top's LEF abstract of run 32 is the same file as release 1.2's. The
+The partition of run 33 has 1,198 signal pins, 293 on the north edge and 905
+on the south edge, and routes up to M6. Its floorplan places every pin from
+the boxes of release 1.3's final DEF (``flow/rpa_port_pins.txt``), so its
+LEF abstract is release 1.3's file, and the pin maps are those of runs 21 to
+26. The top's LEF abstract of run 34 is the same file as releases 1.2's and
+1.3's. The
 top's east and west pins are placed from the list that release 1.0's final
 DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's, except that
 the 561 M6 pins of the east edge reach 1 nm further into the block.
@@ -285,14 +289,16 @@ twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Hung below
 the cluster roots, the gates load no trunk net. The ``pclk`` tree stays in
 the southwest corner. The receive trees are local to each partition, from
 its ``rx_clk`` pin, and at the top each receive clock runs from its pin to
-the partition pin below it.
+the partition pin below it. In the partition the receive root drives one
+buffer for the FIFO's row gates and the rest of the tree, and a driver with
+eight leaf buffers along the north edge for the capture register, which
+takes the MAC inputs about 11 ps ahead of the rows at FF.
 
 The figures below are those of the flow's final report of each level
 (``finish.log``), except the arrival at the partition pins, which is the
 project's clock check. The top's final SPEF, which the final report, the
 checks and the hand-off read, is extracted by OpenRCX from the final DEF as
-sign-off extracts it, and on run 32 it is sign-off's SS file but for the
-date line.
+sign-off extracts it.
 
 .. list-table::
    :header-rows: 1
@@ -303,40 +309,40 @@ date line.
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 432.3 to 496.3 ps, mean 466.2 ps
-     - 278.5 to 322.0 ps, mean 302.3 ps
+     - 431.3 to 488.8 ps, mean 465.5 ps
+     - 279.7 to 318.3 ps, mean 302.1 ps
      - 600 ps
-     - run 32
+     - run 34
    * - ``pclk`` insertion
-     - 227.9 to 241.1 ps
-     - 135.3 to 143.5 ps
+     - 226.4 to 229.1 ps
+     - 134.9 to 137.7 ps
      -
-     - run 32
+     - run 34
    * - ``clk_core`` skew across both levels
-     - 64.0 ps
-     - 43.4 ps
+     - 59.3 ps
+     - 40.0 ps
      - 100 ps
-     - run 32
+     - run 34
    * - lead of the SRAM clock pins over their cluster's registers
-     - 11.1 to 33.9 ps
-     - 8.3 to 23.7 ps
+     - 18.4 to 34.2 ps
+     - 12.2 to 22.4 ps
      - 0 to 40 ps
-     - run 32
+     - run 34
    * - ``clk_core`` arrival at the partition pins, with the late derate
      - 336.4 to 341.7 ps
      - 229.2 to 234.5 ps
      - plan 200 ps
      - run 32, clock check
    * - ``clk_core`` insertion behind the partition pin
-     - 174.9 to 192.2 ps, mean 182.8 ps
-     - 101.1 to 112.9 ps, mean 106.6 ps
+     - 176.7 to 206.8 ps, mean 192.1 ps
+     - 101.6 to 119.4 ps, mean 111.1 ps
      - 220 ps, skew 80 ps
-     - run 26
+     - run 33
    * - ``rx_clk`` insertion behind the partition pin
-     - 233.9 to 243.0 ps, mean 239.2 ps
-     - 136.0 to 144.3 ps, mean 140.9 ps
-     - skew 80 ps
-     - run 26
+     - 193.9 to 291.6 ps, mean 213.1 ps
+     - 109.1 to 175.9 ps, mean 123.3 ps
+     - none; sign-off's port skew 64 ps
+     - run 33
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
@@ -364,7 +370,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 26, in ps
+.. list-table:: ``rpa_port`` views of run 33, in ps
    :header-rows: 1
 
    * - corner
@@ -373,26 +379,29 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 153.0 (145.1, 162.4)
-     - 233.0 (227.8, 236.9)
-     - 139.9 / 169.3
-     - 206.9 / 256.1
+     - 165.5 (150.2, 180.3)
+     - 203.2 (184.0, 281.7)
+     - 144.9 / 187.9
+     - 164.5 / 298.3
    * - TT
-     - 115.4 (109.3, 122.5)
-     - 172.0 (167.0, 175.6)
-     - 105.7 / 127.2
-     - 152.7 / 188.9
+     - 123.3 (113.2, 134.1)
+     - 148.8 (132.7, 211.2)
+     - 109.0 / 139.2
+     - 119.0 / 223.2
    * - FF
-     - 94.4 (88.9, 100.8)
-     - 138.1 (133.2, 141.5)
-     - 86.1 / 104.2
-     - 122.2 / 151.8
+     - 99.8 (90.3, 108.1)
+     - 118.8 (104.6, 171.4)
+     - 87.3 / 111.8
+     - 94.1 / 180.9
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-153.0 ps (run 32, ``cts.log``). The view writer leaves out path exceptions
+165.5 ps (run 34, ``cts.log``). The clock gates of the partition's banks
+put 12.5 ps more on its ``clk_core`` mean at SS than release 1.3's 153.0 ps.
+The receive registers' spread comes from the capture register, ahead of
+the rows, and the pointer and synchronizer registers behind them. The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
 partition's own timing.
 
@@ -434,12 +443,12 @@ top's sign-off checks its ports against these windows.
 The top has no receive registers of its own, so the MAC inputs go straight
 to the partitions. A partition counts the hold of its MAC inputs
 (``rx_tdata``, ``rx_tkeep``, ``rx_tlast``, ``rx_tvalid``) from its own
-``rx_clk`` pin at every corner, and pads each bit for its receive tree
-itself. The MAC data may therefore arrive at the partition's pins as early
+``rx_clk`` pin at every corner, and pads each bit for the clock of its
+capture register itself. The MAC data may therefore arrive at the partition's pins as early
 as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
-this rule. In the views of run 26 every hold arc from ``rx_clk`` to a MAC pin
-is negative, at worst -32.5 ps at SS, -15.4 ps at TT and -7.1 ps at FF
-(``rx_tdata[125]``), read from the ``hold_rising`` tables of
+this rule. In the views of run 33 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -21.5 ps at SS, -14.2 ps at TT and -9.6 ps at FF
+(``rx_tdata[221]``), read from the ``hold_rising`` tables of
 ``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
 partitions as views, the top counts its MAC budgets from each receive
 clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
@@ -676,7 +685,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 26 (partition) and run 32 (top)
+.. list-table:: chain lists of run 33 (partition) and run 34 (top)
    :header-rows: 1
 
    * - chains
@@ -687,8 +696,8 @@ marked below ``scan_out`` shows the complement of the bit shifted in.
    * - 8p, 8p+1
      - partition of port p
      - receive (``rxP_clk``)
-     - 1,162
-     - no
+     - 1,307
+     - yes
    * - 8p+2, 8p+4, 8p+6
      - partition of port p
      - core

@@ -203,7 +203,9 @@ on the new partition and its power was not measured.
 The ideal-clock slack fell on a path of the parser's release logic
 (``held_claim_bytes`` to ``raw_bytes``), whose RTL did not change. Synthesis
 mapped it differently. The hold cells rose by 86 um2 and stay under the 8%
-limit. We have not traced why.
+limit. The release's layout traced it: the scan links between the
+subtrees of different gates took 3,700 delay cells on SI pins, and chains
+grouped by gate took them back (``capture_register.rst``, run 33).
 
 Checks
 ------
@@ -211,5 +213,7 @@ Checks
 The locked bench, both unit benches (91 back-end and 3 front-end runs), the
 four-state check, ``make equiv-port`` and sign-off's ``bench`` (16 of 16),
 ``rtl``, ``equiv`` and ``power`` checks passed. The RTL is also proved equal to release 1.3's
-netlist with the same job as ``make equiv-port``. Unchecked are the top
-with the smaller partition, its hand-off views, and the rest of sign-off.
+netlist with the same job as ``make equiv-port``. This layout shrank the
+partition's core with its cells. Release 1.4's partition (run 33) keeps
+release 1.3's outline and pins, and its top and full sign-off are recorded
+in ``release.rst``.
