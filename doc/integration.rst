@@ -97,7 +97,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 32
+.. list-table:: ``rpa_top``, final DEF of run 34 (the pins of run 32)
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -161,7 +161,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 26
+.. list-table:: ``rpa_port``, final DEF of run 33 (the pin boxes of run 26)
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -332,7 +332,7 @@ sign-off extracts it.
      - 336.4 to 341.7 ps
      - 229.2 to 234.5 ps
      - plan 200 ps
-     - run 32, clock check
+     - run 34 on run 33, clock check
    * - ``clk_core`` insertion behind the partition pin
      - 176.7 to 206.8 ps, mean 192.1 ps
      - 101.6 to 119.4 ps, mean 111.1 ps
@@ -348,12 +348,12 @@ The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
 are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
 under the 600 ps limit, to leave room for extraction and on-chip variation.
-On run 32 it gives 534.3 ps at SS (514.2 ps on ``scan_clk`` in shift mode),
-at a link register of cluster 0, on the flow's final SPEF and on sign-off's
-alike, and 64.3 ps of skew across both levels. That leaves 25.7 ps under the
-target. The partitions' ``clk_core`` pins take the clock at 336.4 to
-341.7 ps at SS, later than the plan's 200 ps (*Dennisonite-RPA
-specification*, section Clock trees). The port buffer and root multiplexer
+On runs 33 and 34 it gives 548.5 ps at SS (528.5 ps on ``scan_clk`` in
+shift mode), at a register of partition 2's header parser behind its gated
+beat register bank, on the flow's final SPEF, and 74.2 ps of skew across
+both levels. That leaves 11.5 ps under the target. The partitions'
+``clk_core`` pins take the clock at 332.3 to 337.1 ps at SS, later than the
+plan's 200 ps (*Dennisonite-RPA specification*, section Clock trees). The port buffer and root multiplexer
 take about 65 ps before the first trunk buffer, and each of the four stages
 after it 51 to 66 ps on sign-off's parasitics, so we hold the block to the
 insertion target instead of the plan. The spare flops are sinks of these
@@ -464,12 +464,12 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 26 meets setup at SS by 36.8 ps and hold at FF by
-8.4 ps (its sign-off, the same layout since release 1.1).
-Read flat with the partitions of run 26, the top of run 32 meets setup at SS
-by 58.0 ps and hold at FF by 9.7 ps in functional mode and 9.9 ps in shift
-mode (project flat timing check). The padding on each MAC bit, about the
-receive tree's latency at FF, is paid for out of that setup margin.
+The partition of run 33 meets setup at SS by 60.2 ps and hold at FF by
+9.4 ps (its sign-off). Read flat with the partitions of run 33, the top of
+run 34 meets setup at SS by 47.1 ps and hold at FF by 4.6 ps in functional
+mode and 3.2 ps in shift mode (project flat timing check). The padding on
+each MAC bit, about its capture register's clock latency at FF, is paid for
+out of that setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
@@ -738,8 +738,8 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 59
-  at the top of run 32, where they take 2.07% of the area of its other cells
+* Spare cells stand in islands over each core, 36 in each partition and 60
+  at the top of run 34, where they take 2.12% of the area of its other cells
   (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
@@ -762,9 +762,9 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
-A next metal revision of this release starts from run 32's final database
-(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 32's
-``final.def`` as the frozen start. Every spare of run 32 is free, and the
+A next metal revision of this release starts from run 34's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 34's
+``final.def`` as the frozen start. Every spare of run 34 is free, and the
 islands are listed with their places in ``reports/spare_islands.txt`` of the
 top's layout. A spare counts as free while all its inputs are on its
 island's tie net. Main has no metal-revision stage of its own. The stage of
@@ -777,7 +777,9 @@ Software tells the revisions apart by the revision field of the ID register
 (bits 7 to 0), as *Dennisonite-RPA interface*, section Interrupt, gives. At
 0x01 a short frame is counted only by its ``DROP_SHORT`` counter. At 0x02
 and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
-(IRQ_STATUS bit p). Every revision uses the partition of run 26.
+(IRQ_STATUS bit p). Revisions 0x01 and 0x02 use the partition of run 26,
+and revision 0x03 uses run 26 in release 1.3 and run 33 in release 1.4, with
+the same function.
 
 .. list-table::
    :header-rows: 1
@@ -799,8 +801,8 @@ and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
      - ``rpa_top_r02/`` of release 1.2
    * - 0x03
      - 0x52504103
-     - 1.3
-     - all, run 32 of the top
+     - 1.3 (commit a511707) and 1.4
+     - all, run 32 of the top in 1.3, run 34 in 1.4
      - ``rpa_top/`` of this hand-off
 
 This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
@@ -936,17 +938,14 @@ sign-off row is listed as pending. The open points are these.
        and on ``cfg_opcode`` is seen only by the flat check. The partition
        pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
        clock ran about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF on the top of run 26. Flat shift hold of run 32 is +9.9 ps at FF.
-     - project flat timing check on run 32
+       FF on the top of run 26. Flat shift hold of run 34 is +3.2 ps at FF.
+     - project flat timing check on run 34
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       the top of run 32 that stage found 1 pin over 0.288 ns at SS, on
-       ``net16611``, and resized its driver (``load_slew17277``, ``BUFx2``
-       to ``BUFx4``), after which no pin was over the 0.32 ns limit. The
-       partition's stage of run 26 found no pin.
-     - runs 32 and 26, ``eco_slews.log`` and ``eco.log`` of each level
+       runs 34 and 33 that stage found no pin over 0.288 ns at SS.
+     - runs 34 and 33, ``eco_slews.log`` and ``eco.log`` of each level
    * - cell count of the top's own logic
      - 26,049 cells against an estimate of 16,000
      - synthesis of the RTL of revision 0x03 (``results.rpt``)
