@@ -140,10 +140,10 @@ Results
      - 1,901 (173.59 um2), 3.58%
    * - worst hold at sign-off, FF
      - +8.4 ps
-     - +5.1 ps, ``capture_value[286]`` to ``g_entry[3].row_value[286]``
+     - +9.4 ps, a scan link of the write-back unit
    * - receive port skew at sign-off, SS
      - 5.2 ps
-     - 37.4 ps (at most 64 ps)
+     - 37.4 ps (partial sign-off of run 33 before its nets were renamed) (at most 64 ps)
 
 The MAC pads fell by 6.7%, not to a third. What limits them:
 

@@ -858,3 +858,63 @@ about that, so the pads are not expected to fall to a third of release
 1.3's. Spare flip-flops on the free clock (72 a partition, 0.08 mW) and the
 top's repair buffers (3.05 mW) are left as they are unless a target needs
 them.
+
+Release 1.4
+-----------
+
+The same report on the partition of release 1.4 (run 33), from a sign-off
+run of the checks that give the recorded figures on that layout. The top's
+figures with the partitions counted by their own run come from the release
+run (``release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - plan
+   * - partition, total at TT
+     - 13.491 mW
+     - 7.648 mW
+     - 
+   * - partition, clock tree buffers and multiplexers
+     - 3.030 mW
+     - 1.433 mW
+     - 
+   * - partition, clock gates
+     - 0.009 mW (11)
+     - 0.022 mW (32)
+     - 
+   * - partition, register clock pins (clock-only run)
+     - 6.597 mW
+     - 2.247 mW
+     - 
+   * - partition, register data and outputs
+     - 1.488 mW
+     - 1.973 mW
+     - 
+   * - partition, gated and ungated registers
+     - 3,152 (1.386 mW), 5,235 (6.702 mW)
+     - 7,832 (3.198 mW), 845 (1.025 mW)
+     - 
+   * - partition, hold cells (``hold_*``)
+     - 3,070, 251.29 um2, 0.269 mW
+     - 1,784, 166.11 um2, 0.166 mW
+     - 
+   * - partition, MAC input pads
+     - 1,563, 156.59 um2, 0.239 mW
+     - 1,458, 139.90 um2, 0.163 mW
+     - 
+   * - partition, capture register (new)
+     - 
+     - 289 registers, 0.368 mW (0.252 mW at the clock pins)
+     - about 0.18 mW gated; built without a gate
+   * - partition, change in total
+     - 
+     - -5.84 mW, with the capture register's 0.37 mW in it
+     - -3.5 to -4.0 mW from the gates, +0.18 mW from the capture register
+   * - partition, LVT cells
+     - 4,238
+     - 2,973 (11.7% of cells)
+     - 
