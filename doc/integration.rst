@@ -568,7 +568,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 32
+6 um apart, on every M9 strap of its rail under it. On the top of runs 32 and 34
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per

@@ -640,7 +640,10 @@ and all flops are clocked by ``scan_clk``.
   pin, so the partition needs no scan clock pin.
 * Clock gates take ``scan_en`` on their test enable. Besides the SRAM clock
   gates, register banks with one enable (FIFO rows, queue rows, cache
-  entries) may be gated.
+  entries) may be gated. Since release 1.4 every bank of 16 bits or more
+  that loads under one enable in the partition's datapath is gated, and
+  loads plain data on its gated clock; valid flags, pointers and counters
+  stay on the free clock.
 
 Resets
 ------
