@@ -29,8 +29,7 @@ Receive clock latency
 
 Mean clock arrival at the registers that capture the MAC inputs, measured in
 a timing session of our own on sign-off's extracted parasitics of each
-layout (release 1.3: the release run; release 1.4: the partial sign-off of
-run 33).
+layout, from each release run.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +142,7 @@ Results
      - +9.4 ps, a scan link of the write-back unit
    * - receive port skew at sign-off, SS
      - 5.2 ps
-     - 37.4 ps (partial sign-off of run 33 before its nets were renamed) (at most 64 ps)
+     - 18.3 ps (at most 64 ps)
 
 The MAC pads fell by 6.7%, not to a third. What limits them:
 
