@@ -1,34 +1,34 @@
 name,figure,value
-rpa_port,bench_cycles,11682
+rpa_port,bench_cycles,11684
 rpa_port,bench_rx_accept_permille,1000
-rpa_port,cell_area_um2,5431.43
+rpa_port,cell_area_um2,4916.03
 rpa_port,core_area_um2,8920.04
 rpa_port,die_area_um2,9332.72
-rpa_port,excepted_endpoints,674
+rpa_port,excepted_endpoints,666
 rpa_port,exceptions,20
-rpa_port,hold_slack_ns,0.008367
+rpa_port,hold_slack_ns,0.009427
 rpa_port,max_delays_ns,6.5
 rpa_port,period_ns,1
-rpa_port,power_mw,13.491
-rpa_port,setup_slack_ns,0.036821
-rpa_port,synth_cells,25189
-rpa_port,timed_endpoints,42776
-rpa_port,wire_length_um,182450
-rpa_top,bench_cycles,11682
+rpa_port,power_mw,7.64789
+rpa_port,setup_slack_ns,0.060192
+rpa_port,synth_cells,20508
+rpa_port,timed_endpoints,44289
+rpa_port,wire_length_um,198618
+rpa_top,bench_cycles,11684
 rpa_top,bench_rx_accept_permille,1000
-rpa_top,cell_area_um2,5549.73
+rpa_top,cell_area_um2,5538.8
 rpa_top,core_area_um2,95812.3
 rpa_top,die_area_um2,97251.9
 rpa_top,excepted_endpoints,528
 rpa_top,exceptions,25
-rpa_top,hold_slack_ns,0.012239
+rpa_top,hold_slack_ns,0.009804
 rpa_top,max_delays_ns,7.5
 rpa_top,period_ns,1
-rpa_top,power_mw,81.9017
-rpa_top,setup_slack_ns,0.084606
+rpa_top,power_mw,58.6939
+rpa_top,setup_slack_ns,0.064079
 rpa_top,synth_cells,26033
 rpa_top,timed_endpoints,50605
-rpa_top,wire_length_um,709052
+rpa_top,wire_length_um,710129
 rpa_top_r02,bench_cycles,11682
 rpa_top_r02,bench_rx_accept_permille,1000
 rpa_top_r02,cell_area_um2,5668.62
