@@ -350,8 +350,8 @@ are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
 under the 600 ps limit, to leave room for extraction and on-chip variation.
 On runs 33 and 34 it gives 548.5 ps at SS (528.5 ps on ``scan_clk`` in
 shift mode), at a register of partition 2's header parser behind its gated
-beat register bank, on the flow's final SPEF, and 74.2 ps of skew across
-both levels. That leaves 11.5 ps under the target. The partitions'
+beat register bank, on the flow's final SPEF (547.7 ps on sign-off's), and
+74.2 ps of skew across both levels (73.5 ps). That leaves 11.5 ps under the target. The partitions'
 ``clk_core`` pins take the clock at 332.3 to 337.1 ps at SS, later than the
 plan's 200 ps (*Dennisonite-RPA specification*, section Clock trees). The port buffer and root multiplexer
 take about 65 ps before the first trunk buffer, and each of the four stages
@@ -632,7 +632,7 @@ is the chip's.
 
 The widths and pitches are the settings of the layout scripts of each level.
 The static IR-drop and power figures below are those of the sign-off of
-release 1.3, on run 26 of the partition and run 32 of the top, with the
+release 1.4, on run 33 of the partition and run 34 of the top, with the
 sustained workload's activity and, at the top, the bumps as sources.
 
 .. list-table::
@@ -644,15 +644,15 @@ sustained workload's activity and, at the top, the bumps as sources.
      - power at TT
      - source
    * - ``rpa_port``
-     - 0.30% (2.1 mV)
+     - 0.23% (1.6 mV)
      - 0.5%
-     - 13.5 mW
-     - sign-off, run 26
+     - 7.6 mW
+     - sign-off, run 33
    * - ``rpa_top``
-     - 1.50% (10.5 mV)
+     - 1.05% (7.4 mV)
      - 2.5%
-     - 81.9 mW
-     - sign-off, run 32
+     - 58.7 mW
+     - sign-off, run 34
 
 Modes and scan
 --------------

@@ -862,10 +862,10 @@ them.
 Release 1.4
 -----------
 
-The same report on the partition of release 1.4 (run 33), from a sign-off
-run of the checks that give the recorded figures on that layout. The top's
-figures with the partitions counted by their own run come from the release
-run (``release.rst``).
+The same report on release 1.4's layouts, the partition's run 33 and the
+top's run 34, read from the release run (``release.rst``) with
+``make power-report POWER_ROOT=RELEASE_BUILD``. The block's power is
+58.694 mW at TT against the 77.8 mW asked for.
 
 .. list-table::
    :header-rows: 1
@@ -918,3 +918,26 @@ run (``release.rst``).
      - 4,238
      - 2,973 (11.7% of cells)
      - 
+   * - top's own cells (SRAM Liberty power left out)
+     - 10.424 mW
+     - 10.591 mW
+     - 
+   * - top's clock network (trees, gates, register clock pins)
+     - 4.885 mW
+     - 4.974 mW
+     - 
+   * - SRAMs, Liberty power and full-load estimates
+     - 17.514 mW
+     - 17.511 mW
+     - 
+   * - block (``power_mw`` of ``rpa_top``)
+     - 81.902 mW
+     - 58.694 mW
+     - 60 to 70 mW
+
+Each partition copy drew 5.84 mW less, 23.4 mW over the block, more than
+the plan's 3.5 to 4.0 mW a copy, which counted the clock pins of the gated
+banks alone: the clock tree also fell from 3.03 to 1.43 mW. The capture
+register, built without a gate to keep its clock short, costs 0.37 mW a
+copy where the plan had 0.18 mW gated. The top's own cells rose by
+0.17 mW, which was not traced by part.

@@ -1,3 +1,63 @@
+Release 1.4: make signoff from a clean checkout
+===============================================
+
+Release 1.4 was built once by ``make signoff SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record`` on a clean clone of a033cfd, with an empty build
+folder and an empty ``HOME``. The run wrote the record of both levels
+(``runs/signoff.csv``), so its record check was not compared. A sign-off
+run of the checks that give the recorded figures had written a record on
+the same layouts before the release commit. The partition's 15 figures of
+the release run equal that record's, and the top's do too but for the
+power, which the earlier run took without the partitions, because no whole
+run of the partition had been made then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - release
+     - a033cfd
+     - ``make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record``
+     - 2026-12-26 22:51 to 2026-12-27 00:32 (101 min)
+     - SIGNOFF PASS at both levels, record written, own checks passed, hold report written
+
+The run synthesized both levels, built run 33 of the partition and run 34
+of the top again, bit for bit (the final DEF of each equals the iteration
+build's), and the hand-off views, whose sums equal those kept under
+``handoff/``. Sign-off passed at both levels::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The block drew 58.69 mW at TT, each partition counted with the 7.648 mW of
+its own run. At the top, setup was +64.1 ps at SS and hold +9.8 ps at FF
+(+12.9 ps in shift mode), and the IR drop 1.05%. The partition signed off
+at +60.2 ps and +9.4 ps, with 0.23% of drop. Coverage was 99.5% and 99.3%
+at the partition and 99.1% and 98.5% at the top. The mutants came out at
+29 of 30 and 17 of 20 for the partition and 27 of 30 and 20 of 20 for the
+top (``mutants.rst``). All 18 of the project's own checks passed, nine on
+each level::
+
+    clock: worst insertion 547.7 ps at u_port2/u_hdr_parse.carry[2][4]$_DFF_P_/CLK, clk_core tree on clk_core at ss, sign-off SPEF, hierarchy
+    clock: worst insertion 548.5 ps at u_port2/u_hdr_parse.carry[2][4]$_DFF_P_/CLK, clk_core tree on clk_core at ss, flow SPEF, hierarchy
+    flat: func ss setup WNS 47.1 ps TNS 0.0 ps, hold WNS 28.0 ps TNS 0.0 ps
+    flat: func ff setup WNS 282.9 ps TNS 0.0 ps, hold WNS 4.6 ps TNS 0.0 ps
+    flat: shift ff setup WNS 4716.8 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+    utilization: WAIVED utilization 49.3% at the start, more than 1 point from the target of 54%, in the outline frozen with the RTL (4,809 um2 of cells at 53.9% when it was frozen)
+    hold report: rpa_port, 173.59 um2 of hold buffers, 3.58% of cell area
+    hold report: rpa_top, 81.68 um2 of hold buffers, 1.51% of cell area
+    hold report: wrote doc/hold_report.rst at commit a033cfd28b70
+
+The run took 101 minutes at twelve sign-off threads. The record and the
+hold report that it wrote, and the hand-off manifest with that report's
+sum, are the commits after the release commit. ``.ci/run`` on a clean clone
+with an empty ``HOME`` passed in 34 minutes on f527ed7, which differs from
+the release commit in documents and pictures only.
+
 Release 1.3: make signoff from a clean checkout
 ===============================================
 

@@ -532,7 +532,7 @@ committed when the run read it.
      - 5435.3
      - acc9335
    * - 33
-     - 2026-12-26 21:35
+     - 2026-12-26 21:39
      - rpa_port
      - final
      - 47.2
@@ -545,7 +545,7 @@ committed when the run read it.
      - 4846.2
      - 877f917
    * - 34
-     - 2026-12-26 21:12
+     - 2026-12-26 21:43
      - rpa_top
      - final
      - 64.0
