@@ -52,6 +52,15 @@ each level::
     hold report: rpa_top, 81.68 um2 of hold buffers, 1.51% of cell area
     hold report: wrote doc/hold_report.rst at commit a033cfd28b70
 
+After the run, ``signoff run signoff/LEVEL.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,record``
+on the release build, with an output folder of its own for each level,
+compared those figures with the record that the release run wrote. Both
+passed (00:37 to 01:08 UTC, both levels side by side at six threads)::
+
+    PASS  record       16 of 16 items passed, 0 s    (rpa_port)
+    PASS  record       16 of 16 items passed, 0 s    (rpa_top)
+
 The run took 101 minutes at twelve sign-off threads. The record and the
 hold report that it wrote, and the hand-off manifest with that report's
 sum, are the commits after the release commit. ``.ci/run`` on a clean clone
