@@ -100,8 +100,11 @@ package rpa_ref_pkg;
     int claimed;
   endclass
 
-  // Header checks run in the order ETH, IP, UDP, BTH, RH. A frame that ends
-  // before the reduction header is complete is short, whatever its fields.
+  // Header checks run in the order ETH, IP, UDP, BTH, RH, each on whole
+  // fields only. A check that compares two fields waits for both, so a frame
+  // cut inside a field fails nothing there. A frame that ends before its last
+  // header byte with no failed check is short. A receive reset ends a frame
+  // in the same way as tlast.
   function automatic rpa_header parse_header(rpa_frame frame, int opcode);
     rpa_header header = new();
     int size = frame.bytes.size();
@@ -112,88 +115,97 @@ package rpa_ref_pkg;
     int udp;
     int bth;
     int rh;
-    int udp_length;
-    int version;
-    bit ip_good;
+    int udp_length = -1;
+    int claimed;
+    int format;
+    bit ipv6;
+    bit ip_fail = 0;
+    bit udp_fail = 0;
+    bit rh_fail = 0;
 
-    if (size < 14) begin
-      header.drop_reason = DROP_SHORT;
-      return header;
-    end
-    ethertype = frame.be16(position);
-    while (ethertype == 'h8100 || ethertype == 'h88A8) begin
+    // ETHERNET AND TAGS
+    forever begin
+      if (size < position + 2) begin
+        header.drop_reason = DROP_SHORT;
+        return header;
+      end
+      ethertype = frame.be16(position);
+      if (ethertype != 'h8100 && ethertype != 'h88A8) begin
+        break;
+      end
       if (tags == 2) begin
         header.drop_reason = DROP_ETH;
         return header;
       end
       tags++;
       position += 4;
-      if (size < position + 2) begin
-        header.drop_reason = DROP_SHORT;
-        return header;
-      end
-      ethertype = frame.be16(position);
     end
-    ip = position + 2;
-    if (ethertype == 'h0800) begin
-      udp = ip + 20;
-    end else if (ethertype == 'h86DD) begin
-      udp = ip + 40;
-    end else begin
+    if (ethertype != 'h0800 && ethertype != 'h86DD) begin
       header.drop_reason = DROP_ETH;
       return header;
     end
+    ipv6 = ethertype == 'h86DD;
+    ip = position + 2;
+    udp = ipv6 ? ip + 40 : ip + 20;
     bth = udp + 8;
     rh = bth + 12;
     header.length = rh + 8;
-    if (size < header.length) begin
-      header.drop_reason = DROP_SHORT;
-      return header;
+    if (size >= udp + 6) begin
+      udp_length = frame.be16(udp + 4);
     end
 
     // IP
-    udp_length = frame.be16(udp + 4);
-    if (ethertype == 'h0800) begin
-      ip_good = frame.bytes[ip] == 'h45
-             && (frame.bytes[ip + 6] & 'h3F) == 0
-             && frame.bytes[ip + 7] == 0
-             && frame.bytes[ip + 9] == 17
-             && frame.be16(ip + 2) == udp_length + 20;
+    if (ipv6) begin
+      ip_fail |= size > ip && frame.bytes[ip][7:4] != 6;
+      ip_fail |= size > ip + 6 && frame.bytes[ip + 6] != 17;
+      ip_fail |= udp_length >= 0 && frame.be16(ip + 4) != udp_length;
     end else begin
-      ip_good = frame.bytes[ip][7:4] == 6
-             && frame.bytes[ip + 6] == 17
-             && frame.be16(ip + 4) == udp_length;
+      ip_fail |= size > ip && frame.bytes[ip] != 'h45;
+      ip_fail |= size >= ip + 8 && ((frame.bytes[ip + 6] & 'h3F) != 0 || frame.bytes[ip + 7] != 0);
+      ip_fail |= size > ip + 9 && frame.bytes[ip + 9] != 17;
+      ip_fail |= udp_length >= 0 && frame.be16(ip + 2) != udp_length + 20;
     end
-    if (!ip_good) begin
+    if (ip_fail) begin
       header.drop_reason = DROP_IP;
       return header;
     end
 
     // UDP AND BTH
-    if (frame.be16(udp + 2) != ROCE_UDP_PORT || udp_length < UDP_MIN_LENGTH) begin
+    udp_fail |= size >= udp + 4 && frame.be16(udp + 2) != ROCE_UDP_PORT;
+    udp_fail |= udp_length >= 0 && udp_length < UDP_MIN_LENGTH;
+    if (udp_fail) begin
       header.drop_reason = DROP_UDP;
       return header;
     end
-    if (frame.bytes[bth] != opcode) begin
+    if (size > bth && frame.bytes[bth] != opcode) begin
       header.drop_reason = DROP_BTH;
       return header;
     end
 
     // REDUCTION HEADER
-    version = frame.bytes[rh][7:4];
-    header.format = frame.bytes[rh][3:2];
+    // The claim's range needs the UDP length alone, its element size also byte 0.
+    claimed = udp_length - UDP_MIN_LENGTH;
+    format = size > rh ? int'(frame.bytes[rh][3:2]) : -1;
+    rh_fail |= size > rh && (frame.bytes[rh][7:4] != 1 || format == FORMAT_NONE);
+    rh_fail |= size >= rh + 8 && (frame.bytes[rh + 4] != 0 || frame.bytes[rh + 5] != 0
+                                  || frame.bytes[rh + 6] != 0 || frame.bytes[rh + 7] != 0);
+    rh_fail |= udp_length >= 0 && (claimed == 0 || claimed > MAX_PAYLOAD);
+    rh_fail |= udp_length >= 0 && format >= 0 && format != FORMAT_NONE && claimed % element_bytes(format) != 0;
+    if (rh_fail) begin
+      header.drop_reason = DROP_RH;
+      return header;
+    end
+    if (size < header.length) begin
+      header.drop_reason = DROP_SHORT;
+      return header;
+    end
+
+    header.format = format;
     header.first = frame.bytes[rh][1];
     header.last = frame.bytes[rh][0];
     header.flow = frame.bytes[rh + 1];
     header.seq = frame.be16(rh + 2);
-    header.claimed = udp_length - UDP_MIN_LENGTH;
-    if (version != 1 || header.format == FORMAT_NONE
-        || frame.bytes[rh + 4] != 0 || frame.bytes[rh + 5] != 0
-        || frame.bytes[rh + 6] != 0 || frame.bytes[rh + 7] != 0
-        || header.claimed == 0 || header.claimed > MAX_PAYLOAD
-        || header.claimed % element_bytes(header.format) != 0) begin
-      header.drop_reason = DROP_RH;
-    end
+    header.claimed = claimed;
     return header;
   endfunction
 

@@ -73,9 +73,13 @@ module rpa_ref_model_test;
                     model.residual_count[flow], seq, offset, format, count));
   endfunction
 
-  function automatic void expect_drop(string name, rpa_packet source, int reason, bit enabled = 1);
-    rpa_plan plan = model.plan(frame_of(source), enabled);
+  function automatic void expect_drop(string name, rpa_packet source, int reason, bit enabled = 1,
+                                     bit aborted = 0);
+    rpa_frame frame = frame_of(source);
+    rpa_plan plan;
     longint unsigned previous = model.counter[reason];
+    frame.aborted = aborted;
+    plan = model.plan(frame, enabled);
     check(plan.action != ACTION_ACCEPT && plan.reason == reason,
           $sformatf("%s: action %0d reason %s, expected %s", name, plan.action, counter_name(plan.reason),
                     counter_name(reason)));
@@ -209,6 +213,51 @@ module rpa_ref_model_test;
     check(parse_header(frame_of(packet(6, 0, FORMAT_FP8, 1, 0, 8, 0)), 'h64).length == 62
           && parse_header(frame_of(packet(6, 0, FORMAT_FP8, 1, 0, 8, 13)), 'h64).length == 90,
           "payload must start at byte 62 to 90");
+
+    // WHOLE FIELDS OF A CUT FRAME
+    model.irq_length = 0;
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64);
+    source.fault = FAULT_IP4_VERSION;
+    source.truncate = 24;
+    expect_drop("IP version in a 24-byte frame", source, DROP_IP);
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64);
+    source.fault = FAULT_RH_VERSION;
+    source.truncate = 61;
+    expect_drop("reduction header version one byte short of the header", source, DROP_RH);
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64, 1);
+    source.fault = FAULT_RH_VERSION;
+    source.truncate = 64;
+    expect_drop("reduction header version before an abort", source, DROP_RH, 1, 1);
+    check(!model.irq_length, "a cut frame with a failing field must leave the length-error flag clear");
+    for (int stack = 0; stack < 4; stack += 3) begin
+      source = packet(6, 0, FORMAT_FP8, 1, 0, 'h10000 - 20 - UDP_MIN_LENGTH + 14, stack);
+      source.truncate = 200;
+      expect_drop($sformatf("IPv4 total length 14 with UDP length 65530, stack %0d", stack), source, DROP_IP);
+    end
+    faults = '{FAULT_IP4_LENGTH, FAULT_IP4_FRAGMENT, FAULT_UDP_PORT, FAULT_OPCODE, FAULT_RH_LONG, FAULT_RH_ODD,
+               FAULT_THREE_TAGS};
+    reasons = '{DROP_IP, DROP_IP, DROP_UDP, DROP_BTH, DROP_RH, DROP_RH, DROP_ETH};
+    begin
+      int sizes[7] = '{40, 22, 38, 43, 40, 55, 22};
+      int stacks[7] = '{0, 0, 0, 0, 0, 0, 3};
+      foreach (faults[index]) begin
+        for (int size = sizes[index] - 1; size <= sizes[index]; size++) begin
+          source = packet(6, 0, faults[index] == FAULT_RH_ODD ? FORMAT_BF16 : FORMAT_FP8, 1, 0,
+                          faults[index] == FAULT_RH_LONG ? MAX_PAYLOAD + 1 : (faults[index] == FAULT_RH_ODD ? 3 : 64),
+                          stacks[index]);
+          if (faults[index] != FAULT_RH_LONG && faults[index] != FAULT_RH_ODD) begin
+            source.fault = faults[index];
+          end
+          source.truncate = size;
+          expect_drop($sformatf("fault %0d in a frame of %0d bytes", faults[index], size), source,
+                      size < sizes[index] ? DROP_SHORT : reasons[index]);
+        end
+      end
+    end
+    source = packet(6, 0, FORMAT_FP8, 1, 0, 64, 1);
+    source.fault = FAULT_RH_RESERVED;
+    source.truncate = 65;
+    expect_drop("reserved bytes cut in their middle", source, DROP_SHORT);
 
     // TABLE WRITE OVER A CACHED FLOW
     model.table_write(1, 500, 'h0A4C, FORMAT_FP8);

@@ -52,12 +52,17 @@ module tb_hdr_parse;
     int length;
     byte unsigned payload[$];
     bit error;
+    string label;
   } outcome_t;
 
   function automatic int word_at(const ref byte unsigned packet[$], input int position);
     return {packet[position], packet[position + 1]};
   endfunction
 
+  // A check counts only once every field that it reads was received, so a
+  // field cut in its middle fails nothing. The first layer with a failed
+  // check gives the reason, and a frame that ends inside its header with
+  // none is short.
   function automatic outcome_t reference(const ref byte unsigned packet[$], input int received, input bit aborted,
                                          input bit enabled, input logic [7:0] opcode);
     outcome_t result;
@@ -72,7 +77,11 @@ module tb_hdr_parse;
     int claimed;
     int claim_end;
     int payload_end;
+    int format;
     bit ipv6;
+    bit ip_fail;
+    bit udp_fail;
+    bit rh_fail;
     result.reason = R_PASS;
     result.error = 0;
     if (!enabled) begin
@@ -105,49 +114,56 @@ module tb_hdr_parse;
     ipv6 = ethertype == 'h86DD;
     l3 = position + 2;
     udp = ipv6 ? l3 + 40 : l3 + 20;
-    if (received < udp + 6) begin
-      result.reason = R_SHORT;
+    rh = udp + 20;
+    header_end = rh + 8;
+    udp_length = received >= udp + 6 ? word_at(packet, udp + 4) : -1;
+
+    // IP
+    ip_fail = 0;
+    if (!ipv6) begin
+      ip_fail |= received > l3 && packet[l3] != 'h45;
+      ip_fail |= received >= l3 + 8 && ((packet[l3 + 6] & 'h3F) != 0 || packet[l3 + 7] != 0);
+      ip_fail |= received > l3 + 9 && packet[l3 + 9] != 17;
+      ip_fail |= udp_length >= 0 && word_at(packet, l3 + 2) != udp_length + 20;
+    end else begin
+      ip_fail |= received > l3 && (packet[l3] >> 4) != 6;
+      ip_fail |= received > l3 + 6 && packet[l3 + 6] != 17;
+      ip_fail |= udp_length >= 0 && word_at(packet, l3 + 4) != udp_length;
+    end
+    if (ip_fail) begin
+      result.reason = R_IP;
       return result;
     end
-    udp_length = word_at(packet, udp + 4);
-    if (!ipv6) begin
-      if (packet[l3] != 'h45 || (packet[l3 + 6] & 'h3F) != 0 || packet[l3 + 7] != 0 || packet[l3 + 9] != 17
-          || word_at(packet, l3 + 2) != ((udp_length + 20) & 'hFFFF)) begin
-        result.reason = R_IP;
-        return result;
-      end
-    end else begin
-      if ((packet[l3] >> 4) != 6 || packet[l3 + 6] != 17 || word_at(packet, l3 + 4) != udp_length) begin
-        result.reason = R_IP;
-        return result;
-      end
-    end
-    if (word_at(packet, udp + 2) != 4791 || udp_length < 32) begin
+
+    // UDP AND BTH
+    udp_fail = received >= udp + 4 && word_at(packet, udp + 2) != 4791;
+    udp_fail |= udp_length >= 0 && udp_length < 32;
+    if (udp_fail) begin
       result.reason = R_UDP;
       return result;
     end
-    if (received < udp + 9) begin
-      result.reason = R_SHORT;
-      return result;
-    end
-    if (packet[udp + 8] != opcode) begin
+    if (received > udp + 8 && packet[udp + 8] != opcode) begin
       result.reason = R_BTH;
       return result;
     end
-    rh = udp + 20;
-    header_end = rh + 8;
+
+    // REDUCTION HEADER
+    claimed = udp_length - 32;
+    format = received > rh ? int'(packet[rh] >> 2) & 3 : -1;
+    rh_fail = received > rh && ((packet[rh] >> 4) != 1 || format == 3);
+    rh_fail |= received >= header_end
+               && (packet[rh + 4] != 0 || packet[rh + 5] != 0 || packet[rh + 6] != 0 || packet[rh + 7] != 0);
+    rh_fail |= udp_length >= 0 && (claimed < 1 || claimed > 4096);
+    rh_fail |= udp_length >= 0 && ((format == 0 && claimed % 4 != 0) || (format == 1 && claimed % 2 != 0));
+    if (rh_fail) begin
+      result.reason = R_RH;
+      return result;
+    end
     if (received < header_end) begin
       result.reason = R_SHORT;
       return result;
     end
-    claimed = udp_length - 32;
-    result.format = 2'(packet[rh] >> 2);
-    if ((packet[rh] >> 4) != 1 || result.format == 3 || packet[rh + 4] != 0 || packet[rh + 5] != 0 || packet[rh + 6] != 0
-        || packet[rh + 7] != 0 || claimed < 1 || claimed > 4096
-        || (result.format == 0 && claimed % 4 != 0) || (result.format == 1 && claimed % 2 != 0)) begin
-      result.reason = R_RH;
-      return result;
-    end
+    result.format = 2'(format);
     result.flow = packet[rh + 1];
     result.seq = 16'(word_at(packet, rh + 2));
     result.first = packet[rh][1];
@@ -179,6 +195,7 @@ module tb_hdr_parse;
     bit ipv6;
     int claimed;
     int udp_length;       // -1: from claimed
+    int ip_length;        // IPv4 total length, -1: from the UDP length
     int extra;            // bytes added to (or, negative, removed from) the normal total
     logic [7:0] byte0;    // reduction header byte 0
     int fault;            // see apply_fault
@@ -226,8 +243,8 @@ module tb_hdr_parse;
       for (int index = 1; index < 20; index++) begin
         packet.push_back(8'($urandom));
       end
-      packet[l3 + 2] = 8'((udp_length + 20) >> 8);
-      packet[l3 + 3] = 8'(udp_length + 20);
+      packet[l3 + 2] = 8'((spec.ip_length >= 0 ? spec.ip_length : udp_length + 20) >> 8);
+      packet[l3 + 3] = 8'(spec.ip_length >= 0 ? spec.ip_length : udp_length + 20);
       packet[l3 + 6] = 8'($urandom) & 8'h40;
       packet[l3 + 7] = 0;
       packet[l3 + 9] = 17;
@@ -331,6 +348,12 @@ module tb_hdr_parse;
     end
     received = spec.abort_beats > 0 ? 32 * spec.abort_beats : total;
     outcome = reference(packet_bytes, received, spec.abort_beats > 0, cfg_enable, cfg_opcode);
+    outcome.label = $sformatf("%0d tags IPv%0d, fault %0d, claim %0d, UDP length %0d, total length %0d, %0d of %0d bytes",
+                              spec.tags, spec.ipv6 ? 6 : 4, spec.fault, spec.claimed, spec.udp_length, spec.ip_length,
+                              received, total);
+    if (spec.abort_beats > 0) begin
+      outcome.label = {outcome.label, " and an abort"};
+    end
     expected.push_back(outcome);
     packets_sent++;
     for (int beat = 0; beat < beats; beat++) begin
@@ -383,7 +406,8 @@ module tb_hdr_parse;
     outcomes_checked++;
     reason_seen[reason]++;
     if (front.reason != reason) begin
-      fail($sformatf("packet %0d: saw %s, expected %s", outcomes_checked - 1, reason.name(), front.reason.name()));
+      fail($sformatf("packet %0d (%s): saw %s, expected %s", outcomes_checked - 1, front.label, reason.name(),
+                     front.reason.name()));
     end
   endfunction
 
@@ -494,12 +518,33 @@ module tb_hdr_parse;
     spec.ipv6 = ipv6;
     spec.claimed = claimed;
     spec.udp_length = -1;
+    spec.ip_length = -1;
     spec.extra = 0;
     spec.byte0 = 8'h10 | 8'(format << 2) | 8'($urandom_range(3));
     spec.fault = 0;
     spec.zero_tail = 0;
     spec.abort_beats = 0;
     spec.cut = 0;
+    return spec;
+  endfunction
+
+  // Header fault of one kind: 1 to 11 as in apply_fault, then UDP length
+  // below 32, claim of 0, claim above 4096, FP32 claim of 66 bytes, IPv4
+  // total length 14 with UDP length 65530, and a third tag.
+  localparam int FAULT_KINDS = 18;
+
+  function automatic packet_spec_t faulty(input int tags, input bit ipv6, input int kind);
+    packet_spec_t spec;
+    spec = good(tags, ipv6, 64, 2);
+    case (kind)
+      12: spec.udp_length = 20;
+      13: spec.claimed = 0;
+      14: spec.udp_length = 4100 + 32;
+      15: spec = good(tags, ipv6, 66, 0);
+      16: begin spec.udp_length = 65530; spec.ip_length = 14; end
+      17: spec.tags = 3;
+      default: spec.fault = kind;
+    endcase
     return spec;
   endfunction
 
@@ -577,6 +622,44 @@ module tb_hdr_parse;
     send_packet(spec, flow_number++, 1);
     wait_idle();
     $display("drops: %0d packets, %0d errors", packets_sent, errors);
+
+    // One failing field at a time, with the frame ended by tlast at every
+    // length up to the header end, and by an abort after each header beat
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int ipv6 = 0; ipv6 < 2; ipv6++) begin
+        int header_bytes;
+        header_bytes = 14 + 4 * tags + (ipv6 ? 68 : 48);
+        for (int kind = 0; kind < FAULT_KINDS; kind++) begin
+          if ((kind == 16 && ipv6) || (kind == 17 && tags != 2)) continue;
+          for (int cut = 1; cut <= header_bytes; cut++) begin
+            spec = faulty(tags, ipv6, kind);
+            spec.cut = cut;
+            send_packet(spec, flow_number++, cut);
+          end
+          for (int beats = 1; beats <= (header_bytes + 31) / 32; beats++) begin
+            spec = faulty(tags, ipv6, kind);
+            spec.abort_beats = beats;
+            send_packet(spec, flow_number++, beats);
+          end
+        end
+      end
+    end
+    wait_idle();
+    $display("cut fields: %0d packets, %0d errors", packets_sent, errors);
+
+    // IPv4 total lengths below 20, which no UDP length matches
+    for (int tags = 0; tags < 3; tags++) begin
+      for (int total = 0; total < 20; total++) begin
+        for (int udp_length = 65516; udp_length <= 65535; udp_length++) begin
+          spec = good(tags, 0, 64, 2);
+          spec.udp_length = udp_length;
+          spec.ip_length = total;
+          send_packet(spec, flow_number++, total);
+        end
+      end
+    end
+    wait_idle();
+    $display("total length: %0d packets, %0d errors", packets_sent, errors);
 
     // Early and late tlast, zero-byte last beat, abort
     for (int tags = 0; tags < 3; tags++) begin
