@@ -479,26 +479,34 @@ module rpa_tb;
   endtask
 
   // Counters over APB against the model. Packets lost in a reset or enable
-  // window may or may not appear in a drop counter.
+  // window may or may not appear in a drop counter, but only in one that
+  // their loss allows.
   task automatic check_counters(int port);
     logic [31:0] value;
     bit error;
     longint unsigned expected;
-    int slack = scoreboard[port].ambiguous;
+    int slack;
+    int allowed;
     int extra = 0;
+    string undecided = "";
 
     scoreboard[port].settle();
+    slack = scoreboard[port].ambiguous;
+    if (slack > 0) begin
+      undecided = $sformatf(" (%0d packets undecided, none of them may count here)", slack);
+    end
     for (int index = 0; index < NUM_COUNTERS; index++) begin
       counter_read(port, index, value, error);
       expected = scoreboard[port].model.counter[index];
+      allowed = scoreboard[port].lost_reasons[index];
       check(!error, $sformatf("port %0d: counter %s read refused", port, counter_name(index)));
-      if (index == PKT_DONE || index == LENGTH_ERROR || slack == 0) begin
-        check(value == 32'(expected), $sformatf("port %0d: counter %s reads %0d, model %0d",
-                                                port, counter_name(index), value, expected));
+      if (index == PKT_DONE || index == LENGTH_ERROR || allowed == 0) begin
+        check(value == 32'(expected), $sformatf("port %0d: counter %s reads %0d, model %0d%s",
+                                                port, counter_name(index), value, expected, undecided));
       end else begin
-        check(value >= 32'(expected) && value <= 32'(expected + slack),
-              $sformatf("port %0d: counter %s reads %0d, model %0d with %0d packets undecided",
-                        port, counter_name(index), value, expected, slack));
+        check(value >= 32'(expected) && value <= 32'(expected + allowed),
+              $sformatf("port %0d: counter %s reads %0d, model %0d with %0d undecided packets that may count here",
+                        port, counter_name(index), value, expected, allowed));
         extra += int'(value - 32'(expected));
       end
     end
@@ -514,9 +522,11 @@ module rpa_tb;
     for (int p = 0; p < PORTS; p++) begin
       expected[p] = scoreboard[p].model.irq_length;
       expected[4 + p] = scoreboard[p].model.irq_sequence;
-      if (scoreboard[p].ambiguous == 0) begin
+      if (scoreboard[p].lost_reasons[DROP_SEQUENCE] == 0) begin
         check(status[4 + p] == expected[4 + p],
               $sformatf("port %0d: sequence drop flag %0d, model %0d", p, status[4 + p], expected[4 + p]));
+      end
+      if (scoreboard[p].lost_reasons[DROP_SHORT] == 0) begin
         check(status[p] == expected[p],
               $sformatf("port %0d: length error flag %0d, model %0d", p, status[p], expected[p]));
       end else begin
@@ -556,6 +566,7 @@ module rpa_tb;
       scoreboard[p].enable_window($realtime - 40.0);
       if (mac[p].assembling != null) begin
         mac[p].assembling.may_lose = 1;
+        mac[p].assembling.may_disable = 1;
       end
     end
     apb_write_ok(REG_CTRL, {28'h0, enable});
@@ -625,21 +636,33 @@ module rpa_tb;
     mac[port].reset_begin(1);
   endtask
 
+  // The APB reset disables every port. A packet that the parser has started
+  // finishes against the opcode that the port held, and a later one is
+  // dropped as DROP_DISABLED, so nothing else may count a packet of the window.
+  // Once 16 beats of a packet are taken, more than the receive FIFO holds, its
+  // first beat has reached the parser.
   task automatic apb_reset_begin();
     presetn = 0;
     for (int p = 0; p < PORTS; p++) begin
       mac[p].enable_state = ENABLE_UNKNOWN;
       scoreboard[p].enable_window($realtime - 40.0);
-      if (mac[p].assembling != null) begin
+      if (mac[p].assembling != null && (mac[p].assembling.frame.bytes.size() < 16 * WORD_BYTES
+                                        || mac[p].assembling.first_time >= $realtime - 40.0)) begin
         mac[p].assembling.may_lose = 1;
+        mac[p].assembling.may_disable = 1;
       end
     end
   endtask
 
   // The APB reset also returns OPCODE to zero, so a run rewrites it before it
-  // enables the ports again. The model keeps the old opcode for the packets in flight.
+  // enables the ports again. The model keeps the old opcode, which the ports
+  // also keep until they are disabled and idle. Packets that start from here
+  // on see every port disabled.
   task automatic apb_reset_end();
     presetn = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].enable_state = ENABLE_OFF;
+    end
   endtask
 
   task automatic start_block();
@@ -2267,6 +2290,248 @@ module rpa_tb;
     end
   endtask
 
+  // COUNTER DELTAS
+  task automatic read_counters(int port, output logic [31:0] values [NUM_COUNTERS]);
+    bit error;
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      counter_read(port, index, values[index], error);
+      check(!error, $sformatf("port %0d: counter %s read refused", port, counter_name(index)));
+    end
+  endtask
+
+  task automatic expect_counted(int port, logic [31:0] counted [NUM_COUNTERS], int index, int count, string what);
+    logic [31:0] value;
+    bit error;
+    counter_read(port, index, value, error);
+    check(!error && value - counted[index] == 32'(count),
+          $sformatf("port %0d: %s raised %s by %0d, expected %0d", port, what, counter_name(index),
+                    value - counted[index], count));
+  endtask
+
+  // The MAC offers the first beats of the packet and holds the rest until the run clears the hold.
+  task automatic hold_after(int port, rpa_packet packet, int beats);
+    mac[port].hold_packet = packet;
+    mac[port].hold_beat = beats;
+    send(port, packet);
+  endtask
+
+  task automatic wait_held(int port);
+    while (!(mac[port].current != null && mac[port].current == mac[port].hold_packet
+             && mac[port].beat == mac[port].hold_beat)) begin
+      rx_edge(port);
+    end
+  endtask
+
+  // APB RESET UNDER A STARTED PACKET
+  // Each port has parsed the first beat of a packet when presetn falls, and
+  // the beat with its base transport header follows after the reset has
+  // cleared OPCODE and CTRL. The port keeps its own opcode, so the packet
+  // finishes, and the packet after it is dropped as DROP_DISABLED.
+  task automatic run_apb_reset_inflight();
+    int stacks[PORTS] = '{0, 3, 7, 13};
+    rpa_packet held [PORTS];
+    rpa_packet packet;
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+    logic [31:0] data;
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, 120, 64, 0, stacks[p], FORMAT_FP8));
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+      held[p] = flow_packet(p, 120, 300, 0, stacks[p]);
+      hold_after(p, held[p], 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_held(p);
+    end
+    #100.0;
+
+    apb_reset_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].assembling.may_lose = 0;
+      mac[p].assembling.may_disable = 0;
+    end
+    #(APB_RESET_NS);
+    apb_reset_end();
+    apb_read_ok(REG_OPCODE, data);
+    check(data == 0, $sformatf("OPCODE reads 0x%08h after the APB reset", data));
+    apb_read_ok(REG_CTRL, data);
+    check(data == 0, $sformatf("CTRL reads 0x%08h after the APB reset", data));
+    core_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      mac[p].hold_packet = null;
+      send(p, flow_packet(p, 121, 64, 0, stacks[p], FORMAT_FP8));
+    end
+    wait_all_sent();
+    wait_status(8'h0F, 8'h0F, "every port idle");
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, 1, "the packet started before the APB reset");
+      expect_counted(p, counted[p], DROP_BTH, 0, "the packet started before the APB reset");
+      expect_counted(p, counted[p], DROP_DISABLED, 1, "the packet sent after the APB reset");
+      check_counters(p);
+      resync_senders(p);
+    end
+
+    // OPCODE and CTRL written again
+    set_opcode(OPCODE);
+    set_enable(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, 120, 200, 0, stacks[p]));
+      send(p, flow_packet(p, 121, 40, 0, 0, FORMAT_FP8));
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+    end
+
+    // An OPCODE write while the ports are enabled waits for a disable that leaves them idle
+    apb_write_ok(REG_OPCODE, 32'(OPCODE + 1));
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, 120, 100, 0, stacks[p]));
+      packet = fault_packet(p, 120, FAULT_NONE, 100, stacks[p]);
+      packet.opcode = OPCODE + 1;
+      send(p, packet);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, 1, "an OPCODE write with the port enabled");
+      expect_counted(p, counted[p], DROP_BTH, 1, "an OPCODE write with the port enabled");
+      check_counters(p);
+    end
+    set_enable(4'h0);
+    wait_status(8'h0F, 8'h0F, "every port idle");
+    for (int p = 0; p < PORTS; p++) begin
+      scoreboard[p].model.opcode = OPCODE + 1;
+    end
+    set_enable(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, fault_packet(p, 120, FAULT_NONE, 100, stacks[p]));
+      packet = flow_packet(p, 120, 100, 0, stacks[p]);
+      packet.opcode = OPCODE + 1;
+      send(p, packet);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, 2, "the new OPCODE after a disable");
+      expect_counted(p, counted[p], DROP_BTH, 2, "the old opcode after a disable");
+      check_counters(p);
+    end
+    check_interrupts();
+  endtask
+
+  // IPv4 TOTAL LENGTH
+  // A total length below 20 matches no UDP length, even one that it equals
+  // plus 20 in 16 bits. The frames end before their claim, and their claim is
+  // above 4096, so the IP check must come first.
+  function automatic rpa_packet wrapped_total(int port, int total, int stack);
+    rpa_packet packet = make_packet(port, 125, 0, FORMAT_FP8, 1, 0, total + 'h10000 - 20 - UDP_MIN_LENGTH, stack);
+    packet.truncate = 200;
+    return packet;
+  endfunction
+
+  task automatic run_ip_total_length();
+    int stacks[PORTS] = '{0, 1, 3, 2};
+    int totals[PORTS] = '{14, 14, 14, 0};
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+      send(p, wrapped_total(p, totals[p], stacks[p]));
+      send(p, flow_packet(p, 126, 100, 0, stacks[p], FORMAT_FP8));
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], DROP_IP, 1, $sformatf("IPv4 total length %0d with UDP length %0d",
+                                                         totals[p], totals[p] + 'h10000 - 20));
+      expect_counted(p, counted[p], DROP_RH, 0, $sformatf("IPv4 total length %0d with UDP length %0d",
+                                                         totals[p], totals[p] + 'h10000 - 20));
+      expect_counted(p, counted[p], PKT_DONE, 1, "the packet after the wrapped total length");
+      check_counters(p);
+    end
+    check_interrupts();
+  endtask
+
+  // FRAMES CUT IN THEIR HEADER
+  // A check fails only on whole fields, so a field whose bytes were all
+  // received fails even when the frame ends before its last header byte.
+  // Ports 2 and 3 end their frames by a receive reset after the beats taken.
+  function automatic rpa_packet cut_packet(int port, int fault, int stack, int size);
+    rpa_packet packet = fault_packet(port, 130, fault, 64, stack);
+    packet.truncate = size;
+    return packet;
+  endfunction
+
+  task automatic abort_held(int port);
+    mac[port].abort_known = 1;
+    receive_reset_begin(port);
+    #(RX_RESET_NS);
+    rx_rst_n[port] = 1;
+    mac[port].hold_packet = null;
+  endtask
+
+  task automatic run_cut_header();
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+    logic [31:0] status;
+    int reasons[PORTS] = '{DROP_IP, DROP_RH, DROP_IP, DROP_RH};
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+    end
+
+    // Failing fields: IP version in a 24-byte frame, reduction header version
+    // one byte short of the header, and the same two ended by an abort beat
+    send(0, cut_packet(0, FAULT_IP4_VERSION, 0, 24));
+    send(1, cut_packet(1, FAULT_RH_VERSION, 0, 61));
+    hold_after(2, cut_packet(2, FAULT_IP4_VERSION, 0, 0), 1);
+    hold_after(3, cut_packet(3, FAULT_RH_VERSION, 1, 0), 2);
+    wait_held(2);
+    wait_held(3);
+    #100.0;
+    fork
+      abort_held(2);
+      abort_held(3);
+    join
+    wait_all_sent();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], reasons[p], 1, "a header field that fails in a cut frame");
+      expect_counted(p, counted[p], DROP_SHORT, 0, "a header field that fails in a cut frame");
+      check_counters(p);
+    end
+    apb_read_ok(REG_IRQ_STATUS, status);
+    check(status[3:0] == 0, $sformatf("length error flags 0x%0h after frames dropped by a failing field", status[3:0]));
+    check_interrupts();
+
+    // Fields cut in their middle fail nothing: the UDP length against a wrong
+    // total length, the MF flag without the fragment offset, the UDP length
+    // against a wrong IPv6 payload length, and a reserved byte after the abort
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+    end
+    send(0, cut_packet(0, FAULT_IP4_LENGTH, 0, 39));
+    send(1, cut_packet(1, FAULT_IP4_FRAGMENT, 0, 21));
+    send(2, cut_packet(2, FAULT_IP6_LENGTH, 13, 67));
+    hold_after(3, cut_packet(3, FAULT_RH_RESERVED, 1, 0), 2);
+    wait_held(3);
+    #100.0;
+    abort_held(3);
+    wait_all_sent();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], DROP_SHORT, 1, "a frame cut inside a failing field");
+      check_counters(p);
+    end
+    apb_read_ok(REG_IRQ_STATUS, status);
+    check(status[3:0] == 4'hF, $sformatf("length error flags 0x%0h after a short frame on each port", status[3:0]));
+    check_interrupts();
+  endtask
+
   // RUN SELECTION
   initial begin
     #0.1;
@@ -2284,6 +2549,9 @@ module rpa_tb;
       "counters": run_counters();
       "table_collide": run_table_collide();
       "apb": run_apb();
+      "apb_reset_inflight": run_apb_reset_inflight();
+      "ip_total_length": run_ip_total_length();
+      "cut_header": run_cut_header();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

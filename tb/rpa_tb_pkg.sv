@@ -230,6 +230,7 @@ package rpa_tb_pkg;
     int id;
     bit enabled = 1;
     bit may_lose = 0;        // may vanish without trace (reset or disable window)
+    bit may_disable = 0;     // may be dropped as DROP_DISABLED (disable window)
     bit may_cut = 0;         // may end early as a length mismatch (receive reset)
     bit must_cut = 0;        // must end as a length mismatch
     bit may_truncate = 0;    // may stop without an end word (core reset)
@@ -262,6 +263,7 @@ package rpa_tb_pkg;
     bit open_cut_pending = 0;
     bit truncating = 0;
     int ambiguous = 0;       // drops that the block may or may not have counted
+    int lost_reasons [NUM_COUNTERS];  // of those, how many each counter may hold
     int words_checked = 0;
     int packets_whole = 0;
     int packets_cut = 0;
@@ -272,6 +274,30 @@ package rpa_tb_pkg;
     function new(int port);
       this.port = port;
       model = new(port);
+      clear_lost();
+    endfunction
+
+    function void clear_lost();
+      ambiguous = 0;
+      foreach (lost_reasons[index]) begin
+        lost_reasons[index] = 0;
+      end
+    endfunction
+
+    // A lost packet was dropped by its own header or sequence, by a disable,
+    // or as short when a receive reset cut its header. No other counter may take it.
+    function void note_lost(rpa_delivery item, rpa_plan plan);
+      ambiguous++;
+      packets_lost++;
+      if (plan.action != ACTION_ACCEPT) begin
+        lost_reasons[plan.reason]++;
+      end
+      if (item.may_disable && plan.reason != DROP_DISABLED) begin
+        lost_reasons[DROP_DISABLED]++;
+      end
+      if (item.may_cut && plan.reason != DROP_SHORT) begin
+        lost_reasons[DROP_SHORT]++;
+      end
     endfunction
 
     function string where(rpa_delivery item);
@@ -314,6 +340,7 @@ package rpa_tb_pkg;
       foreach (pending[index]) begin
         if (pending[index].first_time >= start) begin
           pending[index].may_lose = 1;
+          pending[index].may_disable = 1;
         end
       end
     endfunction
@@ -343,7 +370,7 @@ package rpa_tb_pkg;
       pending.delete();
       open_item = null;
       truncating = 0;
-      ambiguous = 0;
+      clear_lost();
       model.core_reset();
     endfunction
 
@@ -558,8 +585,7 @@ package rpa_tb_pkg;
                            where(item), counter_name(plan.reason)));
           end
           if (item.may_lose) begin
-            ambiguous++;
-            packets_lost++;
+            note_lost(item, plan);
           end else begin
             packets_dropped++;
             model.commit(plan);
@@ -578,8 +604,7 @@ package rpa_tb_pkg;
             if (item.must_cut) begin
               fail($sformatf("%s: meant to be cut, but no word of it was seen", where(item)));
             end
-            ambiguous++;
-            packets_lost++;
+            note_lost(item, plan);
             continue;
           end
         end
@@ -627,6 +652,9 @@ package rpa_tb_pkg;
     int wait_edges = 0;
     int enable_state = ENABLE_ON;
     bit must_cut_next = 0;
+    rpa_packet hold_packet;    // offered no further than hold_beat until cleared
+    int hold_beat = 0;
+    bit abort_known = 0;       // the next abort follows every beat taken
     longint beats_accepted = 0;
     longint packets_sent = 0;
     longint packets_dropped = 0;
@@ -670,9 +698,12 @@ package rpa_tb_pkg;
       item.frame.aborted = aborted;
       item.last_time = now;
       item.last_beat = beats_accepted;
-      if (aborted || state == MAC_WAIT_LOW) begin
+      if (aborted ? !abort_known : state == MAC_WAIT_LOW) begin
         item.may_lose = 1;
         item.may_cut = 1;
+      end
+      if (aborted) begin
+        abort_known = 0;
       end
       packets_sent++;
       if (!aborted) begin
@@ -708,6 +739,7 @@ package rpa_tb_pkg;
           assembling.enabled = 0;
         end else if (enable_state == ENABLE_UNKNOWN) begin
           assembling.may_lose = 1;
+          assembling.may_disable = 1;
         end
       end
       count = 0;
@@ -734,7 +766,7 @@ package rpa_tb_pkg;
         beat = 0;
         beat_count = current.beats(current_bytes.size());
       end
-      if (current == null) begin
+      if (current == null || (current == hold_packet && beat >= hold_beat)) begin
         valid = 0;
         data = '0;
         keep = '0;
