@@ -3,7 +3,7 @@ module hdr_parse (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_enable,       // synchronous to clk
-  input  logic [7:0]   cfg_opcode,       // static
+  input  logic [7:0]   cfg_opcode,       // held while the port is enabled or busy
 
   // BEATS FROM THE RECEIVE FIFO
   input  logic         fifo_valid,
@@ -171,15 +171,15 @@ module hdr_parse (
   logic [2:0]        tag_count_is;
   logic [2:0]        ipv4_type;
   logic [2:0]        ipv6_type;
-  logic [2:0]        ipv4_good;
-  logic [2:0]        ipv6_good;
-  logic [15:0]       ipv4_expect [3];
-  logic [15:0]       ipv6_expect [3];
+  logic [2:0]        ipv4_bad;
+  logic [2:0]        ipv6_bad;
+  logic [16:0]       ipv4_expect [3];
+  logic [16:0]       ipv6_expect [3];
   logic [SHAPES-1:0] first_shape;
   logic              first_eth_fail;
   logic              first_eth_seen;
   logic              first_ip_fail;
-  logic [15:0]       first_ip_expect;
+  logic [16:0]       first_ip_expect;
 
   for (genvar tags = 0; tags < 3; tags++) begin : g_first_beat
     localparam int TYPE_LANE = 12 + 4 * tags;
@@ -193,16 +193,19 @@ module hdr_parse (
     assign version = lane_byte(beat_data, IP_LANE);
 
     // Version 4 with IHL 5, no fragment (MF clear, offset 0), protocol UDP.
-    assign ipv4_good[tags] = (version == 8'h45)
-                           & ((lane_byte(beat_data, IP_LANE + 6) & 8'h3F) == 8'd0)
-                           & (lane_byte(beat_data, IP_LANE + 7) == 8'd0)
-                           & (lane_byte(beat_data, IP_LANE + 9) == PROTOCOL_UDP);
-    assign ipv6_good[tags] = (version[7:4] == 4'd6)
-                           & (lane_byte(beat_data, IP_LANE + 6) == PROTOCOL_UDP);
+    // Each field fails only once its last byte is kept, so that a frame that
+    // ends inside the IP header is dropped for the fields that it holds.
+    assign ipv4_bad[tags] = ((version != 8'h45) & beat_keep[IP_LANE])
+                          | ((((lane_byte(beat_data, IP_LANE + 6) & 8'h3F) != 8'd0)
+                              | (lane_byte(beat_data, IP_LANE + 7) != 8'd0)) & beat_keep[IP_LANE + 7])
+                          | ((lane_byte(beat_data, IP_LANE + 9) != PROTOCOL_UDP) & beat_keep[IP_LANE + 9]);
+    assign ipv6_bad[tags] = ((version[7:4] != 4'd6) & beat_keep[IP_LANE])
+                          | ((lane_byte(beat_data, IP_LANE + 6) != PROTOCOL_UDP) & beat_keep[IP_LANE + 6]);
 
-    // UDP length that the IP header implies
-    assign ipv4_expect[tags] = lane_word(beat_data, IP_LANE + 2) - 16'd20;
-    assign ipv6_expect[tags] = lane_word(beat_data, IP_LANE + 4);
+    // UDP length that the IP header implies, in 17 bits so that a total
+    // length below 20 matches no UDP length
+    assign ipv4_expect[tags] = {1'b0, lane_word(beat_data, IP_LANE + 2)} - 17'd20;
+    assign ipv6_expect[tags] = {1'b0, lane_word(beat_data, IP_LANE + 4)};
 
     assign first_shape[tags] = tag_count_is[tags] & ipv4_type[tags];
     assign first_shape[tags + 3] = tag_count_is[tags] & ipv6_type[tags];
@@ -228,10 +231,10 @@ module hdr_parse (
     first_ip_fail = 1'b0;
     first_ip_expect = '0;
     for (int tags = 0; tags < 3; tags++) begin
-      first_ip_fail = first_ip_fail | (first_shape[tags] & ~ipv4_good[tags]);
-      first_ip_fail = first_ip_fail | (first_shape[tags + 3] & ~ipv6_good[tags]);
-      first_ip_expect = first_ip_expect | ({16{first_shape[tags]}} & ipv4_expect[tags]);
-      first_ip_expect = first_ip_expect | ({16{first_shape[tags + 3]}} & ipv6_expect[tags]);
+      first_ip_fail = first_ip_fail | (first_shape[tags] & ipv4_bad[tags]);
+      first_ip_fail = first_ip_fail | (first_shape[tags + 3] & ipv6_bad[tags]);
+      first_ip_expect = first_ip_expect | ({17{first_shape[tags]}} & ipv4_expect[tags]);
+      first_ip_expect = first_ip_expect | ({17{first_shape[tags + 3]}} & ipv6_expect[tags]);
     end
   end
 
@@ -239,7 +242,7 @@ module hdr_parse (
   logic [SHAPES-1:0] shape;
   logic [1:0]        header_end_index;  // beat holding the end of the header
   logic              packet_ip_fail;
-  logic [15:0]       packet_ip_expect;
+  logic [16:0]       packet_ip_expect;
   logic [15:0]       packet_udp_length;
   logic              packet_udp_fail;
   logic              packet_ip_length_fail;
@@ -254,12 +257,15 @@ module hdr_parse (
   // Every shape's fields are checked at their own fixed lanes, and the shape
   // then picks single result bits. This keeps the wide field multiplexers and
   // the shape fanout out of the verdict.
+  logic [SHAPES-1:0] shape_port_fail;
+  logic [SHAPES-1:0] shape_length_fail;    // UDP length below 32
   logic [SHAPES-1:0] shape_udp_fail;
   logic [SHAPES-1:0] shape_ip_length_fail;
   logic [SHAPES-1:0] shape_opcode_fail;
   logic [SHAPES-1:0] shape_range_bad;      // claimed length 0 or over 4096
   logic [SHAPES-1:0] shape_claim_end;      // claimed payload ends in the header-end beat
-  logic [SHAPES-1:0] shape_rh_fail;
+  logic [SHAPES-1:0] shape_rh_first_fail;  // byte 0 of the reduction header
+  logic [SHAPES-1:0] shape_reserved_fail;
   logic [12:0]       shape_header_left [SHAPES];
   logic [7:0]        shape_rh [SHAPES][8];
   logic [15:0]       beat_udp_length;
@@ -271,12 +277,14 @@ module hdr_parse (
 
     logic [15:0] length;
     logic [1:0]  rh_length_low;
-    logic        rh_range_bad;
+    logic [7:0]  rh_first;
     logic [1:0]  format;
 
     assign length = lane_word(beat_data, UDP_LENGTH_LANE[index]);
-    assign shape_udp_fail[index] = (lane_word(beat_data, UDP_PORT_LANE[index]) != ROCE_PORT) | (length < UDP_OVERHEAD);
-    assign shape_ip_length_fail[index] = length != packet_ip_expect;
+    assign shape_port_fail[index] = lane_word(beat_data, UDP_PORT_LANE[index]) != ROCE_PORT;
+    assign shape_length_fail[index] = length < UDP_OVERHEAD;
+    assign shape_udp_fail[index] = shape_port_fail[index] | shape_length_fail[index];
+    assign shape_ip_length_fail[index] = {1'b0, length} != packet_ip_expect;
     assign shape_opcode_fail[index] = lane_byte(beat_data, OPCODE_LANE[index]) != cfg_opcode;
     assign shape_range_bad[index] = (length == UDP_OVERHEAD) | (length > UDP_LENGTH_MAX);
     assign shape_claim_end[index] = length <= 16'd64 - 16'(PAYLOAD_LANE[index]);
@@ -299,24 +307,29 @@ module hdr_parse (
     end
 
     // The UDP length lies in the header-end beat for the first and last shape,
-    // else it was checked in beat 1.
+    // else in beat 1. Byte 0 of a straddling reduction header is read from
+    // beat 1 itself when a frame ends there.
     if (index == 0 || index == 5) begin : g_length_here
       assign rh_length_low = length[1:0];
-      assign rh_range_bad = shape_range_bad[index];
     end else begin : g_length_before
-      assign rh_length_low = packet_udp_length[1:0];
-      assign rh_range_bad = packet_range_bad;
+      assign rh_length_low = (beat_index == 2'd1) ? length[1:0] : packet_udp_length[1:0];
     end
 
-    // Version 1, a defined format, zero reserved bytes, and a claimed payload
-    // of 1 to 4096 bytes in whole elements.
-    assign format = shape_rh[index][0][3:2];
-    assign shape_rh_fail[index] = (shape_rh[index][0][7:4] != 4'd1)
-                                | (format == 2'd3)
-                                | (|{shape_rh[index][4], shape_rh[index][5], shape_rh[index][6], shape_rh[index][7]})
-                                | rh_range_bad
-                                | ((format == 2'd0) & (rh_length_low != 2'd0))
-                                | ((format == 2'd1) & rh_length_low[0]);
+    if (index == 1) begin : g_first_shape1
+      assign rh_first = (beat_index == 2'd1) ? lane_byte(beat_data, 26) : carry[0];
+    end else if (index == 2) begin : g_first_shape2
+      assign rh_first = (beat_index == 2'd1) ? lane_byte(beat_data, 30) : carry[4];
+    end else begin : g_first_here
+      assign rh_first = shape_rh[index][0];
+    end
+
+    // Version 1, a defined format and whole elements; zero reserved bytes
+    assign format = rh_first[3:2];
+    assign shape_rh_first_fail[index] = (rh_first[7:4] != 4'd1)
+                                      | (format == 2'd3)
+                                      | ((format == 2'd0) & (rh_length_low != 2'd0))
+                                      | ((format == 2'd1) & rh_length_low[0]);
+    assign shape_reserved_fail[index] = |{shape_rh[index][4], shape_rh[index][5], shape_rh[index][6], shape_rh[index][7]};
   end
 
   // Fields for the lookup request and the packet registers
@@ -336,15 +349,21 @@ module hdr_parse (
   end
 
   // HEADER CHECKS
+  // Each check counts only once the last byte of its fields is kept, so that
+  // a frame that ends early is dropped for the fields that it holds. A field
+  // taken from the packet registers was in a full beat 1.
   logic        udp_here;
   logic        opcode_here;
   logic        ip_fail;
   logic        udp_fail;
   logic        opcode_fail;
+  logic        range_bad;
   logic [1:0]  rh_format;
   logic        rh_fail;
+  logic        port_seen;
   logic        udp_seen;
   logic        opcode_seen;
+  logic        rh_first_seen;
   logic        header_seen;
   logic [4:0]  payload_lane;
 
@@ -352,35 +371,43 @@ module hdr_parse (
   assign opcode_here = (beat_index == 2'd1) ^ (shape[4] | shape[5]);
 
   always_comb begin
-    if (udp_here) begin
-      ip_fail = packet_ip_fail | (|(shape & shape_ip_length_fail));
-      udp_fail = |(shape & shape_udp_fail);
-    end else begin
-      ip_fail = packet_ip_fail | packet_ip_length_fail;
-      udp_fail = packet_udp_fail;
-    end
-  end
-
-  assign opcode_fail = opcode_here ? |(shape & shape_opcode_fail) : packet_opcode_fail;
-  assign rh_format = rh_byte[0][3:2];
-  assign rh_fail = |(shape & shape_rh_fail);
-
-  always_comb begin
+    port_seen = 1'b0;
     udp_seen = 1'b0;
     opcode_seen = 1'b0;
+    rh_first_seen = 1'b0;
     header_seen = 1'b0;
     payload_lane = '0;
     for (int index = 0; index < SHAPES; index++) begin
+      port_seen = port_seen | (shape[index] & bytes_seen(beat_index, beat_keep, UDP_END[index] - 2));
       udp_seen = udp_seen | (shape[index] & bytes_seen(beat_index, beat_keep, UDP_END[index]));
       opcode_seen = opcode_seen | (shape[index] & bytes_seen(beat_index, beat_keep, OPCODE_END[index]));
+      rh_first_seen = rh_first_seen | (shape[index] & bytes_seen(beat_index, beat_keep, HEADER_END[index] - 7));
       header_seen = header_seen | (shape[index] & bytes_seen(beat_index, beat_keep, HEADER_END[index]));
       payload_lane = payload_lane | ({5{shape[index]}} & PAYLOAD_LANE[index]);
     end
   end
 
+  always_comb begin
+    if (udp_here) begin
+      ip_fail = packet_ip_fail | (udp_seen & |(shape & shape_ip_length_fail));
+      udp_fail = (port_seen & |(shape & shape_port_fail)) | (udp_seen & |(shape & shape_length_fail));
+      range_bad = |(shape & shape_range_bad);
+    end else begin
+      ip_fail = packet_ip_fail | (udp_seen & packet_ip_length_fail);
+      udp_fail = udp_seen & packet_udp_fail;
+      range_bad = packet_range_bad;
+    end
+  end
+
+  assign opcode_fail = opcode_seen & (opcode_here ? |(shape & shape_opcode_fail) : packet_opcode_fail);
+  assign rh_format = rh_byte[0][3:2];
+  assign rh_fail = (udp_seen & range_bad)
+                 | (rh_first_seen & |(shape & shape_rh_first_fail))
+                 | (header_seen & |(shape & shape_reserved_fail));
+
   // VERDICT
-  // A packet that ends early is short unless a reason earlier in the order
-  // ETH, IP, UDP, BTH, RH was already decided from the bytes received.
+  // The reason is the first failed check in the order ETH, IP, UDP, BTH, RH.
+  // A packet that ends before its last header byte with none failed is short.
   typedef enum logic [2:0] {
     VERDICT_NONE,
     VERDICT_PASS,
@@ -410,24 +437,22 @@ module hdr_parse (
         verdict = VERDICT_DISABLED;
       end else if (first_eth_fail && first_eth_seen) begin
         verdict = VERDICT_ETH;
+      end else if (beat_end && first_ip_fail) begin
+        verdict = VERDICT_IP;
       end else if (beat_end) begin
         verdict_short = 1'b1;
       end
     end else if (header_decides) begin
-      if (!udp_seen) begin
-        verdict_short = 1'b1;
-      end else if (ip_fail) begin
+      if (ip_fail) begin
         verdict = VERDICT_IP;
       end else if (udp_fail) begin
         verdict = VERDICT_UDP;
-      end else if (!opcode_seen) begin
-        verdict_short = 1'b1;
       end else if (opcode_fail) begin
         verdict = VERDICT_BTH;
-      end else if (!header_seen) begin
-        verdict_short = 1'b1;
       end else if (rh_fail) begin
         verdict = VERDICT_RH;
+      end else if (!header_seen) begin
+        verdict_short = 1'b1;
       end else begin
         verdict = VERDICT_PASS;
       end

@@ -157,12 +157,13 @@ module rpa_port #(
   logic         raw_eop;
   logic         raw_error;
   logic         parse_busy;
+  logic [7:0]   opcode;
 
   hdr_parse u_hdr_parse (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .cfg_enable        (enable),
-    .cfg_opcode        (cfg_opcode),
+    .cfg_opcode        (opcode),
     .fifo_valid        (fifo_valid),
     .fifo_ready        (fifo_ready),
     .fifo_data         (fifo_data),
@@ -443,6 +444,18 @@ module rpa_port #(
     end
   end
 
+  // OPCODE COPY
+  // An APB reset clears the opcode register at any phase of clk_core. The
+  // parser compares a copy that loads only in a core reset or while the port
+  // is disabled and idle, so that no packet in flight sees the change. The
+  // enable reaches the port through its synchronizers after the last write,
+  // so the copy holds a settled value once the port is enabled.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || idle) begin
+      opcode <= cfg_opcode;
+    end
+  end
+
   // ASSERTIONS
   // Checked at the ports, apart from the logic that keeps the rules.
   localparam int FLIGHT_BITS = $clog2(RESIDUAL_CACHE_DEPTH + 2);
@@ -465,6 +478,9 @@ module rpa_port #(
       packets_in_flight <= packets_in_flight + FLIGHT_BITS'(lkp_valid) - FLIGHT_BITS'(evt_pkt_done) - FLIGHT_BITS'(evt_drop_sequence);
     end
   end
+
+  opcode_settled_at_enable : assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    $rose(enable) |-> $stable(cfg_opcode) && $past($stable(cfg_opcode)));
 
   always_ff @(posedge clk_core) begin
     if (core_rst_n) begin
