@@ -504,7 +504,9 @@ edges and the FIFO pointers of each side are cleared in that side's clock.
      - port P's receive side and both sides of its FIFO
      - 16 ns
    * - ``presetn``
-     - the APB registers, so all ports are disabled and OPCODE reads 0x00
+     - the APB registers, so all ports are disabled and OPCODE reads 0x00.
+       Each port compares the opcode that it held before the reset until it
+       is idle, so packets that have started finish.
      - 60 ns
 
 The minimum lengths are those of *Dennisonite-RPA interface*, section
@@ -547,8 +549,9 @@ must keep returning credits for a disable to complete. The flow's table
 entry and stored leftover are kept, and the vector continues after the port
 is enabled again.
 
-* OPCODE may be changed only while all ports are disabled and idle, because
-  it crosses into ``clk_core`` as a static value.
+* Each port compares its own copy of OPCODE, which it takes during a core
+  reset and while it is disabled and idle, so a write while the port is
+  enabled or busy reaches it only once it is disabled and idle.
 * A flow table is read or written through ACC_CMD, as *Dennisonite-RPA
   interface*, section Indirect access, gives. To write a table, software
   clears the port's CTRL bit, waits for its idle bit in STATUS, and then

@@ -390,7 +390,9 @@ Drops
 
 A packet that fails a header check is dropped whole, before its lookup, and
 nothing of it reaches the ALU. The reason is the first, in the order ETH, IP,
-UDP, BTH, RH, whose check fails on the bytes received. A packet that ends
+UDP, BTH, RH, whose check fails on the bytes received. A check is made only
+on whole fields, and a check that compares two fields once both are
+received, so a field cut in its middle fails nothing. A packet that ends
 before its last header byte without such a failure is dropped as
 ``DROP_SHORT``. A packet whose first beat reaches the parser while the port is
 disabled is dropped as ``DROP_DISABLED``, whatever its header. Each dropped
@@ -639,8 +641,9 @@ registers. Bits not listed read 0 and ignore writes.
   most 5 ``pclk`` cycles, and then completes normally.
 * STATUS and IRQ_STATUS reads show core-domain state through synchronizers
   and follow it within 4 ``pclk`` cycles.
-* OPCODE may be changed only while all ports are disabled and idle, because
-  it crosses into the core clock as a static value.
+* Each port compares its own copy of OPCODE, which it takes during a core
+  reset and while it is disabled and idle. A write while a port is enabled
+  or busy reaches that port once it is disabled and idle.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -812,12 +815,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``rxP_tready`` low on port P only. Then port P discards up to and
        including its next ``tlast``.
      - A packet of port P cut by the reset ends with an error word (a
-       ``LENGTH_ERROR``), or is dropped as ``DROP_SHORT`` if it had not
-       reached its last header byte.
+       ``LENGTH_ERROR``). If it had not reached its last header byte, it is
+       dropped as Drops gives for a frame that ends there.
      - No change.
    * - ``presetn``
      - All ports are disabled. Packets already started finish, later ones are
-       dropped as ``DROP_DISABLED``.
+       dropped as ``DROP_DISABLED``. Each port compares the opcode that it
+       held before the reset until it is idle.
      - Words of started packets are still sent, against credits.
      - Registers return to their reset values, so IRQ_ENABLE is 0 and
        ``apb_irq`` falls. An access in progress is abandoned, and an indirect
@@ -865,9 +869,9 @@ Requests that meet
    * - a STATUS or IRQ_STATUS read while the core state changes
      - The old or the new value is read. The order is free.
    * - a receive reset while the core side is inside a packet of that port
-     - The packet ends as a length mismatch (or ``DROP_SHORT``) and the next
-       whole frame after the reset is discarded, so no packet is joined to
-       another.
+     - The packet ends as a length mismatch, or is dropped as Drops gives for
+       a frame that ends there, and the next whole frame after the reset is
+       discarded, so no packet is joined to another.
    * - a core reset while an APB indirect access is in flight
      - The access ends with ``apb_pslverr`` and is never executed afterwards.
    * - an APB reset while an indirect access is in the core
@@ -896,17 +900,18 @@ Requests that meet
        The flow's table entry and stored leftover are kept, so the vector
        continues after the port is enabled again.
    * - an APB reset while a port is busy
-     - The port is disabled as above. OPCODE also returns to 0x00, so a packet
-       that has started but not yet reached its base transport header may be
-       dropped as ``DROP_BTH``. The order is free.
+     - The port is disabled as above. OPCODE reads 0x00 at once, but the port
+       compares the opcode that it held before the reset until it is idle, so
+       every packet that has started finishes.
 
 Partition ports
 ---------------
 
 The partition ``rpa_port`` is placed four times at the top. Each output comes
 straight from a flop and each input is registered before use, except clocks,
-resets, scan ports and the static or synchronized ``cfg_enable``,
-``cfg_opcode`` and ``tbl_ready``. Budgets count from the mean clock arrival at
+resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
+``cfg_opcode`` loads the port's opcode copy only during a core reset or while
+the port is disabled and idle. Budgets count from the mean clock arrival at
 the partition's port registers.
 
 .. list-table::
@@ -991,7 +996,7 @@ the partition's port registers.
    * - ``cfg_opcode``
      - in
      - 8
-     - static
+     - ``pclk``, copied inside
      -
      - accepted opcode
    * - ``tbl_ready``

@@ -722,12 +722,16 @@ holds ``rx_tready`` low, then discards up to and including the next
 ``tlast``. If the core side had taken a beat of a packet without its
 ``tlast``, the read side delivers one abort beat (valid, last and abort set,
 no bytes). The parser ends that packet as a length mismatch whatever its byte
-count, or drops it as short if its header had not ended, so the cut packet is
-not joined to the next one. Nothing else changes and the other ports are not
+count. If its header had not ended, the packet is dropped as
+*Dennisonite-RPA interface*, section Drops, gives for a frame that ends
+there. The cut packet is thus not joined to the next one. Nothing else changes and the other ports are not
 affected.
 
 APB reset. The APB registers return to their reset values, so all ports are
-disabled and drain as described under Disable and idle. An access in
+disabled and drain as described under Disable and idle. Each port's parser
+compares a copy of OPCODE that loads only during a core reset or while the
+port is disabled and idle, so the packets in flight keep the opcode that they
+started with. An access in
 progress is abandoned, and the core side completes or abandons an in-flight
 request without harm.
 

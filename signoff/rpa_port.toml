@@ -78,9 +78,9 @@ from = ["u_rx_fifo.g_entry[*].row_value"]
 reason = "FIFO rows written on rx_clk and read on clk_core only after the write pointer has passed its synchronizer"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["cfg_opcode"]
-reason = "opcode register at the top, written only while every port is disabled and idle"
+reason = "opcode from the APB clock at the top, loaded into the port's copy only in a core reset or while the port is disabled and idle, which the enable synchronizer decides"
 
 [[allow]]
 what = "unread_input"

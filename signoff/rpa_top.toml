@@ -113,10 +113,10 @@ modes = ["func"]
 reason = "partition inputs that each partition synchronizes inside, where its own sign-off checks the crossing"
 
 [[crossing]]
-scheme = "static"
+scheme = "other"
 from = ["u_apb_regs.cfg_opcode"]
 to = ["u_port*.cfg_opcode"]
-reason = "opcode register, written only while every port is disabled and idle"
+reason = "opcode register into each partition's copy, which loads only in a core reset or while its port is disabled and idle, where the partition's own sign-off checks the crossing"
 
 [[crossing]]
 scheme = "other"
