@@ -541,7 +541,7 @@ Port enable and table writes
 ----------------------------
 
 Port p is enabled by bit p of CTRL (``cfg_enable``), which crosses into
-``clk_core`` through a synchronizer. A disable acts at most 4 core cycles
+``clk_core`` through a synchronizer. A disable acts at most 6 core cycles
 after the CTRL write completes. Packets that started before it finish and
 send all their words, and later ones are dropped as ``DROP_DISABLED``. The
 port becomes idle (STATUS bit p) only when its words have left, so the ALU

@@ -599,7 +599,7 @@ registers. Bits not listed read 0 and ignore writes.
      - STATUS
      - RO
      - [3:0] port p idle, [7:4] port p ready (core out of reset and table
-       initialised)
+       initialised). Idle bits are free until the port's ready bit is set
      - live
    * - 0x010
      - IRQ_STATUS
@@ -663,7 +663,8 @@ The flow tables and the counters are reached through ACC_CMD.
      - write ACC_DATA0 and ACC_DATA1, then ACC_CMD with target 0, write 1,
        the port and the flow ID
      - the entry takes the data, and the flow's stored leftover is set to
-       bits 4 to 0 of the offset as count, with all bytes zero
+       bits 4 to 0 of the offset as count, with all bytes zero. ACC_DATA0 and
+       ACC_DATA1 keep the written values
    * - counter read
      - write ACC_CMD with target 1, write 0, the port and the counter index
      - ACC_DATA0 holds the count, ACC_DATA1 is unchanged
@@ -682,8 +683,9 @@ leaves ACC_DATA0 and ACC_DATA1 unchanged. An access is refused when:
 * the target is a counter and the index is above 9, or the write bit is set,
 * the target is 2 or 3.
 
-An IRQ_STATUS write goes through the same handshake and is refused in the
-same way while the core is in reset or initialising.
+An IRQ_STATUS write goes through the same handshake, completes within the
+same 10 ``pclk`` cycles, and is refused in the same way while the core is in
+reset or initialising.
 
 To write a table safely, software clears the port's CTRL bit, waits for the
 port's idle bit in STATUS, and then accesses the table.
@@ -704,7 +706,8 @@ core reset clears them.
      - ``PKT_DONE``
      - accepted packets whose merge completed and whose words went to the ALU,
        length errors included (a packet too short to complete a word counts
-       too)
+       too), counted within one core cycle of the packet's last word on the
+       link, or when its merge ends if it completes no word
    * - 1
      - ``DROP_ETH``
      - drops by reason, as the table of drops defines
@@ -776,8 +779,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released inside the block through
-a synchronizer in each clock that it reaches. The clocks must run while a
-reset is asserted.
+a synchronizer in each clock that it reaches. Each reset acts by the 4th
+edge, after it falls, of each clock that it reaches. From that edge
+``rxP_tready``, ``aluP_valid`` and, for ``presetn``, ``apb_irq`` are low as
+the table gives. The clocks must run while a reset is asserted. Outside a
+reset ``clk_core`` may pause between edges. Nothing is lost, and an access
+that waits for the core completes once it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +903,7 @@ Requests that meet
      - Packets that started before the disable reached the parser finish and
        send all their words. Later packets are dropped as ``DROP_DISABLED``.
        Which packet is the first dropped is free within the crossing delay of
-       ``cfg_enable``, at most 4 core cycles after the CTRL write completes.
+       ``cfg_enable``, at most 6 core cycles after the CTRL write completes.
        The flow's table entry and stored leftover are kept, so the vector
        continues after the port is enabled again.
    * - an APB reset while a port is busy
