@@ -135,6 +135,24 @@ equiv-port: $(PORT_EQUIV)/result.txt
 
 depth-sweep: $(BUILD)/synth/depth_sweep.txt
 
+# CACHE DEPTH LATENCY
+# The partition testbench's run of minimum packets among four flows at another
+# cache depth prints the latency from lookup to write-back, the packets in
+# flight at a lookup and the beats accepted.
+LATENCY_DEPTH ?= 2
+LATENCY_BENCH := $(BUILD)/bench/port_depth_$(LATENCY_DEPTH)
+
+.PHONY: depth-latency
+
+depth-latency:
+	@mkdir -p $(LATENCY_BENCH)
+	@verilator --binary --timing --assert -Wno-fatal -j 4 --top-module rpa_port_tb -GDEPTH=$(LATENCY_DEPTH) \
+	  $(PORT_RTL) tb/models/*.sv tb/rpa_port_tb.sv -Mdir $(LATENCY_BENCH) > $(LATENCY_BENCH).build.log 2>&1 \
+	  || { tail -n 20 $(LATENCY_BENCH).build.log; echo "depth-latency: the testbench did not build"; exit 1; }
+	@$(LATENCY_BENCH)/Vrpa_port_tb +seed=4 +packets=2000 +minimum +flows=4 +round_robin +errors=0 > $(LATENCY_BENCH).log 2>&1; \
+	  grep -E '^seed|^  ' $(LATENCY_BENCH).log; \
+	  grep -q '^BENCH PASS' $(LATENCY_BENCH).log || { echo "depth-latency: the testbench failed at depth $(LATENCY_DEPTH)"; exit 1; }
+
 # HOOKS
 # The reference model and the layout flow add their own targets.
 -include model/model.mk

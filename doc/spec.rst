@@ -1324,15 +1324,14 @@ input to the merge's leftover select, which is why the depth is set after the
 first synthesis.
 
 With minimum packets a packet stays between lookup and write-back for the
-5-cycle fetch, its payload beats and the merge and write-back registers, about
-9 to 10 cycles (estimate). At 3 cycles per packet, three earlier packets are
-still in flight when the next lookup wants to leave. A depth of 4 therefore
-does not hold a lookup, and the ``min_flows`` run (minimum packets cycling
-among four flows) must see no stall. At depth 3 that lookup waits for the
-oldest write-back, which costs about one cycle a packet, more than the 0.84
-spare cycles of a minimum packet, so minimum traffic among four flows is then
-accepted at about 96% of line rate. Depth 2 stalls more. This count rests on
-the merge's pipeline latency and is checked by that run.
+5-cycle fetch, its payload beats and the merge and write-back registers. The
+partition testbench measures 7 to 8 cycles at depth 2 with minimum packets
+cycling among four flows, and at most one earlier packet is still in flight
+when a lookup leaves, so no lookup is held and the run accepts every beat
+(``make depth-latency``, run record *Residual cache depth*, section Latency
+at depth 2). Minimum traffic among four flows
+therefore does not stall at any legal depth. The ``min_flows`` run of the
+block testbench checks this at depth 4.
 
 Queues and buffers
 ~~~~~~~~~~~~~~~~~~
@@ -1382,5 +1381,3 @@ quote them:
   as it is)
 * the SRAM hold shortfall at FF and its hold-buffer area
 * the clock insertion delays (200 and 220 ps) until the trees are built
-* the number of packets in flight at minimum packet rate, until the RTL's
-  pipeline latency is measured

@@ -45,3 +45,24 @@ depth 4 it equals ``make synth-port`` and sign-off's ``synth_cells``
 partition's RTL (4c2e30c), its constraints (5bda130) and the synthesis
 script have changed since, and we did not split the difference between
 them.
+
+Latency at depth 2
+------------------
+
+The partition testbench takes the cache depth as a parameter and prints the
+latency from ``lkp_valid`` to ``wb_valid`` of each accepted packet, the
+packets already in flight when a lookup leaves, and the beats accepted.
+``make depth-latency`` (``LATENCY_DEPTH``, 2 by default) runs its seed-4 run
+of 2,000 minimum packets cycling among four flows at line rate. On the
+partition RTL of commit 80924fa it printed:
+
+.. code-block:: text
+
+   seed 4: 2000 packets, 1817 merged, 183 dropped, 0 length errors, 175 words
+     depth 2: lookup to write-back 7 to 8 cycles, at most 1 packets in flight at a lookup
+     6107 beats accepted of 6107 offered (1000 per thousand)
+
+Depths 3 and 4 gave the same latency, with at most 2 packets in flight at a
+lookup, and accepted every beat too. The 183 drops are sequence drops
+(``evt_drop_sequence``), as the testbench's reference expects them. A depth of 1 does not
+build, so the target fails there.

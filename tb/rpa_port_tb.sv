@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
-module rpa_port_tb;
-  localparam int DEPTH = 4;                    // rpa_port's default cache depth
+module rpa_port_tb #(
+  parameter int DEPTH = 4                      // residual cache depth of the partition
+);
   localparam real RX_PERIOD_NS = 1.28;
 
   int seed;
@@ -70,7 +71,7 @@ module rpa_port_tb;
   logic         evt_drop_sequence;
   logic         evt_length_error;
 
-  rpa_port dut (
+  rpa_port #(.RESIDUAL_CACHE_DEPTH(DEPTH)) dut (
     .clk_core(clk), .rx_clk, .rst_core_n(rst_n), .rx_rst_n(rst_n),
     .rx_tdata, .rx_tkeep, .rx_tlast, .rx_tvalid, .rx_tready,
     .lkp_valid, .lkp_flow, .lkp_seq, .lkp_format, .lkp_first, .lkp_last, .lkp_length,
@@ -240,6 +241,8 @@ module rpa_port_tb;
   // MAC MODEL
   int frame_position;
   int frames_sent;
+  longint beats_offered;                       // from the first accepted beat on
+  longint beats_accepted;
 
   always @(posedge rx_clk) begin
     if (!rst_n) begin
@@ -249,7 +252,11 @@ module rpa_port_tb;
     end else begin
       int start;
       int stop;
+      if (rx_tvalid && (rx_tready || (beats_accepted > 0))) begin
+        beats_offered++;
+      end
       if (rx_tvalid && rx_tready) begin
+        beats_accepted++;
         frame_position += 32;
         if (rx_tlast) begin
           frame_position = frame_ends[frames_sent];
@@ -460,6 +467,14 @@ module rpa_port_tb;
     end
   endtask
 
+  // LATENCY FROM LOOKUP TO WRITE-BACK
+  // Write-backs leave in the order of the accepted lookups.
+  longint lookup_cycles [$];
+  longint latency;
+  longint shortest_latency;
+  longint longest_latency;
+  int     most_in_flight;                      // packets already in flight when a lookup leaves
+
   // CORE SIDE
   always @(posedge clk) begin
     bit accept;
@@ -477,6 +492,11 @@ module rpa_port_tb;
       if (wb_valid) begin
         writebacks_seen++;
         check_writeback();
+        if (lookup_cycles.size() != 0) begin
+          latency = cycle_count - lookup_cycles.pop_front();
+          if ((latency < shortest_latency) || (shortest_latency == 0)) shortest_latency = latency;
+          if (latency > longest_latency) longest_latency = latency;
+        end
         if (wb_error) begin
           table_format[wb_flow] = 3;
           table_offset[wb_flow] = 0;
@@ -505,6 +525,7 @@ module rpa_port_tb;
           response_bytes[0][8 * i +: 8] <= store_bytes[flow][i];
         end
         if (accept) begin
+          lookup_cycles.push_back(cycle_count);
           table_offset[flow] = ((lkp_first ? 0 : table_offset[flow]) + lkp_length) & 16'hffff;
           table_seq[flow] = (lkp_seq + 1) & 16'hffff;
           table_format[flow] = lkp_last ? 3 : lkp_format;
@@ -633,6 +654,7 @@ module rpa_port_tb;
         fail("lookup within 2 cycles of a broken-flow write");
       end
       if (wb_valid && wb_history) fail("write-backs 1 cycle apart");
+      if (lkp_valid && (in_flight > most_in_flight)) most_in_flight = in_flight;
       in_flight = in_flight + int'(lkp_valid) - int'(evt_pkt_done) - int'(evt_drop_sequence);
       if (in_flight > DEPTH) fail($sformatf("%0d packets in flight", in_flight));
     end
@@ -711,6 +733,10 @@ module rpa_port_tb;
              seed, num_packets, seen_done, seen_drops, seen_length_errors, words_seen);
     $display("  %0d write-backs, %0d broken writes left out, %0d good write-backs behind a restart that had left",
              writebacks_seen, suppressed, overtaken);
+    $display("  depth %0d: lookup to write-back %0d to %0d cycles, at most %0d packets in flight at a lookup",
+             DEPTH, shortest_latency, longest_latency, most_in_flight);
+    $display("  %0d beats accepted of %0d offered (%0d per thousand)",
+             beats_accepted, beats_offered, beats_accepted * 1000 / beats_offered);
     finish_bench();
   end
 
