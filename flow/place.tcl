@@ -27,15 +27,19 @@ global_connect
 global_placement -timing_driven -incremental -density $place_density
 
 # PORT BUFFERS AND REPAIR
+proc buffer_level_ports {unbuffered_ports} {
+  set direct_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_ports]]
+  if {[llength $direct_nets] > 0} {
+    set_dont_touch $direct_nets
+  }
+  buffer_ports
+  if {[llength $direct_nets] > 0} {
+    unset_dont_touch $direct_nets
+  }
+}
+
 estimate_parasitics -placement
-set direct_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_ports]]
-if {[llength $direct_nets] > 0} {
-  set_dont_touch $direct_nets
-}
-buffer_ports
-if {[llength $direct_nets] > 0} {
-  unset_dont_touch $direct_nets
-}
+buffer_level_ports $unbuffered_ports
 repair_design
 
 # SETUP REPAIR
@@ -43,6 +47,12 @@ repair_design
 # as chains of small buffers. Setup repair rebuffers them for delay and sizes
 # the logic that synthesis fitted to its own wire estimate.
 repair_timing -setup
+
+# PORTS LEFT BARE
+# A port that timing-driven placement had already buffered gets no port
+# buffer, and setup repair can then remove that buffer (rx_rst_n of the
+# partition). Such ports get their port buffer now.
+buffer_level_ports $unbuffered_ports
 
 # SPARE CELLS
 # After the port buffers and repairs, so that islands also go where these
