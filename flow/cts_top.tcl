@@ -492,6 +492,7 @@ proc gate_cluster {gate} {
 
 proc retap_gate {inst} {
   global block sram_gates tap_names branches cluster_means cluster_nets sram_lead sram_trials gate_tolerance gate_wire_cost
+  global delay_stages_max
   set is_sram [expr {$inst in $sram_gates}]
   set tap [gate_cluster $inst]
   set candidates [lsort -unique [concat [list [lindex $branches $tap]] [tree_nets [lindex $cluster_nets $tap]]]]
@@ -550,8 +551,32 @@ proc retap_gate {inst} {
     }
   }
   hang_gate $inst $best
-  puts [format "cts: gate %s (%s) on %s, registers from %.1f to %.1f ps against %.1f ps" [$inst getName] \
-    [expr {$is_sram ? "SRAM" : "[llength $sinks] registers"}] [$best getName] $mean [mean_arrival $sinks] $goal]
+
+  # Where the cluster's tree has no net near the goal, an SRAM gate stays
+  # early on the best net (cluster 1 of the top's run 38 kept 16 ps of it and
+  # missed the lead after routing), so delay buffers go in front of its clock
+  # pin while each brings it nearer.
+  set delays 0
+  while {$is_sram && $goal - [mean_arrival $sinks] > $gate_tolerance && $delays < $delay_stages_max} {
+    set before [mean_arrival $sinks]
+    set gate_pin [list "[$inst getName]/CLK"]
+    set stage [insert_buffer -buffer_cell $::delay_cell -load_pins $gate_pin -buffer_name sram_clock_delay \
+      -net_name sram_clock_delay_out -location [list [um [[$inst getBBox] xCenter]] [um [[$inst getBBox] yCenter]]]]
+    set stage [$block findInst [get_full_name $stage]]
+    estimate_parasitics -placement
+    if {abs($goal - [mean_arrival $sinks]) >= abs($goal - $before)} {
+      set stage_net [[$stage getFirstOutput] getNet]
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      hang_gate $inst $best
+      break
+    }
+    incr delays
+  }
+  puts [format "cts: gate %s (%s) on %s, registers from %.1f to %.1f ps against %.1f ps, %d delay stages" [$inst getName] \
+    [expr {$is_sram ? "SRAM" : "[llength $sinks] registers"}] [$best getName] $mean [mean_arrival $sinks] $goal $delays]
   return 1
 }
 
