@@ -390,7 +390,9 @@ Drops
 
 A packet that fails a header check is dropped whole, before its lookup, and
 nothing of it reaches the ALU. The reason is the first, in the order ETH, IP,
-UDP, BTH, RH, whose check fails on the bytes received. A packet that ends
+UDP, BTH, RH, whose check fails on the bytes received. A check is made only
+on whole fields, and a check that compares two fields once both are
+received, so a field cut in its middle fails nothing. A packet that ends
 before its last header byte without such a failure is dropped as
 ``DROP_SHORT``. A packet whose first beat reaches the parser while the port is
 disabled is dropped as ``DROP_DISABLED``, whatever its header. Each dropped
@@ -597,7 +599,7 @@ registers. Bits not listed read 0 and ignore writes.
      - STATUS
      - RO
      - [3:0] port p idle, [7:4] port p ready (core out of reset and table
-       initialised)
+       initialised). Idle bits are free until the port's ready bit is set
      - live
    * - 0x010
      - IRQ_STATUS
@@ -639,8 +641,9 @@ registers. Bits not listed read 0 and ignore writes.
   most 5 ``pclk`` cycles, and then completes normally.
 * STATUS and IRQ_STATUS reads show core-domain state through synchronizers
   and follow it within 4 ``pclk`` cycles.
-* OPCODE may be changed only while all ports are disabled and idle, because
-  it crosses into the core clock as a static value.
+* Each port compares its own copy of OPCODE, which it takes during a core
+  reset and while it is disabled and idle. A write while a port is enabled
+  or busy reaches that port once it is disabled and idle.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -660,7 +663,8 @@ The flow tables and the counters are reached through ACC_CMD.
      - write ACC_DATA0 and ACC_DATA1, then ACC_CMD with target 0, write 1,
        the port and the flow ID
      - the entry takes the data, and the flow's stored leftover is set to
-       bits 4 to 0 of the offset as count, with all bytes zero
+       bits 4 to 0 of the offset as count, with all bytes zero. ACC_DATA0 and
+       ACC_DATA1 keep the written values
    * - counter read
      - write ACC_CMD with target 1, write 0, the port and the counter index
      - ACC_DATA0 holds the count, ACC_DATA1 is unchanged
@@ -679,8 +683,9 @@ leaves ACC_DATA0 and ACC_DATA1 unchanged. An access is refused when:
 * the target is a counter and the index is above 9, or the write bit is set,
 * the target is 2 or 3.
 
-An IRQ_STATUS write goes through the same handshake and is refused in the
-same way while the core is in reset or initialising.
+An IRQ_STATUS write goes through the same handshake, completes within the
+same 10 ``pclk`` cycles, and is refused in the same way while the core is in
+reset or initialising.
 
 To write a table safely, software clears the port's CTRL bit, waits for the
 port's idle bit in STATUS, and then accesses the table.
@@ -701,7 +706,8 @@ core reset clears them.
      - ``PKT_DONE``
      - accepted packets whose merge completed and whose words went to the ALU,
        length errors included (a packet too short to complete a word counts
-       too)
+       too), counted within one core cycle of the packet's last word on the
+       link, or when its merge ends if it completes no word
    * - 1
      - ``DROP_ETH``
      - drops by reason, as the table of drops defines
@@ -773,8 +779,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released inside the block through
-a synchronizer in each clock that it reaches. The clocks must run while a
-reset is asserted.
+a synchronizer in each clock that it reaches. Each reset acts by the 4th
+edge, after it falls, of each clock that it reaches. From that edge
+``rxP_tready``, ``aluP_valid`` and, for ``presetn``, ``apb_irq`` are low as
+the table gives. The clocks must run while a reset is asserted. Outside a
+reset ``clk_core`` may pause between edges. Nothing is lost, and an access
+that waits for the core completes once it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -812,12 +822,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``rxP_tready`` low on port P only. Then port P discards up to and
        including its next ``tlast``.
      - A packet of port P cut by the reset ends with an error word (a
-       ``LENGTH_ERROR``), or is dropped as ``DROP_SHORT`` if it had not
-       reached its last header byte.
+       ``LENGTH_ERROR``). If it had not reached its last header byte, it is
+       dropped as Drops gives for a frame that ends there.
      - No change.
    * - ``presetn``
      - All ports are disabled. Packets already started finish, later ones are
-       dropped as ``DROP_DISABLED``.
+       dropped as ``DROP_DISABLED``. Each port compares the opcode that it
+       held before the reset until it is idle.
      - Words of started packets are still sent, against credits.
      - Registers return to their reset values, so IRQ_ENABLE is 0 and
        ``apb_irq`` falls. An access in progress is abandoned, and an indirect
@@ -865,9 +876,9 @@ Requests that meet
    * - a STATUS or IRQ_STATUS read while the core state changes
      - The old or the new value is read. The order is free.
    * - a receive reset while the core side is inside a packet of that port
-     - The packet ends as a length mismatch (or ``DROP_SHORT``) and the next
-       whole frame after the reset is discarded, so no packet is joined to
-       another.
+     - The packet ends as a length mismatch, or is dropped as Drops gives for
+       a frame that ends there, and the next whole frame after the reset is
+       discarded, so no packet is joined to another.
    * - a core reset while an APB indirect access is in flight
      - The access ends with ``apb_pslverr`` and is never executed afterwards.
    * - an APB reset while an indirect access is in the core
@@ -892,21 +903,22 @@ Requests that meet
      - Packets that started before the disable reached the parser finish and
        send all their words. Later packets are dropped as ``DROP_DISABLED``.
        Which packet is the first dropped is free within the crossing delay of
-       ``cfg_enable``, at most 4 core cycles after the CTRL write completes.
+       ``cfg_enable``, at most 6 core cycles after the CTRL write completes.
        The flow's table entry and stored leftover are kept, so the vector
        continues after the port is enabled again.
    * - an APB reset while a port is busy
-     - The port is disabled as above. OPCODE also returns to 0x00, so a packet
-       that has started but not yet reached its base transport header may be
-       dropped as ``DROP_BTH``. The order is free.
+     - The port is disabled as above. OPCODE reads 0x00 at once, but the port
+       compares the opcode that it held before the reset until it is idle, so
+       every packet that has started finishes.
 
 Partition ports
 ---------------
 
 The partition ``rpa_port`` is placed four times at the top. Each output comes
 straight from a flop and each input is registered before use, except clocks,
-resets, scan ports and the static or synchronized ``cfg_enable``,
-``cfg_opcode`` and ``tbl_ready``. Budgets count from the mean clock arrival at
+resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
+``cfg_opcode`` loads the port's opcode copy only during a core reset or while
+the port is disabled and idle. Budgets count from the mean clock arrival at
 the partition's port registers.
 
 .. list-table::
@@ -991,7 +1003,7 @@ the partition's port registers.
    * - ``cfg_opcode``
      - in
      - 8
-     - static
+     - ``pclk``, copied inside
      -
      - accepted opcode
    * - ``tbl_ready``
