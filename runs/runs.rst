@@ -557,6 +557,71 @@ committed when the run read it.
      - 14.9%
      - 5422.4
      - 877f917
+   * - 35
+     - 2026-12-27 07:55
+     - rpa_port
+     - final
+     - 97.6
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 55.8%
+     - 4869.2
+     - 80924fa
+   * - 36
+     - 2026-12-27 08:04
+     - rpa_top
+     - final
+     - 32.0
+     - 0
+     - 10.3
+     - 2
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5414.9
+     - 80924fa
+   * - 37
+     - 2026-12-27 08:13
+     - rpa_port
+     - final
+     - 92.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 56.0%
+     - 4886.2
+     - 80924fa
+   * - 38
+     - 2026-12-27 08:21
+     - rpa_top
+     - final, targets missed
+     - 44.7
+     - 0
+     - 11.5
+     - 3
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5410.8
+     - 80924fa
+   * - 39
+     - 2026-12-27 08:33
+     - rpa_top
+     - final
+     - 52.9
+     - 0
+     - 9.0
+     - 2
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5402.8
+     - 80924fa
 
 Records:
 
@@ -611,3 +676,7 @@ the top as committed.
   ``capture_register.rst``. Run 34 is the top of release 1.3's scripts on
   run 33's views. Its last global route left one track short, which
   detailed routing cleared. The power of both: ``power.rst``.
+- The three parser faults of release 1.4 and the layouts after their mends,
+  runs 35 to 39: ``parser_faults.rst``. Run 35's partition left
+  ``rx_rst_n`` without a port buffer, and run 38's top missed the SRAM clock
+  lead. Runs 37 and 39 are release 1.5's layouts.
