@@ -415,7 +415,8 @@ packet is counted once.
      - version not 1, format 3, reserved bytes not zero, L of 0, L above
        4096, or L not a multiple of the element size
    * - ``DROP_SHORT``
-     - the frame ends before the last header byte
+     - the frame ends before the last header byte, and no check failed on
+       the bytes received
    * - ``DROP_DISABLED``
      - the port was disabled when the packet started
    * - ``DROP_SEQUENCE``
@@ -767,8 +768,8 @@ register.
 
 Software reads the revision field (ID bits 7 to 0). At 0x01 it counts a
 short frame only by its ``DROP_SHORT`` counter. At 0x02 and above the
-length-error flag also covers short frames. From revision 0x02 a frame cut
-short before its last header byte is thus seen as a length error. The
+length-error flag also covers short frames. From revision 0x02 a frame
+dropped as ``DROP_SHORT`` is thus seen as a length error. The
 counters are the same in every revision, so
 ``DROP_SHORT`` and ``LENGTH_ERROR`` still count apart. A flag stays set until
 software writes 1 to its bit or the core is reset. ``apb_irq`` is high while
