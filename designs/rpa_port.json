@@ -77,7 +77,10 @@
       "+test=reset_sweep",
       "+test=counters",
       "+test=table_collide",
-      "+test=apb"
+      "+test=apb",
+      "+test=apb_reset_inflight",
+      "+test=ip_total_length",
+      "+test=cut_header"
     ]
   },
   "spec": "doc/spec.rst",
