@@ -130,8 +130,11 @@ set_input_delay 0 -clock rx_clk [get_ports tbl_ready]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {cfg_enable tbl_ready}]
 set_false_path -hold -from [get_ports {cfg_enable tbl_ready}]
 
-# cfg_opcode changes only while every port is disabled and idle, so it is
-# static while the parser reads it. The bound only keeps its wires short.
+# cfg_opcode feeds only the port's opcode copy, which loads in a core reset
+# or while the port is disabled and idle. The enable reaches the port through
+# its synchronizer after the last OPCODE write, so the copy has settled before
+# the parser reads it, and an APB reset never reaches a busy port's copy. The
+# bound only keeps the wires short.
 set_input_delay 0 -clock clk_core [get_ports cfg_opcode*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_opcode*]
 set_false_path -hold -from [get_ports cfg_opcode*]

@@ -151,11 +151,12 @@ set partition_syncs [get_pins {u_port*/cfg_enable u_port*/tbl_ready u_port*/rst_
 set_max_delay 1000 -ignore_clock_latency -to $partition_syncs
 set_false_path -hold -to $partition_syncs
 
-# cfg_opcode changes only while every port is disabled and idle, and a port
-# is enabled again at the earliest one APB write (2 pclk cycles) and a
-# synchronizer later, so it is static while the parsers read it. Two core
-# periods bound the whole path to the parser's flops, of which each partition
-# takes up to one.
+# cfg_opcode feeds each partition's opcode copy, which loads in a core reset
+# or while its port is disabled and idle. A port is enabled at the earliest
+# one APB write (2 pclk cycles) and two synchronizers after the last OPCODE
+# write, so the copy has settled before the parser reads it, and an APB reset
+# never reaches a busy port's copy. Two core periods bound the whole path to
+# the copy's flops, of which each partition takes up to one.
 set opcode_pins [get_pins u_port*/cfg_opcode*]
 set_max_delay 2000 -ignore_clock_latency -to $opcode_pins
 set_false_path -hold -to $opcode_pins
