@@ -242,7 +242,17 @@ signoff-function:
 
 ci: place-port equiv-port-place check-floorplan-port check-floorplan-case signoff-early
 	$(MAKE) signoff-function
+	$(MAKE) bench-runs
 	@echo "ci: every step passed"
+
+# BLOCK TESTBENCH RUNS
+# Sign-off's bench takes at most 12 runs, so the runs for the parser's faults
+# of release 1.4 (apb_reset_inflight, ip_total_length, cut_header) are run
+# here with the others of the block testbench.
+.PHONY: bench-runs
+
+bench-runs:
+	tb/run_bench.sh
 
 # SIMULATION CHECKS
 -include tools/sim.mk

@@ -77,10 +77,7 @@
       "+test=reset_sweep",
       "+test=counters",
       "+test=table_collide",
-      "+test=apb",
-      "+test=apb_reset_inflight",
-      "+test=ip_total_length",
-      "+test=cut_header"
+      "+test=apb"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 runs=(workload min_flows headers credit_starve ip_alternate tlast restart resets reset_sweep counters table_collide apb
       apb_reset_inflight ip_total_length cut_header)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
 cd "$root"
 mkdir -p "$build"
 
