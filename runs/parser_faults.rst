@@ -45,6 +45,55 @@ Faults and mends
        reduction header that straddles beats 1 and 2 is read from beat 1
        itself when the frame ends there.
 
+Tests
+-----
+
+Each fault has a directed run in the block testbench, written from the
+interface's rules with the reference model changed to match them, and the
+parser's unit bench checks the rule of whole fields case by case. Each was
+run on release 1.4's RTL and on the mended RTL (commit 80924fa merged).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - test
+     - what it checks
+     - release 1.4's RTL
+   * - ``apb_reset_inflight``
+     - each port holds a packet after beat 0, with its opcode in beat 1 or 2,
+       across an APB reset: the packet finishes (``PKT_DONE`` +1,
+       ``DROP_BTH`` +0), the next is ``DROP_DISABLED``, the port accepts
+       after OPCODE and CTRL are written again, and an OPCODE write while
+       enabled acts only after a disable that leaves the port idle
+     - 68 errors, first ``port 0 packet 2 flow 120: 9 of 9 words missing``
+   * - ``ip_total_length``
+     - total lengths 14 and 0 against UDP lengths 65,530 and 65,516 on four
+       ports with 0, 1 and 2 tags: ``DROP_IP`` +1, ``DROP_RH`` +0
+     - 16 errors, ``raised DROP_IP by 0, expected 1``
+   * - ``cut_header``
+     - the 24-byte frame with IP version 6 and the 61-byte frame with
+       reduction-header version 2, ended by ``tlast`` and by a receive reset:
+       ``DROP_IP`` and ``DROP_RH``, ``DROP_SHORT`` unchanged, length-error
+       flags clear; frames cut inside a failing field stay short
+     - 29 errors, ``raised DROP_IP by 0, expected 1``
+   * - parser unit bench
+     - 18 header faults alone on all six shapes, cut by ``tlast`` at every
+       length up to the header end and by an abort after each header beat;
+       total lengths 0 to 19 against UDP lengths 65,516 to 65,535
+     - 1,218 errors, such as ``saw R_SHORT, expected R_IP``
+
+The stricter reference also failed the ``restart`` (3 errors) and
+``resets`` (2 errors) runs on release 1.4's RTL, with ``DROP_BTH`` counted
+around an APB reset. On the mended RTL the block testbench passed all 15
+runs (35.6 min, almost all of it the simulator's build), and the unit bench
+passed at seeds 1, 2 and 3.
+
+Sign-off's bench takes at most 12 runs. A first sign-off with the three new
+runs in its list failed its design check (``bench/runs: 15 runs (at most
+12)``), so sign-off keeps release 1.4's 12 runs and ``make ci`` runs the
+whole block testbench.
+
 Layout runs
 -----------
 
