@@ -7,14 +7,20 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-These notes describe release 1.4. Its partition is run 33, with clock gates
+These notes describe release 1.5. Its partition is run 37, with clock gates
 on its datapath banks and a capture register for the MAC inputs, on the
 outline and pins of release 1.3 (*Partition: capture register for the MAC
-inputs*). Its top is run 34, release 1.3's scripts and trunk laid out on run
-33's views, and is revision 0x03 of the block. The LEF abstracts of both
-levels and the constraints are release 1.3's files, and the partition's
-Liberty views are new. Each figure names its run or file. Figures that sign-off measures (slack, clock
-arrival, IR drop and power) name the sign-off that gave them.
+inputs*), and with the parser's three mends of commit 80924fa (*Parser
+faults of release 1.4*). Its top is run 39, release 1.3's trunk laid out on
+run 37's views, and is revision 0x03 of the block. The scripts of both runs
+differ from release 1.4's in two places. The placement stage buffers every
+port that the repairs left bare, and the top's SRAM clock gates may take
+delay buffers (section Clocks). The LEF abstracts of both levels and the
+constraints are release 1.3's files, except that the functional constraints
+of both levels now give the rule of the opcode copy in their comments on
+``cfg_opcode``. The partition's Liberty views are new. Each figure names its
+run or file. Figures that sign-off measures (slack, clock arrival, IR drop
+and power) name the sign-off that gave them.
 
 Hand-off views
 --------------
@@ -97,7 +103,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 34 (the pins of run 32)
+.. list-table:: ``rpa_top``, final DEF of run 39 (the pins of run 32)
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -161,7 +167,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 33 (the pin boxes of run 26)
+.. list-table:: ``rpa_port``, final DEF of run 37 (the pin boxes of run 26)
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -222,12 +228,12 @@ nothing across the block on those layers.
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition of run 33 has 1,198 signal pins, 293 on the north edge and 905
+The partition of run 37 has 1,198 signal pins, 293 on the north edge and 905
 on the south edge, and routes up to M6. Its floorplan places every pin from
 the boxes of release 1.3's final DEF (``flow/rpa_port_pins.txt``), so its
 LEF abstract is release 1.3's file, and the pin maps are those of runs 21 to
-26. The top's LEF abstract of run 34 is the same file as releases 1.2's and
-1.3's. The
+26. The top's LEF abstract of run 39 is the same file as releases 1.2's to
+1.4's. The
 top's east and west pins are placed from the list that release 1.0's final
 DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's, except that
 the 561 M6 pins of the east edge reach 1 nm further into the block.
@@ -285,14 +291,18 @@ trees directly, with no tap buffer, and the column branch drives the east
 column's root. Each SRAM clock gate hangs on its cluster's tree, on the
 net that brings the SRAM clock pin 18 ps ahead of the cluster's registers,
 near the middle of the window of 0 to 40 ps, because routing spreads the
-twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Hung below
-the cluster roots, the gates load no trunk net. The ``pclk`` tree stays in
-the southwest corner. The receive trees are local to each partition, from
-its ``rx_clk`` pin, and at the top each receive clock runs from its pin to
-the partition pin below it. In the partition the receive root drives one
-buffer for the FIFO's row gates and the rest of the tree, and a driver with
-eight leaf buffers along the north edge for the capture register, which
-takes the MAC inputs about 11 ps ahead of the rows at FF.
+twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Where no
+net of the tree comes that near, a gate left more than 10 ps early takes
+delay buffers in front of its clock pin, as long as each brings it nearer.
+In run 39 cluster 1's two residual-store gates share one such stage (*Parser
+faults of release 1.4*). Hung below the cluster roots, the gates load no
+trunk net. The ``pclk`` tree stays in the southwest corner. The receive
+trees are local to each partition, from its ``rx_clk`` pin, and at the top
+each receive clock runs from its pin to the partition pin below it. In the
+partition the receive root drives one buffer for the FIFO's row gates and
+the rest of the tree, and a driver with eight leaf buffers along the north
+edge for the capture register, which takes the MAC inputs about 11 ps ahead
+of the rows at FF.
 
 The figures below are those of the flow's final report of each level
 (``finish.log``), except the arrival at the partition pins, which is the
@@ -309,55 +319,56 @@ sign-off extracts it.
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 431.3 to 488.8 ps, mean 465.5 ps
-     - 279.7 to 318.3 ps, mean 302.1 ps
+     - 441.8 to 515.6 ps, mean 474.8 ps
+     - 284.8 to 330.8 ps, mean 308.1 ps
      - 600 ps
-     - run 34
+     - run 39
    * - ``pclk`` insertion
-     - 226.4 to 229.1 ps
-     - 134.9 to 137.7 ps
+     - 217.9 to 220.4 ps
+     - 128.9 to 131.6 ps
      -
-     - run 34
+     - run 39
    * - ``clk_core`` skew across both levels
-     - 59.3 ps
-     - 40.0 ps
+     - 73.8 ps
+     - 45.9 ps
      - 100 ps
-     - run 34
+     - run 39
    * - lead of the SRAM clock pins over their cluster's registers
-     - 18.4 to 34.2 ps
-     - 12.2 to 22.4 ps
+     - 10.2 to 33.0 ps
+     - 9.1 to 23.3 ps
      - 0 to 40 ps
-     - run 34
+     - run 39
    * - ``clk_core`` arrival at the partition pins, with the late derate
-     - 336.4 to 341.7 ps
-     - 229.2 to 234.5 ps
+     - 333.8 to 339.0 ps
+     - 226.5 to 231.5 ps
      - plan 200 ps
-     - run 34 on run 33, clock check
+     - run 39 on run 37, clock check
    * - ``clk_core`` insertion behind the partition pin
-     - 176.7 to 206.8 ps, mean 192.1 ps
-     - 101.6 to 119.4 ps, mean 111.1 ps
+     - 189.2 to 205.7 ps, mean 197.8 ps
+     - 107.5 to 120.1 ps, mean 114.7 ps
      - 220 ps, skew 80 ps
-     - run 33
+     - run 37
    * - ``rx_clk`` insertion behind the partition pin
-     - 193.9 to 291.6 ps, mean 213.1 ps
-     - 109.1 to 175.9 ps, mean 123.3 ps
+     - 196.3 to 298.7 ps, mean 215.5 ps
+     - 110.9 to 181.3 ps, mean 124.8 ps
      - none; sign-off's port skew 64 ps
-     - run 33
+     - run 37
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
 are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
 under the 600 ps limit, to leave room for extraction and on-chip variation.
-On runs 33 and 34 it gives 548.5 ps at SS (528.5 ps on ``scan_clk`` in
-shift mode), at a register of partition 2's header parser behind its gated
-beat register bank, on the flow's final SPEF (547.7 ps on sign-off's), and
-74.2 ps of skew across both levels (73.5 ps). That leaves 11.5 ps under the target. The partitions'
-``clk_core`` pins take the clock at 332.3 to 337.1 ps at SS, later than the
-plan's 200 ps (*Dennisonite-RPA specification*, section Clock trees). The port buffer and root multiplexer
-take about 65 ps before the first trunk buffer, and each of the four stages
-after it 51 to 66 ps on sign-off's parasitics, so we hold the block to the
-insertion target instead of the plan. The spare flops are sinks of these
-trees and are counted in every figure here.
+On runs 37 and 39 it gives 555.1 ps at SS (535.0 ps on ``scan_clk`` in
+shift mode), at a link register of cluster 1, on the flow's final SPEF, and
+73.8 ps of skew across both levels. That leaves 4.9 ps under the target. On
+sign-off's parasitics of runs 33 and 34 it gave 547.7 ps and 73.5 ps. The
+partitions' ``clk_core`` pins take the clock at 333.8 to 339.0 ps at SS,
+later than the plan's 200 ps (*Dennisonite-RPA specification*, section
+Clock trees). The port buffer and root multiplexer take about 62 ps before
+the first trunk buffer, and each of the four stages after it 52 to 67 ps on
+the flow's final SPEF of run 39, so we hold the block to the insertion
+target instead of the plan. The spare flops are sinks of these trees and
+are counted in every figure here.
 
 Latency in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +381,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 33, in ps
+.. list-table:: ``rpa_port`` views of run 37, in ps
    :header-rows: 1
 
    * - corner
@@ -379,27 +390,28 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 165.5 (150.2, 180.3)
-     - 203.2 (184.0, 281.7)
-     - 144.9 / 187.9
-     - 164.5 / 298.3
+     - 172.6 (163.9, 180.5)
+     - 205.6 (186.3, 288.7)
+     - 158.4 / 188.5
+     - 166.5 / 305.3
    * - TT
-     - 123.3 (113.2, 134.1)
-     - 148.8 (132.7, 211.2)
-     - 109.0 / 139.2
-     - 119.0 / 223.2
+     - 128.4 (121.9, 134.7)
+     - 150.5 (134.7, 217.2)
+     - 116.3 / 140.2
+     - 120.8 / 229.2
    * - FF
-     - 99.8 (90.3, 108.1)
-     - 118.8 (104.6, 171.4)
-     - 87.3 / 111.8
-     - 94.1 / 180.9
+     - 103.9 (96.7, 109.2)
+     - 120.2 (106.4, 176.7)
+     - 92.7 / 113.2
+     - 95.8 / 186.2
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-165.5 ps (run 34, ``cts.log``). The clock gates of the partition's banks
-put 12.5 ps more on its ``clk_core`` mean at SS than release 1.3's 153.0 ps.
+172.6 ps (run 39, ``cts.log``). The partition's ``clk_core`` mean at SS is
+19.6 ps above release 1.3's 153.0 ps. The clock gates of its banks added
+12.5 ps in release 1.4, and run 37 adds 7.1 ps more.
 The receive registers' spread comes from the capture register, ahead of
 the rows, and the pointer and synchronizer registers behind them. The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
@@ -446,9 +458,9 @@ to the partitions. A partition counts the hold of its MAC inputs
 ``rx_clk`` pin at every corner, and pads each bit for the clock of its
 capture register itself. The MAC data may therefore arrive at the partition's pins as early
 as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
-this rule. In the views of run 33 every hold arc from ``rx_clk`` to a MAC pin
-is negative, at worst -21.5 ps at SS, -14.2 ps at TT and -9.6 ps at FF
-(``rx_tdata[221]``), read from the ``hold_rising`` tables of
+this rule. In the views of run 37 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -22.4 ps at SS, -13.7 ps at TT and -8.1 ps at FF
+(``rx_tdata[2]``), read from the ``hold_rising`` tables of
 ``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
 partitions as views, the top counts its MAC budgets from each receive
 clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
@@ -465,9 +477,9 @@ the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
 The partition of run 33 meets setup at SS by 60.2 ps and hold at FF by
-9.4 ps (its sign-off). Read flat with the partitions of run 33, the top of
-run 34 meets setup at SS by 47.1 ps and hold at FF by 4.6 ps in functional
-mode and 3.2 ps in shift mode (project flat timing check). The padding on
+9.4 ps (its sign-off). Read flat with the partitions of run 37, the top of
+run 39 meets setup at SS by 52.9 ps and hold at FF by 6.9 ps in functional
+mode and 6.1 ps in shift mode (project flat timing check). The padding on
 each MAC bit, about its capture register's clock latency at FF, is paid for
 out of that setup margin.
 
@@ -498,7 +510,8 @@ edges and the FIFO pointers of each side are cleared in that side's clock.
      - minimum length
    * - ``rst_core_n``
      - all ``clk_core`` logic, both sides of all four receive FIFOs, the
-       credit counters, event counters and interrupt flags
+       credit counters, event counters and interrupt flags. Each port's
+       opcode copy takes OPCODE, whose value the reset keeps.
      - 16 ns
    * - ``rxP_rst_n``
      - port P's receive side and both sides of its FIFO
@@ -571,7 +584,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of runs 32 and 34
+6 um apart, on every M9 strap of its rail under it. On the top of run 39
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -688,7 +701,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 33 (partition) and run 34 (top)
+.. list-table:: chain lists of run 37 (partition) and run 39 (top)
    :header-rows: 1
 
    * - chains
@@ -701,16 +714,11 @@ marked below ``scan_out`` shows the complement of the bit shifted in.
      - receive (``rxP_clk``)
      - 1,307
      - yes
-   * - 8p+2, 8p+4, 8p+6
+   * - 8p+2 to 8p+7
      - partition of port p
      - core
-     - 994
+     - 996
      - no
-   * - 8p+3, 8p+5, 8p+7
-     - partition of port p
-     - core
-     - 995
-     - yes
    * - 32
      - top
      - ``pclk``
@@ -741,8 +749,8 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 60
-  at the top of run 34, where they take 2.12% of the area of its other cells
+* Spare cells stand in islands over each core, 36 in each partition and 61
+  at the top of run 39, where they take 2.16% of the area of its other cells
   (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
@@ -765,9 +773,9 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
-A next metal revision of this release starts from run 34's final database
-(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 34's
-``final.def`` as the frozen start. Every spare of run 34 is free, and the
+A next metal revision of this release starts from run 39's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 39's
+``final.def`` as the frozen start. Every spare of run 39 is free, and the
 islands are listed with their places in ``reports/spare_islands.txt`` of the
 top's layout. A spare counts as free while all its inputs are on its
 island's tie net. Main has no metal-revision stage of its own. The stage of
@@ -781,8 +789,10 @@ Software tells the revisions apart by the revision field of the ID register
 0x01 a short frame is counted only by its ``DROP_SHORT`` counter. At 0x02
 and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
 (IRQ_STATUS bit p). Revisions 0x01 and 0x02 use the partition of run 26,
-and revision 0x03 uses run 26 in release 1.3 and run 33 in release 1.4, with
-the same function.
+and revision 0x03 uses run 26 in release 1.3, run 33 in release 1.4 and
+run 37 in release 1.5. Runs 26 and 33 have the same function, and run 37
+mends the parser's three faults of release 1.4 (*Parser faults of release
+1.4*) with the ID unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -804,8 +814,8 @@ the same function.
      - ``rpa_top_r02/`` of release 1.2
    * - 0x03
      - 0x52504103
-     - 1.3 (commit a511707) and 1.4
-     - all, run 32 of the top in 1.3, run 34 in 1.4
+     - 1.3 (commit a511707), 1.4 (commit a033cfd) and 1.5
+     - all, run 32 of the top in 1.3, run 34 in 1.4, run 39 in 1.5
      - ``rpa_top/`` of this hand-off
 
 This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
@@ -925,8 +935,8 @@ revision's layout.
 Open items
 ----------
 
-Both levels pass sign-off in the release run (SIGNOFF PASS), and no
-sign-off row is listed as pending. The open points are these.
+Both levels of release 1.4 (runs 33 and 34) pass sign-off in its release
+run (SIGNOFF PASS), and no sign-off row is listed as pending. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -941,14 +951,18 @@ sign-off row is listed as pending. The open points are these.
        and on ``cfg_opcode`` is seen only by the flat check. The partition
        pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
        clock ran about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF on the top of run 26. Flat shift hold of run 34 is +3.2 ps at FF.
-     - project flat timing check on run 34
+       FF on the top of run 26. Flat shift hold of run 39 is +6.1 ps at FF.
+     - project flat timing check on run 39
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       runs 34 and 33 that stage found no pin over 0.288 ns at SS.
-     - runs 34 and 33, ``eco_slews.log`` and ``eco.log`` of each level
+       the partition of run 37 that stage found 117 pins over 0.288 ns at
+       SS, all on ``net309`` (at most 299.5 ps), and resized its driver
+       (``rebuffer309``, ``BUFx8`` to ``BUFx16f``), after which no pin was
+       over the 0.32 ns limit. The top's stage of run 39 found no pin.
+     - runs 37 and 39, ``eco_slews.log``, ``eco.log`` and
+       ``eco_slews_left.log`` of each level
    * - cell count of the top's own logic
      - 26,049 cells against an estimate of 16,000
      - synthesis of the RTL of revision 0x03 (``results.rpt``)
