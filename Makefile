@@ -138,7 +138,10 @@ depth-sweep: $(BUILD)/synth/depth_sweep.txt
 # CACHE DEPTH LATENCY
 # The partition testbench's run of minimum packets among four flows at another
 # cache depth prints the latency from lookup to write-back, the packets in
-# flight at a lookup and the beats accepted.
+# flight at a lookup and the beats accepted. The testbench instantiates the
+# partition at its default depth, because sign-off's mutants replace the RTL
+# with a netlist that has no parameters, so the run builds a copy of the
+# partition's top with another default.
 LATENCY_DEPTH ?= 2
 LATENCY_BENCH := $(BUILD)/bench/port_depth_$(LATENCY_DEPTH)
 
@@ -146,8 +149,13 @@ LATENCY_BENCH := $(BUILD)/bench/port_depth_$(LATENCY_DEPTH)
 
 depth-latency:
 	@mkdir -p $(LATENCY_BENCH)
+	@sed 's/parameter int RESIDUAL_CACHE_DEPTH = 4/parameter int RESIDUAL_CACHE_DEPTH = $(LATENCY_DEPTH)/' rtl/rpa_port.sv \
+	  > $(LATENCY_BENCH).rpa_port.sv
+	@grep -q 'RESIDUAL_CACHE_DEPTH = $(LATENCY_DEPTH)$$' $(LATENCY_BENCH).rpa_port.sv \
+	  || { echo "depth-latency: the partition's depth parameter was not found"; exit 1; }
 	@verilator --binary --timing --assert -Wno-fatal -j 4 --top-module rpa_port_tb -GDEPTH=$(LATENCY_DEPTH) \
-	  $(PORT_RTL) tb/models/*.sv tb/rpa_port_tb.sv -Mdir $(LATENCY_BENCH) > $(LATENCY_BENCH).build.log 2>&1 \
+	  $(filter-out rtl/rpa_port.sv,$(PORT_RTL)) $(LATENCY_BENCH).rpa_port.sv tb/models/*.sv tb/rpa_port_tb.sv \
+	  -Mdir $(LATENCY_BENCH) > $(LATENCY_BENCH).build.log 2>&1 \
 	  || { tail -n 20 $(LATENCY_BENCH).build.log; echo "depth-latency: the testbench did not build"; exit 1; }
 	@$(LATENCY_BENCH)/Vrpa_port_tb +seed=4 +packets=2000 +minimum +flows=4 +round_robin +errors=0 > $(LATENCY_BENCH).log 2>&1; \
 	  grep -E '^seed|^  ' $(LATENCY_BENCH).log; \

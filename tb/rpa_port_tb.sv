@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 module rpa_port_tb #(
-  parameter int DEPTH = 4                      // residual cache depth of the partition
+  parameter int DEPTH = 4                      // residual cache depth of the partition's default
 );
   localparam real RX_PERIOD_NS = 1.28;
 
@@ -71,7 +71,7 @@ module rpa_port_tb #(
   logic         evt_drop_sequence;
   logic         evt_length_error;
 
-  rpa_port #(.RESIDUAL_CACHE_DEPTH(DEPTH)) dut (
+  rpa_port dut (
     .clk_core(clk), .rx_clk, .rst_core_n(rst_n), .rx_rst_n(rst_n),
     .rx_tdata, .rx_tkeep, .rx_tlast, .rx_tvalid, .rx_tready,
     .lkp_valid, .lkp_flow, .lkp_seq, .lkp_format, .lkp_first, .lkp_last, .lkp_length,
