@@ -35,14 +35,14 @@ the APB register file, and the clock and reset logic.
    * - top
      - ``rpa_top``
      - one
-     - 25,617 of its own (estimate 16,000)
+     - 16,000 of its own
      - 8 ``fakeram_256x128``, 4 ``fakeram7_256x34``
 
-The partition's figure is the estimate, which synthesis met (25,189 cells at
-depth 4). The top's figure is what synthesis gives for its own logic, over
-the 16,000-cell estimate because about 7,900 of its cells are inverters
-behind scan-capable flops whose only output is QN. The design is neither
-padded nor cut for either figure.
+Both figures are estimates. The cells that synthesis gives for each level
+stand in the README's Targets and results, from the sign-off record. The
+top's own logic comes out over its estimate because about 7,900 of its
+cells are inverters behind scan-capable flops whose only output is QN. The
+design is neither padded nor cut for either figure.
 
 Each level's size bar in the locked limits is twice its estimate, 52,000
 cells for the partition and 32,000 for the top's own logic, because
