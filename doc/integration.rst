@@ -476,8 +476,8 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 33 meets setup at SS by 60.2 ps and hold at FF by
-9.4 ps (its sign-off). Read flat with the partitions of run 37, the top of
+The partition of run 37 meets setup at SS by 103.2 ps and hold at FF by
+8.4 ps (its sign-off in the release run). Read flat with the partitions of run 37, the top of
 run 39 meets setup at SS by 52.9 ps and hold at FF by 6.9 ps in functional
 mode and 6.1 ps in shift mode (project flat timing check). The padding on
 each MAC bit, about its capture register's clock latency at FF, is paid for
@@ -647,9 +647,10 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop and power figures below are those of the sign-off of
-release 1.4, on run 33 of the partition and run 34 of the top, with the
-sustained workload's activity and, at the top, the bumps as sources.
+The static IR-drop and power figures below are those of release 1.5's
+release run on run 37 of the partition, and of a sign-off of power and IR
+drop alone on the same build for run 39 of the top, with the sustained
+workload's activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -662,13 +663,13 @@ sustained workload's activity and, at the top, the bumps as sources.
    * - ``rpa_port``
      - 0.23% (1.6 mV)
      - 0.5%
-     - 7.6 mW
-     - sign-off, run 33
+     - 7.8 mW
+     - sign-off, run 37
    * - ``rpa_top``
-     - 1.05% (7.4 mV)
+     - 1.08% (7.5 mV)
      - 2.5%
-     - 58.7 mW
-     - sign-off, run 34
+     - 59.0 mW
+     - sign-off of power and IR drop, run 39
 
 Modes and scan
 --------------
@@ -935,8 +936,12 @@ revision's layout.
 Open items
 ----------
 
-Both levels of release 1.4 (runs 33 and 34) pass sign-off in its release
-run (SIGNOFF PASS), and no sign-off row is listed as pending. The open points are these.
+Release 1.5 is not signed off. In its release run the partition (run 37)
+passed every check but its mutants, which could not build the partition's
+own bench (mended at 4aabf74), and the top's sign-off (run 39) had not
+finished when these notes were written. Both levels of release 1.4 (runs 33
+and 34) passed sign-off in its release run. No sign-off row is listed as
+pending. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -964,8 +969,8 @@ run (SIGNOFF PASS), and no sign-off row is listed as pending. The open points ar
      - runs 37 and 39, ``eco_slews.log``, ``eco.log`` and
        ``eco_slews_left.log`` of each level
    * - cell count of the top's own logic
-     - 26,049 cells against an estimate of 16,000
-     - synthesis of the RTL of revision 0x03 (``results.rpt``)
+     - 26,033 cells against an estimate of 16,000
+     - sign-off's ``synth_cells``
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in

@@ -1,3 +1,67 @@
+Release 1.5: make signoff from a clean checkout
+===============================================
+
+Release 1.5 was built once by ``make signoff SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record`` on a clean clone of 74eff66, with an empty build
+folder and an empty ``HOME``. The run wrote the record of both levels
+(``runs/signoff.csv``), so its record check was not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - start and end (UTC)
+     - result
+   * - release
+     - 74eff66
+     - ``make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record``
+     - 2026-12-27 10:55 to not finished when this was written
+     - partition SIGNOFF FAIL (mutants could not build its own bench), top still running
+
+The run synthesized both levels and built runs 37 and 39 again, bit for bit
+(the final DEF and GDS of each equal the working build's), and the hand-off
+views, whose sums equal those kept under ``handoff/``. The partition's
+sign-off passed 27 checks and failed one::
+
+    ERROR mutants      0 of 1 items passed, 4966 s
+            error run: the bench does not build: %Error-PINNOTFOUND: tb/rpa_port_tb.sv:74:15: Parameter not found: 'RESIDUAL_CACHE_DEPTH'
+    sign-off of rpa_port: exit 1, SIGNOFF FAIL rpa_port (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, levels, faults, record
+
+The partition's own bench had taken the cache depth as a parameter and
+passed it to the partition, for ``make depth-latency``. Sign-off's mutants
+build that bench on a netlist of the mutated design, which has no
+parameters. Commit 4aabf74 instantiates the partition at its default depth
+again and builds a copy of the partition's top for the other depths.
+``signoff run signoff/rpa_port.toml --only mutants`` on the release build,
+with a clone of 4aabf74 and an output folder of its own, started at 12:45
+UTC and had not finished when this was written.
+
+The partition's sign-off read +103.2 ps of setup at SS and +8.4 ps of hold at
+FF (+9.3 ps in shift mode), with 0.23% of static drop and 7.772 mW at TT.
+Coverage was 99.3% of lines and 99.0% of branches by its own bench. The
+record of the partition was written (15 figures).
+
+The top's sign-off had passed lock, rebuilt, size, structure, design,
+equiv, crossings, rtl and lvs when this was written. A run of its power and
+IR-drop checks alone on the release build (``--only power,ir``, an output
+folder of its own) passed: 58.95 mW at TT with each partition at the
+7.772 mW of its own run, and 1.08% of static drop. A run of slack,
+electrical and clocks on the same layout in the working build passed, with
++53.8 ps of setup at SS and +10.5 ps of hold at FF (+11.4 ps in shift
+mode). The project's own checks ran on the working build's identical
+layouts (``make checks``, all passed but the two clock checks on sign-off's
+parasitics, which need a whole sign-off), and the hold report was written
+there (commit 0d6af9c).
+
+Two earlier starts on this release's RTL did not finish. A sign-off in the
+working build with the three new bench runs in sign-off's list was stopped
+before it reached a verdict, and a first release run on 0f731d7 failed the
+partition's design check on those runs (``bench/runs: 15 runs (at most
+12)``) and was stopped at that point. The commit that took them out of
+sign-off's list and into ``make ci`` is the release commit.
+
 Release 1.4: make signoff from a clean checkout
 ===============================================
 
