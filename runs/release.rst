@@ -35,8 +35,16 @@ build that bench on a netlist of the mutated design, which has no
 parameters. Commit 4aabf74 instantiates the partition at its default depth
 again and builds a copy of the partition's top for the other depths.
 ``signoff run signoff/rpa_port.toml --only mutants`` on the release build,
-with a clone of 4aabf74 and an output folder of its own, started at 12:45
-UTC and had not finished when this was written.
+with a clone of 4aabf74 and an output folder of its own, then passed
+(12:45 to 13:24 UTC)::
+
+    PASS  mutants      2 of 2 items passed, 2357 s
+      pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+      pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Its survivors are 14 and 20 among all mutants and 91, 95, 101 and 107 among
+the control ones. Survivors 20 and 101 lie on lines of the parser that this
+release changed.
 
 The partition's sign-off read +103.2 ps of setup at SS and +8.4 ps of hold at
 FF (+9.3 ps in shift mode), with 0.23% of static drop and 7.772 mW at TT.
