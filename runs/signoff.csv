@@ -1,19 +1,19 @@
 name,figure,value
 rpa_port,bench_cycles,11684
 rpa_port,bench_rx_accept_permille,1000
-rpa_port,cell_area_um2,4916.03
+rpa_port,cell_area_um2,4956
 rpa_port,core_area_um2,8920.04
 rpa_port,die_area_um2,9332.72
-rpa_port,excepted_endpoints,666
+rpa_port,excepted_endpoints,664
 rpa_port,exceptions,20
-rpa_port,hold_slack_ns,0.009427
+rpa_port,hold_slack_ns,0.008358
 rpa_port,max_delays_ns,6.5
 rpa_port,period_ns,1
-rpa_port,power_mw,7.64789
-rpa_port,setup_slack_ns,0.060192
-rpa_port,synth_cells,20508
-rpa_port,timed_endpoints,44289
-rpa_port,wire_length_um,198618
+rpa_port,power_mw,7.7717
+rpa_port,setup_slack_ns,0.103198
+rpa_port,synth_cells,20441
+rpa_port,timed_endpoints,44334
+rpa_port,wire_length_um,200681
 rpa_top,bench_cycles,11684
 rpa_top,bench_rx_accept_permille,1000
 rpa_top,cell_area_um2,5538.8
