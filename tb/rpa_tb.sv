@@ -987,6 +987,23 @@ module rpa_tb;
       send(port, flow_packet(port, 50, 4 * random.range(1, 20), 0, index % 14));
     end
 
+    // The UDP port and the BTH opcode at every header shape, in whole frames
+    // and in frames that end with the field's last byte, which fail on that
+    // field and are not short (interface, section Drops)
+    foreach (shape_stacks[index]) begin
+      int port_end = 14 + 4 * (index % 3) + (index < 3 ? 20 : 40) + 4;
+      int opcode_end = port_end + 5;
+      send(port, fault_packet(port, 50, FAULT_UDP_PORT, 64, shape_stacks[index]));
+      send(port, fault_packet(port, 50, FAULT_OPCODE, 64, shape_stacks[index]));
+      packet = fault_packet(port, 50, FAULT_UDP_PORT, 64, shape_stacks[index]);
+      packet.truncate = port_end;
+      send(port, packet);
+      packet = fault_packet(port, 50, FAULT_OPCODE, 64, shape_stacks[index]);
+      packet.truncate = opcode_end;
+      send(port, packet);
+      send(port, flow_packet(port, 50, 4 * random.range(1, 20), 0, shape_stacks[index]));
+    end
+
     // Claims that are not whole elements, at every header shape
     send(port, flow_packet(port, 55, 40, 0, 0, FORMAT_BF16));
     foreach (shape_stacks[index]) begin
