@@ -1030,6 +1030,15 @@ module rpa_tb;
     send(port, packet);
     send(port, flow_packet(port, 51, 33, 0, 2));
 
+    // Frames of every header shape that end right before their reduction
+    // header: short, with no check made on the reduction header's bytes
+    foreach (shape_stacks[index]) begin
+      packet = fault_packet(port, 51, FAULT_NONE, 40, shape_stacks[index]);
+      packet.truncate = 14 + 4 * (index % 3) + (index < 3 ? 20 : 40) + 8 + 12;
+      send(port, packet);
+    end
+    send(port, flow_packet(port, 51, 36, 0, 0));
+
     // Sequence and format mismatches
     send(port, flow_packet(port, 52, 64, 0, 0, FORMAT_BF16));
     packet = make_packet(port, 52, sender_seq[port][52] + 5, FORMAT_BF16, 0, 0, 64, 1);
