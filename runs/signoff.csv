@@ -16,19 +16,19 @@ rpa_port,timed_endpoints,44334
 rpa_port,wire_length_um,200681
 rpa_top,bench_cycles,11684
 rpa_top,bench_rx_accept_permille,1000
-rpa_top,cell_area_um2,5538.8
+rpa_top,cell_area_um2,5521.05
 rpa_top,core_area_um2,95812.3
 rpa_top,die_area_um2,97251.9
 rpa_top,excepted_endpoints,528
 rpa_top,exceptions,25
-rpa_top,hold_slack_ns,0.009804
+rpa_top,hold_slack_ns,0.010472
 rpa_top,max_delays_ns,7.5
 rpa_top,period_ns,1
-rpa_top,power_mw,58.6939
-rpa_top,setup_slack_ns,0.064079
+rpa_top,power_mw,58.9497
+rpa_top,setup_slack_ns,0.053828
 rpa_top,synth_cells,26033
 rpa_top,timed_endpoints,50605
-rpa_top,wire_length_um,710129
+rpa_top,wire_length_um,709292
 rpa_top_r02,bench_cycles,11682
 rpa_top_r02,bench_rx_accept_permille,1000
 rpa_top_r02,cell_area_um2,5668.62
