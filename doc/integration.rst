@@ -648,9 +648,8 @@ is the chip's.
 
 The widths and pitches are the settings of the layout scripts of each level.
 The static IR-drop and power figures below are those of release 1.5's
-release run on run 37 of the partition, and of a sign-off of power and IR
-drop alone on the same build for run 39 of the top, with the sustained
-workload's activity and, at the top, the bumps as sources.
+release run on run 37 of the partition and run 39 of the top, with the
+sustained workload's activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +668,7 @@ workload's activity and, at the top, the bumps as sources.
      - 1.08% (7.5 mV)
      - 2.5%
      - 59.0 mW
-     - sign-off of power and IR drop, run 39
+     - sign-off, run 39
 
 Modes and scan
 --------------
@@ -936,12 +935,9 @@ revision's layout.
 Open items
 ----------
 
-Release 1.5 is not signed off. In its release run the partition (run 37)
-passed every check but its mutants, which could not build the partition's
-own bench (mended at 4aabf74), and the top's sign-off (run 39) had not
-finished when these notes were written. Both levels of release 1.4 (runs 33
-and 34) passed sign-off in its release run. No sign-off row is listed as
-pending. The open points are these.
+Release 1.5 (commit e14a8a1) passed sign-off at both levels, the partition
+(run 37) and the top (run 39), in its release run. No sign-off row is
+listed as pending. The open points are these.
 
 .. list-table::
    :header-rows: 1

@@ -568,3 +568,72 @@ state that the mutant changes were never reached.
 The other ports and the other ten runs of the top bench also count no
 empty end beat. The counters only show that the benches never reach the
 state. The argument above is what makes the mutant equivalent.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the partition's parser (``runs/parser_faults.rst``).
+Its first release run failed the partition's mutants on a bench that could
+not build. A run of the partition's mutants alone on that run's build, with
+the mended bench (4aabf74), caught 28 of 30 and 16 of 20 and left two
+survivors on lines that the release changed:
+
+* Partition 20 (``rtl/hdr_parse.sv:88``, bit 1 of the beat index stuck at
+  1 in the beat compare of ``bytes_seen``, in the logic of ``port_seen``).
+  A bad UDP port was sent at one shape only (two VLAN tags), whose header
+  is decided in the third beat, where the port's check comes from a
+  register. The untagged IPv4 shape decides its header in the second beat,
+  where the check needs ``port_seen``.
+* Partition 101 (``rtl/hdr_parse.sv:383``, ``shape[1]`` stuck at 0 in
+  ``opcode_seen``). No run sent a bad BTH opcode in a frame of the one-tag
+  IPv4 shape.
+
+Commit e14a8a1, the release commit, adds to ``headers`` a bad UDP port and
+a bad BTH opcode at each of the six shapes, in whole frames and in frames
+that end with the field's last byte, each then followed by a good packet of
+the flow. The release run caught both::
+
+   20,all,caught,test=headers,"rtl/hdr_parse.sv:88: u_hdr_parse.beat_index[1] stuck at 1 in ..., in the logic of u_hdr_parse.port_seen"
+   101,control,caught,test=headers,"rtl/hdr_parse.sv:383: u_hdr_parse.shape[1] stuck at 0 in ..., in the logic of u_hdr_parse.opcode_seen"
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5 (release run on e14a8a1)
+   * - partition mutants, all
+     - 29 of 30
+     - 29 of 30
+   * - partition mutants, control
+     - 17 of 20
+     - 17 of 20
+   * - top mutants, all
+     - 27 of 30 (1 proved equivalent, 1 set aside)
+     - 26 of 30 (1 proved equivalent, 1 set aside)
+   * - top mutants, control
+     - 20 of 20
+     - 20 of 20
+   * - partition lines / branches
+     - 99.5 / 99.3 %
+     - 99.3 / 99.0 %
+   * - top lines / branches
+     - 99.1 / 98.5 %
+     - 98.9 / 98.3 %
+
+The partition's survivors are release 1.4's 14, 91, 95 and 107, on the
+same lines, and read as they were read there. The top's are 2, 5, 9 and 20.
+Top 5 (``rtl/rpa_sync.sv:14``, port 3's table-ready ``stage2`` without its
+reset), 9 (``rtl/residual_store.sv:124``) and 20 (``rtl/link_out.sv:31``)
+are release 1.4's survivors 4, 9 and 20 on the same lines. Top 2 is new:
+
+* Top 2 (``rtl/hdr_parse.sv:87``, the value of ``bytes_seen`` after
+  ``return 1'b1`` stuck at 1, in the logic of port 3's ``rh_first_seen``)
+  counts the reduction header's first byte as received for one shape
+  before it is. It differs from the RTL only in a frame of that shape that
+  ends before that byte with no earlier check failed, which is short. The
+  mutant then checks the version and format of a byte that was not
+  received; the bench drives unkept lanes as zero, so the version check
+  fails and the frame is counted as ``DROP_RH``. ``headers`` cut frames of
+  the untagged IPv4 shape before the header's end, and one of the one-tag
+  IPv6 shape, but of none of the other four shapes.

@@ -1,10 +1,11 @@
 Release 1.5: make signoff from a clean checkout
 ===============================================
 
-Release 1.5 was built once by ``make signoff SIGNOFF_THREADS=12
-SIGNOFF_FLAGS=--record`` on a clean clone of 74eff66, with an empty build
-folder and an empty ``HOME``. The run wrote the record of both levels
-(``runs/signoff.csv``), so its record check was not compared.
+Release 1.5 is commit e14a8a1. It was built once by ``make signoff
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone of that commit,
+with an empty build folder and an empty ``HOME``. The run wrote the record
+of both levels (``runs/signoff.csv``), so its record check was not
+compared. An earlier release run, on 74eff66, is described below.
 
 .. list-table::
    :header-rows: 1
@@ -15,15 +16,65 @@ folder and an empty ``HOME``. The run wrote the record of both levels
      - start and end (UTC)
      - result
    * - release
-     - 74eff66
+     - e14a8a1
      - ``make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record``
-     - 2026-12-27 10:55 to not finished when this was written
-     - partition SIGNOFF FAIL (mutants could not build its own bench), top still running
+     - 2026-12-27 15:47 to 18:15 (148 min)
+     - SIGNOFF PASS at both levels, record written, all 18 own checks passed, hold report written
+   * - first release run
+     - 74eff66
+     - the same
+     - 2026-12-27 10:55, stopped before the top's verdict
+     - partition SIGNOFF FAIL (its mutants could not build its own bench), top not finished
 
-The run synthesized both levels and built runs 37 and 39 again, bit for bit
-(the final DEF and GDS of each equal the working build's), and the hand-off
-views, whose sums equal those kept under ``handoff/``. The partition's
-sign-off passed 27 checks and failed one::
+The run synthesized both levels, built run 37 of the partition and run 39
+of the top again, bit for bit (the final DEF and GDS of each equal those of
+the iteration build and of the first release run), and the hand-off views,
+whose sums equal those kept under ``handoff/``. Sign-off passed at both
+levels::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The block drew 58.95 mW at TT, each partition counted with the 7.772 mW of
+its own run. At the top, setup was +53.8 ps at SS and hold +10.5 ps at FF
+(+11.4 ps in shift mode), and the IR drop 1.08%. The partition signed off
+at +103.2 ps and +8.4 ps (+9.3 ps in shift mode), with 0.23% of drop.
+Sign-off's cell area was 4,956.00 um2 a partition and 5,521.05 um2 at the
+top, 25,345.07 um2 for the block. Coverage was 99.3% and 99.0% at the
+partition and 98.9% and 98.3% at the top. The mutants came out at 29 of 30
+and 17 of 20 for the partition and 26 of 30 (one more proved equivalent,
+one set aside by rule) and 20 of 20 for the top (``mutants.rst``). All 18
+of the project's own checks passed, nine on each level::
+
+    clock: worst insertion 554.8 ps at u_cluster1.u_link_out.word_credit$_DFF_P_/CLK, clk_core tree on clk_core at ss, sign-off SPEF, rpa_top
+    clock: worst insertion 555.1 ps at u_cluster1.u_link_out.word_credit$_DFF_P_/CLK, clk_core tree on clk_core at ss, flow SPEF, rpa_top
+    flat: func ss setup WNS 52.9 ps TNS 0.0 ps, hold WNS 32.6 ps TNS 0.0 ps
+    flat: func ff setup WNS 286.3 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps
+    flat: shift ff setup WNS 4626.0 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    utilization: WAIVED utilization 49.4% at the start, more than 1 point from the target of 54%, in the outline frozen with the RTL (4,809 um2 of cells at 53.9% when it was frozen)
+    hold report: rpa_port, 171.24 um2 of hold buffers, 3.50% of cell area
+    hold report: rpa_top, 77.29 um2 of hold buffers, 1.43% of cell area
+    hold report: wrote doc/hold_report.rst at commit e14a8a11bd04
+
+The record and the hold report that the run wrote, and the hand-off
+manifest with that report's sum, are the commits after the release commit.
+The partition's 15 recorded figures equal those that the first release run
+had written. No run compared the record after it was written.
+
+The release commit differs from the first release run's in the bench alone.
+Commit 4aabf74 mended the partition's own bench (below), and e14a8a1 adds to
+the block testbench's run ``headers`` a bad UDP port and a bad BTH opcode at
+every header shape, in whole frames and in frames that end with the field's
+last byte. That run is one of sign-off's 12, and the partition's mutants 20
+(``port_seen`` at a field that ends in the second beat) and 101
+(``opcode_seen`` of the one-tag IPv4 shape), which a mutants-only run had
+left alive, were caught by it in the release run.
+
+First release run
+-----------------
+
+The first release run, on 74eff66, rebuilt runs 37 and 39 bit for bit. The
+partition's sign-off passed 27 checks and failed one::
 
     ERROR mutants      0 of 1 items passed, 4966 s
             error run: the bench does not build: %Error-PINNOTFOUND: tb/rpa_port_tb.sv:74:15: Parameter not found: 'RESIDUAL_CACHE_DEPTH'
@@ -34,41 +85,19 @@ passed it to the partition, for ``make depth-latency``. Sign-off's mutants
 build that bench on a netlist of the mutated design, which has no
 parameters. Commit 4aabf74 instantiates the partition at its default depth
 again and builds a copy of the partition's top for the other depths.
-``signoff run signoff/rpa_port.toml --only mutants`` on the release build,
+``signoff run signoff/rpa_port.toml --only mutants`` on that run's build,
 with a clone of 4aabf74 and an output folder of its own, then passed
-(12:45 to 13:24 UTC)::
-
-    PASS  mutants      2 of 2 items passed, 2357 s
-      pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
-      pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
-
-Its survivors are 14 and 20 among all mutants and 91, 95, 101 and 107 among
-the control ones. Survivors 20 and 101 lie on lines of the parser that this
-release changed.
-
-The partition's sign-off read +103.2 ps of setup at SS and +8.4 ps of hold at
-FF (+9.3 ps in shift mode), with 0.23% of static drop and 7.772 mW at TT.
-Coverage was 99.3% of lines and 99.0% of branches by its own bench. The
-record of the partition was written (15 figures).
-
-The top's sign-off had passed lock, rebuilt, size, structure, design,
-equiv, crossings, rtl and lvs when this was written. A run of its power and
-IR-drop checks alone on the release build (``--only power,ir``, an output
-folder of its own) passed: 58.95 mW at TT with each partition at the
-7.772 mW of its own run, and 1.08% of static drop. A run of slack,
-electrical and clocks on the same layout in the working build passed, with
-+53.8 ps of setup at SS and +10.5 ps of hold at FF (+11.4 ps in shift
-mode). The project's own checks ran on the working build's identical
-layouts (``make checks``, all passed but the two clock checks on sign-off's
-parasitics, which need a whole sign-off), and the hold report was written
-there (commit 0d6af9c).
+(12:45 to 13:24 UTC), 28 of 30 and 16 of 20 caught, with survivors 14 and 20
+among all mutants and 91, 95, 101 and 107 among the control ones. The run
+wrote the partition's record (15 figures). Its top sign-off had passed lock,
+rebuilt, size, structure, design, equiv, crossings, rtl, lvs, placement and
+grid when it was stopped.
 
 Two earlier starts on this release's RTL did not finish. A sign-off in the
 working build with the three new bench runs in sign-off's list was stopped
-before it reached a verdict, and a first release run on 0f731d7 failed the
+before it reached a verdict, and a release run on 0f731d7 failed the
 partition's design check on those runs (``bench/runs: 15 runs (at most
-12)``) and was stopped at that point. The commit that took them out of
-sign-off's list and into ``make ci`` is the release commit.
+12)``) and was stopped at that point.
 
 Release 1.4: make signoff from a clean checkout
 ===============================================
