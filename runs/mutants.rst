@@ -634,6 +634,22 @@ are release 1.4's survivors 4, 9 and 20 on the same lines. Top 2 is new:
   ends before that byte with no earlier check failed, which is short. The
   mutant then checks the version and format of a byte that was not
   received; the bench drives unkept lanes as zero, so the version check
-  fails and the frame is counted as ``DROP_RH``. ``headers`` cut frames of
-  the untagged IPv4 shape before the header's end, and one of the one-tag
-  IPv6 shape, but of none of the other four shapes.
+  fails and the frame is counted as ``DROP_RH``. With no earlier check
+  failed, ``headers`` cut frames of the untagged IPv4 shape before that
+  byte, and one of the one-tag IPv6 shape, but of none of the other four
+  shapes.
+
+Commit 76e7be7, after the release commit, adds to ``headers`` a frame of
+each shape that ends right before its reduction header, followed by a good
+packet of the flow. ``signoff run signoff/LEVEL.toml --only
+bench,coverage,mutants`` on the release build, with a clone of 76e7be7, an
+output folder of its own for each level and both levels side by side at six
+threads (18:21 to 19:20 UTC), passed at both levels, and the top's mutant 2
+was caught by ``headers``::
+
+   rpa_port  PASS  bench  16 of 16; coverage 99.3 / 99.0 %; mutants 29 of 30, 17 of 20
+   rpa_top   PASS  bench  21 of 21; coverage 98.89 / 98.25 %; mutants 27 of 30 (1 proved equivalent, 1 set aside), 20 of 20
+   2,all,caught,test=headers,"rtl/hdr_parse.sv:87: the value after 'return 1'b1;' stuck at 1, in the logic of u_port3.u_hdr_parse.rh_first_seen"
+
+Those figures are not release 1.5's: the release run on e14a8a1 is the one
+that counts. The next release run takes the test with it.

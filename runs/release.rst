@@ -68,7 +68,9 @@ every header shape, in whole frames and in frames that end with the field's
 last byte. That run is one of sign-off's 12, and the partition's mutants 20
 (``port_seen`` at a field that ends in the second beat) and 101
 (``opcode_seen`` of the one-tag IPv4 shape), which a mutants-only run had
-left alive, were caught by it in the release run.
+left alive, were caught by it in the release run. The top's mutant 2,
+which the release run left alive, takes a test of its own after the release
+commit (76e7be7, ``mutants.rst``).
 
 First release run
 -----------------
