@@ -59,7 +59,15 @@ of the project's own checks passed, nine on each level::
 The record and the hold report that the run wrote, and the hand-off
 manifest with that report's sum, are the commits after the release commit.
 The partition's 15 recorded figures equal those that the first release run
-had written. No run compared the record after it was written.
+had written. After the run, ``signoff run signoff/LEVEL.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,record`` on
+the release build, with a clone of ceadef9 (the record committed), an
+output folder of its own for each level and both levels side by side at six
+threads, compared those figures with the record. Both passed (19:26 to
+20:11 UTC)::
+
+    PASS  record       16 of 16 items passed, 0 s    (rpa_port)
+    PASS  record       16 of 16 items passed, 0 s    (rpa_top)
 
 The release commit differs from the first release run's in the bench alone.
 Commit 4aabf74 mended the partition's own bench (below), and e14a8a1 adds to
