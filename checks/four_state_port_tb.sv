@@ -48,6 +48,7 @@ module four_state_port_tb;
     .word_credit       (word_credit),
     .cfg_enable        (cfg_enable),
     .cfg_opcode        (8'h64),
+    .cfg_opcode_load   (1'b1),
     .tbl_ready         (tbl_ready),
     .sts_idle          (sts_idle),
     .evt_pkt_done      (events[0]),

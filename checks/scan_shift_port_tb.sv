@@ -30,6 +30,7 @@ module scan_shift_port_tb;
     .word_credit (1'b0),
     .cfg_enable  (1'b0),
     .cfg_opcode  ('0),
+    .cfg_opcode_load (1'b0),
     .tbl_ready   (1'b0),
     .scan_mode   (1'b1),
     .scan_en     (1'b1),

@@ -19,6 +19,7 @@ module apb_regs (
   // CONFIGURATION
   output logic [3:0]  cfg_enable,
   output logic [7:0]  cfg_opcode,
+  output logic        cfg_opcode_load,    // high while cfg_opcode holds its value
 
   // CORE ACCESS
   output logic        request,
@@ -235,7 +236,9 @@ module apb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable <= 4'd0;
-      cfg_opcode <= 8'd0;
+      if (!cfg_opcode_load) begin
+        cfg_opcode <= 8'd0;
+      end
       irq_enable <= 8'd0;
       access_data0 <= 32'd0;
       access_data1 <= 2'd0;
@@ -264,6 +267,24 @@ module apb_regs (
       end
     end
   end
+
+  // OPCODE LOAD LEVEL
+  // Each port loads its opcode copy only while this level, synchronized into
+  // clk_core, is high. It falls at the edge after which a transfer to OPCODE
+  // is selected, a pclk cycle or more before the write lands, and rises a
+  // pclk cycle after the transfer has left. A reset lowers it at its first
+  // edge and clears OPCODE from the next, which the reset synchronizer's two
+  // edges in reset allow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_opcode_load <= 1'b0;
+    end else begin
+      cfg_opcode_load <= !(apb_psel && apb_pwrite && apb_paddr == ADDR_OPCODE);
+    end
+  end
+
+  opcode_changes_while_load_low : assert property (@(posedge clk)
+    $changed(cfg_opcode) |-> !cfg_opcode_load && !$past(cfg_opcode_load));
 
   // INTERRUPT
   always_ff @(posedge clk) begin

@@ -194,9 +194,11 @@ module hdr_parse (
 
     // Version 4 with IHL 5, no fragment (MF clear, offset 0), protocol UDP.
     // Each field fails only once its last byte is kept, so that a frame that
-    // ends inside the IP header is dropped for the fields that it holds.
+    // ends inside the IP header is dropped for the fields that it holds. The
+    // MF flag lies whole in byte 6 and the fragment offset ends in byte 7.
     assign ipv4_bad[tags] = ((version != 8'h45) & beat_keep[IP_LANE])
-                          | ((((lane_byte(beat_data, IP_LANE + 6) & 8'h3F) != 8'd0)
+                          | (beat_data[8 * (IP_LANE + 6) + 5] & beat_keep[IP_LANE + 6])
+                          | ((((lane_byte(beat_data, IP_LANE + 6) & 8'h1F) != 8'd0)
                               | (lane_byte(beat_data, IP_LANE + 7) != 8'd0)) & beat_keep[IP_LANE + 7])
                           | ((lane_byte(beat_data, IP_LANE + 9) != PROTOCOL_UDP) & beat_keep[IP_LANE + 9]);
     assign ipv6_bad[tags] = ((version[7:4] != 4'd6) & beat_keep[IP_LANE])

@@ -52,6 +52,7 @@ module rpa_port #(
   // CONTROL AND STATUS
   input  logic         cfg_enable,
   input  logic [7:0]   cfg_opcode,
+  input  logic         cfg_opcode_load,
   input  logic         tbl_ready,
   output logic         sts_idle,
   output logic         evt_pkt_done,
@@ -107,6 +108,20 @@ module rpa_port #(
     .clear_n (1'b1),
     .d       (cfg_enable),
     .q       (enable)
+  );
+
+  // OPCODE LOAD SYNCHRONIZER
+  // The APB register file holds cfg_opcode_load high while OPCODE holds its
+  // value. It falls a pclk cycle before OPCODE changes and rises a pclk cycle
+  // after, so that the synchronized level allows a load only while OPCODE is
+  // settled at the port. It is not cleared, so that it runs in a core reset.
+  logic opcode_load;
+
+  rpa_sync #(.WIDTH(1)) u_opcode_load_sync (
+    .clk     (clk_core),
+    .clear_n (1'b1),
+    .d       (cfg_opcode_load),
+    .q       (opcode_load)
   );
 
   // RECEIVE FIFO
@@ -445,13 +460,12 @@ module rpa_port #(
   end
 
   // OPCODE COPY
-  // An APB reset clears the opcode register at any phase of clk_core. The
-  // parser compares a copy that loads only in a core reset or while the port
-  // is disabled and idle, so that no packet in flight sees the change. The
-  // enable reaches the port through its synchronizers after the last write,
-  // so the copy holds a settled value once the port is enabled.
+  // The parser compares a copy that loads only in a core reset or while the
+  // port is disabled and idle, so that no packet in flight sees a change, and
+  // only while the synchronized load level is high, so that every load takes
+  // a settled OPCODE whatever the phase of a write or an APB reset.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n || idle) begin
+    if (opcode_load && (!core_rst_n || idle)) begin
       opcode <= cfg_opcode;
     end
   end
@@ -479,8 +493,8 @@ module rpa_port #(
     end
   end
 
-  opcode_settled_at_enable : assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
-    $rose(enable) |-> $stable(cfg_opcode) && $past($stable(cfg_opcode)));
+  opcode_settled_at_load : assert property (@(posedge clk_core)
+    opcode_load && (!core_rst_n || idle) |-> $stable(cfg_opcode) && $past($stable(cfg_opcode)));
 
   always_ff @(posedge clk_core) begin
     if (core_rst_n) begin

@@ -152,6 +152,7 @@ module rpa_top (
   // REGISTER FILE
   logic [3:0]  port_enable_request;
   logic [7:0]  cfg_opcode;
+  logic        cfg_opcode_load;
   logic        request;
   logic [1:0]  command_kind;
   logic [1:0]  command_port;
@@ -191,6 +192,7 @@ module rpa_top (
     .apb_irq       (apb_irq),
     .cfg_enable    (port_enable_request),
     .cfg_opcode    (cfg_opcode),
+    .cfg_opcode_load (cfg_opcode_load),
     .request       (request),
     .command_kind  (command_kind),
     .command_port  (command_port),
@@ -320,6 +322,7 @@ module rpa_top (
     .word_credit       (word_credit0),
     .cfg_enable        (cfg_enable0),
     .cfg_opcode        (cfg_opcode),
+    .cfg_opcode_load   (cfg_opcode_load),
     .tbl_ready         (tbl_ready0),
     .sts_idle          (sts_idle0),
     .evt_pkt_done      (evt_pkt_done0),
@@ -520,6 +523,7 @@ module rpa_top (
     .word_credit       (word_credit1),
     .cfg_enable        (cfg_enable1),
     .cfg_opcode        (cfg_opcode),
+    .cfg_opcode_load   (cfg_opcode_load),
     .tbl_ready         (tbl_ready1),
     .sts_idle          (sts_idle1),
     .evt_pkt_done      (evt_pkt_done1),
@@ -720,6 +724,7 @@ module rpa_top (
     .word_credit       (word_credit2),
     .cfg_enable        (cfg_enable2),
     .cfg_opcode        (cfg_opcode),
+    .cfg_opcode_load   (cfg_opcode_load),
     .tbl_ready         (tbl_ready2),
     .sts_idle          (sts_idle2),
     .evt_pkt_done      (evt_pkt_done2),
@@ -920,6 +925,7 @@ module rpa_top (
     .word_credit       (word_credit3),
     .cfg_enable        (cfg_enable3),
     .cfg_opcode        (cfg_opcode),
+    .cfg_opcode_load   (cfg_opcode_load),
     .tbl_ready         (tbl_ready3),
     .sts_idle          (sts_idle3),
     .evt_pkt_done      (evt_pkt_done3),

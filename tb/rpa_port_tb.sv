@@ -79,7 +79,7 @@ module rpa_port_tb #(
     .wb_valid, .wb_error, .wb_flow, .wb_count, .wb_bytes,
     .word_valid, .word_data, .word_flow, .word_offset, .word_format, .word_last, .word_error,
     .word_byte_count, .word_credit,
-    .cfg_enable, .cfg_opcode(8'h64), .tbl_ready(1'b1), .sts_idle,
+    .cfg_enable, .cfg_opcode(8'h64), .cfg_opcode_load(1'b1), .tbl_ready(1'b1), .sts_idle,
     .evt_pkt_done, .evt_drop_eth, .evt_drop_ip, .evt_drop_udp, .evt_drop_bth, .evt_drop_rh,
     .evt_drop_short, .evt_drop_disabled, .evt_drop_sequence, .evt_length_error,
     .scan_mode(1'b0), .scan_en(1'b0), .scan_in(8'd0), .scan_out

@@ -38,6 +38,7 @@ module rpa_port #(
   input  logic         word_credit,
   input  logic         cfg_enable,
   input  logic [7:0]   cfg_opcode,
+  input  logic         cfg_opcode_load,
   input  logic         tbl_ready,
   output logic         sts_idle,
   output logic         evt_pkt_done,
