@@ -78,9 +78,15 @@ from = ["u_rx_fifo.g_entry[*].row_value"]
 reason = "FIFO rows written on rx_clk and read on clk_core only after the write pointer has passed its synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["cfg_opcode_load"]
+to = ["u_opcode_load_sync.stage1"]
+reason = "opcode load level from the APB clock at the top, into a two-flop synchronizer on clk_core"
+
+[[crossing]]
 scheme = "qualified"
 from = ["cfg_opcode"]
-reason = "opcode from the APB clock at the top, loaded into the port's copy only in a core reset or while the port is disabled and idle, which the enable synchronizer decides"
+reason = "opcode from the APB clock at the top, held from a pclk cycle before the load level's synchronizer allows a load until a pclk cycle after it stops, and loaded into the port's copy only in a core reset or while the port is disabled and idle"
 
 [[allow]]
 what = "unread_input"

@@ -107,8 +107,8 @@ reason = "asynchronous resets of the top's own clocks, each released through a r
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rx*_rst_n", "u_cluster*.u_flow_table.table_ready"]
-to = ["u_port*.rst_core_n", "u_port*.rx_rst_n", "u_port*.tbl_ready"]
+from = ["rst_core_n", "rx*_rst_n", "u_cluster*.u_flow_table.table_ready", "u_apb_regs.cfg_opcode_load"]
+to = ["u_port*.rst_core_n", "u_port*.rx_rst_n", "u_port*.tbl_ready", "u_port*.cfg_opcode_load"]
 modes = ["func"]
 reason = "partition inputs that each partition synchronizes inside, where its own sign-off checks the crossing"
 
@@ -116,7 +116,7 @@ reason = "partition inputs that each partition synchronizes inside, where its ow
 scheme = "other"
 from = ["u_apb_regs.cfg_opcode"]
 to = ["u_port*.cfg_opcode"]
-reason = "opcode register into each partition's copy, which loads only in a core reset or while its port is disabled and idle, where the partition's own sign-off checks the crossing"
+reason = "opcode register into each partition's copy, which loads only while the partition's synchronized cfg_opcode_load allows it, where the partition's own sign-off checks the crossing"
 
 [[crossing]]
 scheme = "other"
