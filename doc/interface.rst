@@ -392,7 +392,9 @@ A packet that fails a header check is dropped whole, before its lookup, and
 nothing of it reaches the ALU. The reason is the first, in the order ETH, IP,
 UDP, BTH, RH, whose check fails on the bytes received. A check is made only
 on whole fields, and a check that compares two fields once both are
-received, so a field cut in its middle fails nothing. A packet that ends
+received, so a field cut in its middle fails nothing. In IPv4 the MF flag is
+whole once byte 6 of the IP header is received, and the fragment offset once
+byte 7 is. A packet that ends
 before its last header byte without such a failure is dropped as
 ``DROP_SHORT``. A packet whose first beat reaches the parser while the port is
 disabled is dropped as ``DROP_DISABLED``, whatever its header. Each dropped
@@ -644,7 +646,11 @@ registers. Bits not listed read 0 and ignore writes.
   and follow it within 4 ``pclk`` cycles.
 * Each port compares its own copy of OPCODE, which it takes during a core
   reset and while it is disabled and idle. A write while a port is enabled
-  or busy reaches that port once it is disabled and idle.
+  or busy reaches that port once it is disabled and idle. The copy is never
+  taken while a write to OPCODE is in progress, so a port compares the old
+  value or the new one. A write that meets the end of a core reset reaches a
+  port whose CTRL bit stays set either at that reset or once the port is
+  disabled and idle.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -919,7 +925,8 @@ The partition ``rpa_port`` is placed four times at the top. Each output comes
 straight from a flop and each input is registered before use, except clocks,
 resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
 ``cfg_opcode`` loads the port's opcode copy only during a core reset or while
-the port is disabled and idle. Budgets count from the mean clock arrival at
+the port is disabled and idle, and only while ``cfg_opcode_load``, through
+its synchronizer, is high. Budgets count from the mean clock arrival at
 the partition's port registers.
 
 .. list-table::
@@ -1007,6 +1014,13 @@ the partition's port registers.
      - ``pclk``, copied inside
      -
      - accepted opcode
+   * - ``cfg_opcode_load``
+     - in
+     - 1
+     - ``pclk``, synchronized inside
+     -
+     - OPCODE holds its value: low from a ``pclk`` cycle before a change
+       until a ``pclk`` cycle after it
    * - ``tbl_ready``
      - in
      - 1

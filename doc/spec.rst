@@ -446,6 +446,19 @@ reads and interrupt clears cross into ``clk_core`` by a four-phase request and
 acknowledge handshake. The core side acts only on a request that it has seen
 low since its own reset.
 
+OPCODE reaches each partition on eight wires that are bounded only by a
+maximum delay (2 ns, of which 1 ns inside the partition), so its bits can
+arrive at different times. ``cfg_opcode_load`` is high while OPCODE holds its
+value. It falls at the ``pclk`` edge after which a transfer to OPCODE is
+selected and rises one ``pclk`` cycle after the transfer ends. An APB reset
+lowers it at its first edge in reset and clears OPCODE at the next. Each
+partition synchronizes the level into ``clk_core`` and loads its opcode copy
+only while the synchronized level is high. The level is bounded like the
+bits, so the partition sees it low within 5 ns of its fall (2 ns of wire and
+three core edges), and OPCODE changes 10 ns after it at the earliest. Every
+load therefore takes settled bits, and a port compares the old value or the
+new one.
+
 The ID register's revision field (bits 7 to 0, 0x01) comes from
 ``rpa_revision``, which holds a tie-high and a tie-low cell for each bit and
 wires the bit to one of them. Both cells of every pair stay in the layout,
