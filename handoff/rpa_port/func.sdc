@@ -130,14 +130,16 @@ set_input_delay 0 -clock rx_clk [get_ports tbl_ready]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {cfg_enable tbl_ready}]
 set_false_path -hold -from [get_ports {cfg_enable tbl_ready}]
 
-# cfg_opcode feeds only the port's opcode copy, which loads in a core reset
-# or while the port is disabled and idle. The enable reaches the port through
-# its synchronizer after the last OPCODE write, so the copy has settled before
-# the parser reads it, and an APB reset never reaches a busy port's copy. The
-# bound only keeps the wires short.
-set_input_delay 0 -clock clk_core [get_ports cfg_opcode*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_opcode*]
-set_false_path -hold -from [get_ports cfg_opcode*]
+# cfg_opcode_load comes from the APB register file and is synchronized into
+# clk_core. cfg_opcode feeds only the port's opcode copy, which loads while
+# the synchronized level is high. The top lowers that level a pclk cycle
+# before OPCODE changes and raises it a pclk cycle after, so the copy's flops
+# never sample a changing bit. The bound keeps both far inside that 10 ns
+# lead, of which the synchronizer takes at most 3 core cycles.
+set opcode_inputs [get_ports {cfg_opcode[*] cfg_opcode_load}]
+set_input_delay 0 -clock clk_core $opcode_inputs
+set_max_delay 1000 -ignore_clock_latency -from $opcode_inputs
+set_false_path -hold -from $opcode_inputs
 
 # RECEIVE FIFO CROSSINGS
 # Gray pointers enter two-flop synchronizers. The bound of one core period

@@ -46,10 +46,11 @@ set core_inputs [get_ports {rsp_* word_credit cfg_enable tbl_ready rst_core_n rx
 set_input_delay {*}$scan_clock -max 600 $core_inputs
 set_input_delay {*}$scan_clock -min 0 $core_inputs
 
-# cfg_opcode comes from the top's APB register file, whose tree runs about
-# 135 ps at FF ahead of the partition's clk_core pin in shift mode, and the
-# capture cycles of a test sample it. The partition pads these inputs for
-# that lead, which the top cannot see through the functional timing views.
+# cfg_opcode and cfg_opcode_load come from the top's APB register file, whose
+# tree runs about 135 ps at FF ahead of the partition's clk_core pin in shift
+# mode, and the capture cycles of a test sample them. The partition pads
+# these inputs for that lead, which the top cannot see through the functional
+# timing views.
 set opcode_inputs [get_ports cfg_opcode*]
 set_input_delay {*}$scan_clock -max 600 $opcode_inputs
 set_input_delay {*}$scan_clock -min -150 $opcode_inputs
