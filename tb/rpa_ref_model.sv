@@ -161,7 +161,9 @@ package rpa_ref_pkg;
       ip_fail |= udp_length >= 0 && frame.be16(ip + 4) != udp_length;
     end else begin
       ip_fail |= size > ip && frame.bytes[ip] != 'h45;
-      ip_fail |= size >= ip + 8 && ((frame.bytes[ip + 6] & 'h3F) != 0 || frame.bytes[ip + 7] != 0);
+      // The MF flag is whole in byte 6, the fragment offset only with byte 7.
+      ip_fail |= size > ip + 6 && frame.bytes[ip + 6][5];
+      ip_fail |= size >= ip + 8 && ((frame.bytes[ip + 6] & 'h1F) != 0 || frame.bytes[ip + 7] != 0);
       ip_fail |= size > ip + 9 && frame.bytes[ip + 9] != 17;
       ip_fail |= udp_length >= 0 && frame.be16(ip + 2) != udp_length + 20;
     end

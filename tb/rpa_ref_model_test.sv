@@ -175,9 +175,9 @@ module rpa_ref_model_test;
     // HEADER FAULTS
     faults = '{FAULT_ETHERTYPE, FAULT_THREE_TAGS, FAULT_IP4_VERSION, FAULT_IP4_IHL, FAULT_IP4_FRAGMENT,
                FAULT_IP4_PROTOCOL, FAULT_IP4_LENGTH, FAULT_UDP_PORT, FAULT_UDP_LENGTH, FAULT_OPCODE,
-               FAULT_RH_VERSION, FAULT_RH_FORMAT, FAULT_RH_RESERVED, FAULT_RH_EMPTY};
+               FAULT_RH_VERSION, FAULT_RH_FORMAT, FAULT_RH_RESERVED, FAULT_RH_EMPTY, FAULT_IP4_OFFSET};
     reasons = '{DROP_ETH, DROP_ETH, DROP_IP, DROP_IP, DROP_IP, DROP_IP, DROP_IP, DROP_UDP, DROP_UDP, DROP_BTH,
-                DROP_RH, DROP_RH, DROP_RH, DROP_RH};
+                DROP_RH, DROP_RH, DROP_RH, DROP_RH, DROP_IP};
     foreach (faults[index]) begin
       source = packet(6, 0, FORMAT_FP8, 1, 0, 64, index % 7);
       source.fault = faults[index];
@@ -235,11 +235,11 @@ module rpa_ref_model_test;
       expect_drop($sformatf("IPv4 total length 14 with UDP length 65530, stack %0d", stack), source, DROP_IP);
     end
     faults = '{FAULT_IP4_LENGTH, FAULT_IP4_FRAGMENT, FAULT_UDP_PORT, FAULT_OPCODE, FAULT_RH_LONG, FAULT_RH_ODD,
-               FAULT_THREE_TAGS};
-    reasons = '{DROP_IP, DROP_IP, DROP_UDP, DROP_BTH, DROP_RH, DROP_RH, DROP_ETH};
+               FAULT_THREE_TAGS, FAULT_IP4_FRAGMENT, FAULT_IP4_FRAGMENT, FAULT_IP4_OFFSET};
+    reasons = '{DROP_IP, DROP_IP, DROP_UDP, DROP_BTH, DROP_RH, DROP_RH, DROP_ETH, DROP_IP, DROP_IP, DROP_IP};
     begin
-      int sizes[7] = '{40, 22, 38, 43, 40, 55, 22};
-      int stacks[7] = '{0, 0, 0, 0, 0, 0, 3};
+      int sizes[10] = '{40, 21, 38, 43, 40, 55, 22, 25, 29, 22};
+      int stacks[10] = '{0, 0, 0, 0, 0, 0, 3, 1, 3, 0};
       foreach (faults[index]) begin
         for (int size = sizes[index] - 1; size <= sizes[index]; size++) begin
           source = packet(6, 0, faults[index] == FAULT_RH_ODD ? FORMAT_BF16 : FORMAT_FP8, 1, 0,

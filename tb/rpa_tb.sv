@@ -1030,6 +1030,13 @@ module rpa_tb;
     send(port, packet);
     send(port, flow_packet(port, 51, 33, 0, 2));
 
+    // MF set in IPv4 frames that end with IP byte 6, dropped for the flag
+    for (int index = 0; index < 3; index++) begin
+      packet = fault_packet(port, 51, FAULT_IP4_FRAGMENT, 40, shape_stacks[index]);
+      packet.truncate = 14 + 4 * index + 7;
+      send(port, packet);
+    end
+
     // Frames of every header shape that end right before their reduction
     // header: short, with no check made on the reduction header's bytes
     foreach (shape_stacks[index]) begin
@@ -2504,6 +2511,7 @@ module rpa_tb;
     logic [31:0] counted [PORTS][NUM_COUNTERS];
     logic [31:0] status;
     int reasons[PORTS] = '{DROP_IP, DROP_RH, DROP_IP, DROP_RH};
+    int ip4_stacks[3] = '{0, 1, 3};
 
     start_block();
     for (int p = 0; p < PORTS; p++) begin
@@ -2534,14 +2542,29 @@ module rpa_tb;
     check(status[3:0] == 0, $sformatf("length error flags 0x%0h after frames dropped by a failing field", status[3:0]));
     check_interrupts();
 
+    // MF set in frames that end with IP byte 6, untagged, one tag and two tags
+    for (int p = 0; p < 3; p++) begin
+      read_counters(p, counted[p]);
+      send(p, cut_packet(p, FAULT_IP4_FRAGMENT, ip4_stacks[p], 21 + 4 * p));
+    end
+    drain();
+    for (int p = 0; p < 3; p++) begin
+      expect_counted(p, counted[p], DROP_IP, 1, "the MF flag in a frame that ends with IP byte 6");
+      expect_counted(p, counted[p], DROP_SHORT, 0, "the MF flag in a frame that ends with IP byte 6");
+      check_counters(p);
+    end
+    apb_read_ok(REG_IRQ_STATUS, status);
+    check(status[3:0] == 0, $sformatf("length error flags 0x%0h after frames dropped for the MF flag", status[3:0]));
+    check_interrupts();
+
     // Fields cut in their middle fail nothing: the UDP length against a wrong
-    // total length, the MF flag without the fragment offset, the UDP length
+    // total length, the fragment offset cut after IP byte 6, the UDP length
     // against a wrong IPv6 payload length, and a reserved byte after the abort
     for (int p = 0; p < PORTS; p++) begin
       read_counters(p, counted[p]);
     end
     send(0, cut_packet(0, FAULT_IP4_LENGTH, 0, 39));
-    send(1, cut_packet(1, FAULT_IP4_FRAGMENT, 0, 21));
+    send(1, cut_packet(1, FAULT_IP4_OFFSET, 0, 21));
     send(2, cut_packet(2, FAULT_IP6_LENGTH, 13, 67));
     hold_after(3, cut_packet(3, FAULT_RH_RESERVED, 1, 0), 2);
     wait_held(3);

@@ -70,6 +70,7 @@ package rpa_tb_pkg;
   localparam int FAULT_RH_EMPTY = 17;
   localparam int FAULT_RH_LONG = 18;
   localparam int FAULT_RH_ODD = 19;
+  localparam int FAULT_IP4_OFFSET = 20;
 
   function automatic byte unsigned payload_byte(int port, int id, int index);
     bit [31:0] mix;
@@ -165,7 +166,11 @@ package rpa_tb_pkg;
         frame.push_back(8'h00);
         put16(frame, fault == FAULT_IP4_LENGTH ? udp_length + 24 : udp_length + 20);
         put16(frame, 16'h1234 + id);
-        put16(frame, fault == FAULT_IP4_FRAGMENT ? 16'h2000 : 16'h4000);
+        case (fault)
+          FAULT_IP4_FRAGMENT: put16(frame, 16'h2000);
+          FAULT_IP4_OFFSET: put16(frame, 16'h4100);
+          default: put16(frame, 16'h4000);
+        endcase
         frame.push_back(8'd64);
         frame.push_back(fault == FAULT_IP4_PROTOCOL ? 8'd6 : 8'd17);
         put16(frame, 16'h0000);
