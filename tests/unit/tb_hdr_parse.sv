@@ -122,7 +122,8 @@ module tb_hdr_parse;
     ip_fail = 0;
     if (!ipv6) begin
       ip_fail |= received > l3 && packet[l3] != 'h45;
-      ip_fail |= received >= l3 + 8 && ((packet[l3 + 6] & 'h3F) != 0 || packet[l3 + 7] != 0);
+      ip_fail |= received > l3 + 6 && packet[l3 + 6][5];
+      ip_fail |= received >= l3 + 8 && ((packet[l3 + 6] & 'h1F) != 0 || packet[l3 + 7] != 0);
       ip_fail |= received > l3 + 9 && packet[l3 + 9] != 17;
       ip_fail |= udp_length >= 0 && word_at(packet, l3 + 2) != udp_length + 20;
     end else begin
@@ -293,6 +294,7 @@ module tb_hdr_parse;
       9: begin packet[udp + 20] = (packet[udp + 20] & 'h0F) | 'h20; end            // RH version
       10: begin packet[udp + 20] |= 'h0C; end                                   // RH format 3
       11: begin packet[udp + 20 + 4 + $urandom_range(3)] = 8'($urandom_range(255, 1)); end  // reserved
+      12: begin if (!ipv6) packet[l3 + 6] |= 'h01; end                          // offset in byte 6
       default: begin end
     endcase
   endfunction
@@ -600,6 +602,15 @@ module tb_hdr_parse;
         send_packet(spec, flow_number++, 4);
         spec = good(tags, ipv6, 67, 1);
         send_packet(spec, flow_number++, 5);
+        // MF set, and the offset alone, in frames that end with IPv4 byte 6
+        if (!ipv6) begin
+          spec = good(tags, 0, 64, 2);
+          spec.fault = 3;
+          spec.cut = 14 + 4 * tags + 7;
+          send_packet(spec, flow_number++, 6);
+          spec.fault = 12;
+          send_packet(spec, flow_number++, 7);
+        end
         // Ends inside the header, at every length
         for (int cut = 1; cut < 14 + 4 * tags + (ipv6 ? 68 : 48); cut++) begin
           spec = good(tags, ipv6, 64, 2);
