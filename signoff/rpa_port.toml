@@ -47,6 +47,7 @@ plusargs = [
   "+seed=3 +packets=2000 +small +flows=3 +round_robin +credit_stall=20 +errors=60",
   "+seed=4 +packets=2000 +minimum +flows=4 +round_robin +errors=0",
   "+seed=5 +packets=2000 +small +flows=1 +errors=40",
+  "+seed=6 +opcode_reset",
 ]
 
 [[crossing]]

@@ -14,6 +14,7 @@ module rpa_port_tb #(
   logic clk = 1'b0;
   logic rx_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_core_n = 1'b0;
 
   // CLOCKS
   initial begin
@@ -27,6 +28,9 @@ module rpa_port_tb #(
 
   // DUT
   logic         cfg_enable;
+  logic [7:0]   cfg_opcode = 8'h64;
+  logic         cfg_opcode_load = 1'b1;
+  logic         tbl_ready = 1'b1;
   logic [255:0] rx_tdata;
   logic [31:0]  rx_tkeep;
   logic         rx_tlast;
@@ -72,14 +76,14 @@ module rpa_port_tb #(
   logic         evt_length_error;
 
   rpa_port dut (
-    .clk_core(clk), .rx_clk, .rst_core_n(rst_n), .rx_rst_n(rst_n),
+    .clk_core(clk), .rx_clk, .rst_core_n, .rx_rst_n(rst_n),
     .rx_tdata, .rx_tkeep, .rx_tlast, .rx_tvalid, .rx_tready,
     .lkp_valid, .lkp_flow, .lkp_seq, .lkp_format, .lkp_first, .lkp_last, .lkp_length,
     .rsp_valid, .rsp_accept, .rsp_offset, .rsp_count, .rsp_bytes,
     .wb_valid, .wb_error, .wb_flow, .wb_count, .wb_bytes,
     .word_valid, .word_data, .word_flow, .word_offset, .word_format, .word_last, .word_error,
     .word_byte_count, .word_credit,
-    .cfg_enable, .cfg_opcode(8'h64), .cfg_opcode_load(1'b1), .tbl_ready(1'b1), .sts_idle,
+    .cfg_enable, .cfg_opcode, .cfg_opcode_load, .tbl_ready, .sts_idle,
     .evt_pkt_done, .evt_drop_eth, .evt_drop_ip, .evt_drop_udp, .evt_drop_bth, .evt_drop_rh,
     .evt_drop_short, .evt_drop_disabled, .evt_drop_sequence, .evt_length_error,
     .scan_mode(1'b0), .scan_en(1'b0), .scan_in(8'd0), .scan_out
@@ -184,7 +188,7 @@ module rpa_port_tb #(
     frame_bytes.push_back(byte'(value));
   endtask
 
-  task automatic make_frame(int index, bit junk);
+  task automatic make_frame(int index, bit junk, logic [7:0] opcode = 8'h64);
     packet_t p;
     int shape;
     int udp_length;
@@ -222,7 +226,7 @@ module rpa_port_tb #(
     push16(junk ? 16'd4790 : 16'd4791);
     push16(udp_length);
     push16(16'h0000);
-    frame_bytes.push_back(8'h64);
+    frame_bytes.push_back(opcode);
     for (int i = 0; i < 11; i++) frame_bytes.push_back(8'h00);
     frame_bytes.push_back(byte'(8'h10 | (p.format << 2) | (p.first << 1) | p.last));
     frame_bytes.push_back(byte'(p.flow));
@@ -328,6 +332,7 @@ module rpa_port_tb #(
   int errors;
   int suppressed;
   int overtaken;
+  int error_limit = 10;
 
   task automatic finish_bench();
     if (errors == 0) begin
@@ -341,7 +346,7 @@ module rpa_port_tb #(
   task automatic fail(string message);
     errors++;
     $display("ERROR at %t: %s", $realtime, message);
-    if (errors > 10) begin
+    if (errors > error_limit) begin
       finish_bench();
     end
   endtask
@@ -579,7 +584,8 @@ module rpa_port_tb #(
 
   // ALU CREDITS
   // Each word comes back as a credit after the link's registers, as from an ALU that frees
-  // its buffer at once. A credit stall holds the returns back for a while.
+  // its buffer at once. A credit stall holds the returns back for a while. A core reset
+  // clears the partition's credits, so they are granted again once the tables are ready.
   logic [5:0] credit_line;
   int credits_granted;
   int words_received;
@@ -587,7 +593,7 @@ module rpa_port_tb #(
   int credits_owed;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_core_n) begin
       word_credit <= 1'b0;
       credit_line <= '0;
       stall_cycles = 0;
@@ -604,7 +610,7 @@ module rpa_port_tb #(
       end else if (chance(credit_stall_permille)) begin
         stall_cycles = rand_range(20, 60);
       end
-      if ((credits_owed > 0) && (stall_cycles == 0) && (cycle_count > 40)) begin
+      if ((credits_owed > 0) && (stall_cycles == 0) && (cycle_count > 40) && tbl_ready) begin
         credits_owed--;
         credits_granted++;
         word_credit <= 1'b1;
@@ -670,6 +676,203 @@ module rpa_port_tb #(
     finish_bench();
   end
 
+  // OPCODE WRITE AROUND A CORE RESET
+  // The register file lowers cfg_opcode_load a pclk cycle before the write's
+  // edge and raises it a pclk cycle after. The bits reach the partition at
+  // different times within their 2 ns bound, so bit 2 and bit 6, the two that
+  // differ between 0x64 and 0x20, arrive 0.4 ns apart, in either order.
+  localparam real PCLK_NS = 10.0;
+
+  int bth_drops;
+  int header_drops;
+
+  always @(posedge clk) begin
+    if (evt_drop_bth) bth_drops++;
+    if (evt_drop_eth || evt_drop_ip || evt_drop_udp || evt_drop_bth || evt_drop_rh || evt_drop_short
+        || evt_drop_disabled) begin
+      header_drops++;
+    end
+  end
+
+  task automatic write_opcode(logic [7:0] value, real edge_ns, bit bit6_first);
+    #(edge_ns - PCLK_NS) cfg_opcode_load = 1'b0;
+    #(PCLK_NS);
+    for (int i = 0; i < 8; i++) begin
+      automatic int bit_index = i;
+      automatic real arrival = 0.8;
+      if (bit_index == 2) arrival = bit6_first ? 1.0 : 0.6;
+      if (bit_index == 6) arrival = bit6_first ? 0.6 : 1.0;
+      fork
+        #(arrival) cfg_opcode[bit_index] = value[bit_index];
+      join_none
+    end
+    #(PCLK_NS) cfg_opcode_load = 1'b1;
+  endtask
+
+  // One first and last packet, sent alone. Its lookup or its drop is awaited,
+  // and a packet that was not looked up leaves the reference's queue.
+  int next_flow;
+
+  task automatic send_alone(logic [7:0] opcode, output bit looked_up, output bit bth_drop);
+    packet_t p;
+    int lookups_before;
+    int drops_before;
+    int bth_before;
+    int guard;
+    p.flow = next_flow;
+    next_flow = (next_flow + 1) % 256;
+    p.seq = rand_range(0, 65535);
+    p.format = 2;
+    p.first = 1'b1;
+    p.last = 1'b1;
+    p.claimed = rand_range(1, 64);
+    p.actual = p.claimed;
+    p.error = 1'b0;
+    p.lane = header_lanes[rand_range(0, 5)];
+    for (int i = 0; i < p.actual; i++) p.payload.push_back(byte'($urandom));
+    lookups_before = lookups_seen;
+    drops_before = header_drops;
+    bth_before = bth_drops;
+    packets.push_back(p);
+    make_frame(packets.size() - 1, 1'b0, opcode);
+
+    guard = 0;
+    while ((lookups_seen == lookups_before) && (header_drops == drops_before) && (guard < 2000)) begin
+      @(posedge clk);
+      guard++;
+    end
+    looked_up = lookups_seen != lookups_before;
+    bth_drop = bth_drops != bth_before;
+    if (!looked_up) void'(packets.pop_back());
+    if (!looked_up && (header_drops == drops_before)) begin
+      fail($sformatf("opcode 0x%h: neither looked up nor dropped", opcode));
+    end
+    while (((expected_words.size() != 0) || (seen_done != expected_done)) && (guard < 4000)) begin
+      @(posedge clk);
+      guard++;
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(bit level);
+    int guard = 0;
+    while ((sts_idle !== level) && (guard < 1000)) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (sts_idle !== level) fail($sformatf("sts_idle never went to %0d", level));
+  endtask
+
+  // Disabled and idle, so that the copy takes OPCODE, written here first when
+  // an opcode is given, then enabled again.
+  task automatic cycle_enable(int opcode = -1);
+    cfg_enable = 1'b0;
+    wait_idle(1'b1);
+    if (opcode >= 0) write_opcode(8'(opcode), PCLK_NS, 1'b0);
+    repeat (10) @(posedge clk);
+    cfg_enable = 1'b1;
+    wait_idle(1'b0);
+    repeat (6) @(posedge clk);
+  endtask
+
+  task automatic run_opcode_reset();
+    bit looked_up;
+    bit bth_drop;
+    bit taken [2];
+    logic [7:0] mixed [2] = '{8'h60, 8'h24};
+    logic [7:0] programmed [2] = '{8'h64, 8'h20};
+    real offsets [$];
+    string point;
+    int kept_old = 0;
+    int took_new = 0;
+
+    error_limit = 40;
+    make_packet(0);
+    make_frame(0, 1'b1);
+    void'(packets.pop_front());
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    rst_core_n <= 1'b1;
+    while (frames_sent < frame_ends.size()) @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    // The write's edge lies from 15.95 ns to 1.95 ns before the release of
+    // rst_core_n in steps of 2 ns, then steps by 0.1 ns from 0.95 ns before
+    // the release to 4.95 ns after, which brings each bit across the 1st to
+    // 5th clk_core edges after the release.
+    for (int step = 0; step < 8; step++) offsets.push_back(real'(2000 * step - 15950) / 1000.0);
+    for (int step = 0; step < 60; step++) offsets.push_back(real'(100 * step - 950) / 1000.0);
+    for (int order = 0; order < 2; order++) begin
+      foreach (offsets[step]) begin
+        point = $sformatf("write at %0.2f ns from the release, bit %0d first", offsets[step], order ? 6 : 2);
+
+        // 0x64 programmed and accepted
+        if (cfg_opcode != 8'h64) cycle_enable('h64);
+        send_alone(8'h64, looked_up, bth_drop);
+        if (!looked_up) fail($sformatf("%s: 0x64 not accepted before the reset", point));
+
+        // Core reset of 16 ns, with the write to 0x20 landing around its release
+        @(posedge clk);
+        #0.3;
+        fork
+          begin
+            #(PCLK_NS);
+            rst_core_n = 1'b0;
+            tbl_ready = 1'b0;
+            #16.0 rst_core_n = 1'b1;
+          end
+          write_opcode(8'h20, PCLK_NS + 16.0 + offsets[step], order == 1);
+        join
+        #100.0;
+        tbl_ready = 1'b1;
+        make_packet(0);
+        make_frame(packets.size() - 1, 1'b1);
+        void'(packets.pop_back());
+        while (frames_sent < frame_ends.size()) @(posedge clk);
+        repeat (10) @(posedge clk);
+
+        // A mix of the two values matches nothing
+        foreach (mixed[index]) begin
+          send_alone(mixed[index], looked_up, bth_drop);
+          if (looked_up) begin
+            fail($sformatf("%s: opcode 0x%h looked up, expected DROP_BTH", point, mixed[index]));
+          end else if (!bth_drop) begin
+            fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, mixed[index]));
+          end
+        end
+
+        // Exactly one of the old and the new value
+        foreach (programmed[index]) begin
+          send_alone(programmed[index], looked_up, bth_drop);
+          taken[index] = looked_up;
+          if (!looked_up && !bth_drop) begin
+            fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, programmed[index]));
+          end
+        end
+        if (taken[0] == taken[1]) begin
+          fail($sformatf("%s: 0x64 accepted %0d, 0x20 accepted %0d, expected exactly one", point, taken[0], taken[1]));
+        end else if (taken[0]) begin
+          kept_old++;
+        end else begin
+          took_new++;
+        end
+
+        // Disabled and idle, the port takes 0x20
+        cycle_enable();
+        send_alone(8'h20, looked_up, bth_drop);
+        if (!looked_up) fail($sformatf("%s: 0x20 not accepted after a disable", point));
+        send_alone(8'h64, looked_up, bth_drop);
+        if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after a disable", point));
+      end
+    end
+
+    if (expected_words.size() != 0) fail($sformatf("%0d words never came", expected_words.size()));
+    if (seen_done != expected_done) fail($sformatf("packet done %0d, expected %0d", seen_done, expected_done));
+    $display("opcode reset: %0d writes around a core reset, the copy kept 0x64 after %0d and took 0x20 after %0d",
+             2 * offsets.size(), kept_old, took_new);
+    $display("  %0d packets looked up, %0d dropped as DROP_BTH, %0d words", lookups_seen, bth_drops, words_seen);
+  endtask
+
   // RUN
   initial begin
     int timeout;
@@ -692,52 +895,58 @@ module rpa_port_tb #(
       flow_broken[i] = 0;
     end
     cfg_enable = 1'b1;
+    if ($test$plusargs("opcode_reset")) begin
+      run_opcode_reset();
+      finish_bench();
+    end else begin
 
-    // The receive side drops the first frame after a reset, so a frame to a wrong UDP port leads.
-    make_packet(0);
-    make_frame(0, 1'b1);
-    void'(packets.pop_front());
-    for (int i = 0; i < num_packets; i++) begin
-      make_packet(i);
-      if (minimum_frames) begin
-        packets[i].first = (packets[i].first || (i < num_flows));
+      // The receive side drops the first frame after a reset, so a frame to a wrong UDP port leads.
+      make_packet(0);
+      make_frame(0, 1'b1);
+      void'(packets.pop_front());
+      for (int i = 0; i < num_packets; i++) begin
+        make_packet(i);
+        if (minimum_frames) begin
+          packets[i].first = (packets[i].first || (i < num_flows));
+        end
+        make_frame(i, 1'b0);
       end
-      make_frame(i, 1'b0);
-    end
 
-    repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
-    timeout = 0;
-    while (((expected_words.size() != 0) || (lookups_seen < num_packets) || (frames_sent < frame_ends.size()))
-           && (timeout < 200000)) begin
-      @(posedge clk);
-      timeout++;
-    end
-    repeat (40) @(posedge clk);
-
-    // final counts
-    if (expected_words.size() != 0) fail($sformatf("%0d words never came", expected_words.size()));
-    if (lookups_seen != num_packets) fail($sformatf("%0d of %0d lookups", lookups_seen, num_packets));
-    foreach (writebacks[i]) begin
-      if (restarted(writebacks[i])) begin
-        suppressed++;
-      end else begin
-        fail($sformatf("write-back of flow %0d error %0d count %0d (lookup %0d) never came",
-                       writebacks[i].flow, writebacks[i].error, writebacks[i].count, writebacks[i].lookup_index));
+      repeat (8) @(posedge clk);
+      rst_n <= 1'b1;
+      rst_core_n <= 1'b1;
+      timeout = 0;
+      while (((expected_words.size() != 0) || (lookups_seen < num_packets) || (frames_sent < frame_ends.size()))
+             && (timeout < 200000)) begin
+        @(posedge clk);
+        timeout++;
       end
+      repeat (40) @(posedge clk);
+
+      // final counts
+      if (expected_words.size() != 0) fail($sformatf("%0d words never came", expected_words.size()));
+      if (lookups_seen != num_packets) fail($sformatf("%0d of %0d lookups", lookups_seen, num_packets));
+      foreach (writebacks[i]) begin
+        if (restarted(writebacks[i])) begin
+          suppressed++;
+        end else begin
+          fail($sformatf("write-back of flow %0d error %0d count %0d (lookup %0d) never came",
+                         writebacks[i].flow, writebacks[i].error, writebacks[i].count, writebacks[i].lookup_index));
+        end
+      end
+      if (seen_done != expected_done) fail($sformatf("packet done %0d, expected %0d", seen_done, expected_done));
+      if (seen_drops != expected_drops) fail($sformatf("drops %0d, expected %0d", seen_drops, expected_drops));
+      if (seen_length_errors != expected_length_errors) fail("length error count");
+      $display("seed %0d: %0d packets, %0d merged, %0d dropped, %0d length errors, %0d words",
+               seed, num_packets, seen_done, seen_drops, seen_length_errors, words_seen);
+      $display("  %0d write-backs, %0d broken writes left out, %0d good write-backs behind a restart that had left",
+               writebacks_seen, suppressed, overtaken);
+      $display("  depth %0d: lookup to write-back %0d to %0d cycles, at most %0d packets in flight at a lookup",
+               DEPTH, shortest_latency, longest_latency, most_in_flight);
+      $display("  %0d beats accepted of %0d offered (%0d per thousand)",
+               beats_accepted, beats_offered, beats_accepted * 1000 / beats_offered);
+      finish_bench();
     end
-    if (seen_done != expected_done) fail($sformatf("packet done %0d, expected %0d", seen_done, expected_done));
-    if (seen_drops != expected_drops) fail($sformatf("drops %0d, expected %0d", seen_drops, expected_drops));
-    if (seen_length_errors != expected_length_errors) fail("length error count");
-    $display("seed %0d: %0d packets, %0d merged, %0d dropped, %0d length errors, %0d words",
-             seed, num_packets, seen_done, seen_drops, seen_length_errors, words_seen);
-    $display("  %0d write-backs, %0d broken writes left out, %0d good write-backs behind a restart that had left",
-             writebacks_seen, suppressed, overtaken);
-    $display("  depth %0d: lookup to write-back %0d to %0d cycles, at most %0d packets in flight at a lookup",
-             DEPTH, shortest_latency, longest_latency, most_in_flight);
-    $display("  %0d beats accepted of %0d offered (%0d per thousand)",
-             beats_accepted, beats_offered, beats_accepted * 1000 / beats_offered);
-    finish_bench();
   end
 
 endmodule
