@@ -622,6 +622,58 @@ committed when the run read it.
      - 14.9%
      - 5402.8
      - 80924fa
+   * - 40
+     - 2026-12-27 22:20
+     - rpa_port
+     - final
+     - 25.3
+     - 0
+     - 10.1
+     - not kept
+     - 0
+     - 94.392 x 94.500
+     - 55.8%
+     - 4875.4
+     - ff1ea5f
+   * - 40
+     - 2026-12-27 22:21
+     - rpa_top
+     - placement
+     - 65.0
+     - 0
+     - 32.3
+     - 0
+     - n/a
+     - 452.63 x 211.68
+     - 14.3%
+     - not reported
+     - ff1ea5f
+   * - 41
+     - 2026-12-27 22:25
+     - rpa_port
+     - final
+     - 91.4
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 56.1%
+     - 4899.7
+     - ff1ea5f
+   * - 41
+     - 2026-12-27 22:33
+     - rpa_top
+     - final
+     - 117.7
+     - 0
+     - 9.4
+     - 4
+     - 0
+     - 452.63 x 211.68
+     - 14.8%
+     - 5378.0
+     - ff1ea5f
 
 Records:
 
@@ -680,3 +732,6 @@ the top as committed.
   runs 35 to 39: ``parser_faults.rst``. Run 35's partition left
   ``rx_rst_n`` without a port buffer, and run 38's top missed the SRAM clock
   lead. Runs 37 and 39 are release 1.5's layouts.
+- The opcode copy's load level and the MF flag of release 1.5, runs 40 and
+  41: ``opcode_load.rst``. Run 40 stopped at the top's clock tree, and run
+  41 is release 1.6's layout of both levels.
