@@ -99,7 +99,37 @@ at seeds 1 to 3, and the reference model its self-test.
 The top's half of the mend, the level's timing against OPCODE in the APB
 register file, is held by the assertion ``opcode_changes_while_load_low`` in
 every run of the block testbench. No bench observes it from the block's
-pins, because a zero-delay simulation delivers OPCODE's bits together.
+pins, because a zero-delay simulation delivers OPCODE's bits together, so a
+mutant there survives every run unless it stops the copy's loads.
+
+Each new assertion was seen to fail once on a broken copy of the RTL, in a
+scratch tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - bench
+     - result
+   * - ``cfg_opcode_load`` held high in ``apb_regs``
+     - the top's unit bench ``tb_top_access``
+     - ``opcode_changes_while_load_low`` failed at 478 ns
+   * - OPCODE cleared at the first edge of an APB reset
+     - the same
+     - ``opcode_changes_while_load_low`` failed at 41,568 ns
+   * - the partition's load synchronizer fed a constant 1
+     - partition testbench, ``+opcode_reset``
+     - ``opcode_settled_at_load`` failed at 81 ns
+   * - none (the mended RTL)
+     - the same two
+     - no assertion failed
+
+The top's unit bench does not build as committed, because
+``tests/unit/run_top.sh`` gives no model for the tie cells of
+``rpa_revision``. We built it with the kit's SIMPLE cell models added. It
+then fails 46 reads of the ID register, which it still expects at release
+1.0's 0x52504101, on the mended RTL as on every release since 1.1. That
+bench is outside ``make ci``, and we left it as it is.
 
 Layout runs
 -----------
