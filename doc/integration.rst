@@ -7,20 +7,24 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-These notes describe release 1.5. Its partition is run 37, with clock gates
-on its datapath banks and a capture register for the MAC inputs, on the
-outline and pins of release 1.3 (*Partition: capture register for the MAC
-inputs*), and with the parser's three mends of commit 80924fa (*Parser
-faults of release 1.4*). Its top is run 39, release 1.3's trunk laid out on
-run 37's views, and is revision 0x03 of the block. The scripts of both runs
-differ from release 1.4's in two places. The placement stage buffers every
-port that the repairs left bare, and the top's SRAM clock gates may take
-delay buffers (section Clocks). The LEF abstracts of both levels and the
-constraints are release 1.3's files, except that the functional constraints
-of both levels now give the rule of the opcode copy in their comments on
-``cfg_opcode``. The partition's Liberty views are new. Each figure names its
-run or file. Figures that sign-off measures (slack, clock arrival, IR drop
-and power) name the sign-off that gave them.
+These notes describe release 1.6. Both levels are run 41, laid out anew from
+the RTL of commit ff1ea5f, which mends two faults of release 1.5 (*The
+opcode copy at a core reset and the MF flag*). The APB register file now
+drives a level, ``cfg_opcode_load``, to each partition, and each port loads
+its opcode copy only while the synchronized level is high. The parser's MF
+flag fails once byte 6 of the IPv4 header is received. The partition keeps
+its clock gates on the datapath banks and its capture register for the MAC
+inputs (*Partition: capture register for the MAC inputs*), the parser's
+mends of release 1.5 (*Parser faults of release 1.4*), and the outline and
+every pin box of release 1.3. It gains one input pin, ``cfg_opcode_load``,
+so its LEF abstract is release 1.5's with that pin added. The top is release
+1.3's trunk laid out on run 41's partition views, and is revision 0x03 of the
+block. Its LEF abstract is release 1.5's file. Apart from the partition's
+pin list, the layout scripts are release 1.5's. The constraints of both
+levels give ``cfg_opcode_load`` the bounds of ``cfg_opcode``, and the
+partition's Liberty views are new. Each figure names its run or file.
+Figures that sign-off measures (slack, clock arrival, IR drop and power)
+name the sign-off that gave them.
 
 Hand-off views
 --------------
@@ -103,7 +107,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 39 (the pins of run 32)
+.. list-table:: ``rpa_top``, final DEF of run 41 (the pins of run 32)
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -167,7 +171,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 37 (the pin boxes of run 26)
+.. list-table:: ``rpa_port``, final DEF of run 41 (run 26's pin boxes and ``cfg_opcode_load``)
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -213,9 +217,9 @@ nothing across the block on those layers.
      - from 33.85 to 61.32
    * - ``cfg_*``, ``tbl_ready``, ``sts_idle``, ``evt_*``, ``rst_core_n``,
        ``scan_*``
-     - 40
+     - 41
      - south
-     - M3 22, M5 18
+     - M3 23, M5 18
      - from 61.39 to 65.53
    * - ``word_*``
      - 287
@@ -228,12 +232,14 @@ nothing across the block on those layers.
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition of run 37 has 1,198 signal pins, 293 on the north edge and 905
+The partition of run 41 has 1,199 signal pins, 293 on the north edge and 906
 on the south edge, and routes up to M6. Its floorplan places every pin from
-the boxes of release 1.3's final DEF (``flow/rpa_port_pins.txt``), so its
-LEF abstract is release 1.3's file, and the pin maps are those of runs 21 to
-26. The top's LEF abstract of run 39 is the same file as releases 1.2's to
-1.4's. The
+the list in ``flow/rpa_port_pins.txt``, which holds the boxes of release
+1.3's final DEF and, since release 1.6, ``cfg_opcode_load`` on a free M3
+track of the south edge at 62.97 um, beside the opcode pins. Its LEF
+abstract is therefore the file of releases 1.3 to 1.5 with that one pin
+added, and the other pins keep the maps of runs 21 to 26. The top's LEF abstract of run 41
+is the same file as releases 1.2's to 1.5's. The
 top's east and west pins are placed from the list that release 1.0's final
 DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's, except that
 the 561 M6 pins of the east edge reach 1 nm further into the block.
@@ -293,9 +299,9 @@ net that brings the SRAM clock pin 18 ps ahead of the cluster's registers,
 near the middle of the window of 0 to 40 ps, because routing spreads the
 twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Where no
 net of the tree comes that near, a gate left more than 10 ps early takes
-delay buffers in front of its clock pin, as long as each brings it nearer.
-In run 39 cluster 1's two residual-store gates share one such stage (*Parser
-faults of release 1.4*). Hung below the cluster roots, the gates load no
+delay buffers in front of its clock pin, as long as each brings it nearer
+(*Parser faults of release 1.4*). In run 41 cluster 0's two residual-store
+gates share one such stage. Hung below the cluster roots, the gates load no
 trunk net. The ``pclk`` tree stays in the southwest corner. The receive
 trees are local to each partition, from its ``rx_clk`` pin, and at the top
 each receive clock runs from its pin to the partition pin below it. In the
@@ -319,55 +325,58 @@ sign-off extracts it.
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 441.8 to 515.6 ps, mean 474.8 ps
-     - 284.8 to 330.8 ps, mean 308.1 ps
+     - 440.4 to 501.5 ps, mean 469.7 ps
+     - 282.1 to 333.0 ps, mean 304.5 ps
      - 600 ps
-     - run 39
+     - run 41
    * - ``pclk`` insertion
-     - 217.9 to 220.4 ps
-     - 128.9 to 131.6 ps
+     - 249.3 to 257.1 ps
+     - 150.9 to 156.1 ps
      -
-     - run 39
+     - run 41
    * - ``clk_core`` skew across both levels
-     - 73.8 ps
-     - 45.9 ps
+     - 61.1 ps
+     - 50.9 ps
      - 100 ps
-     - run 39
+     - run 41
    * - lead of the SRAM clock pins over their cluster's registers
-     - 10.2 to 33.0 ps
-     - 9.1 to 23.3 ps
+     - 15.7 to 29.3 ps
+     - 11.9 to 22.5 ps
      - 0 to 40 ps
-     - run 39
+     - run 41
    * - ``clk_core`` arrival at the partition pins, with the late derate
-     - 333.8 to 339.0 ps
-     - 226.5 to 231.5 ps
+     - 332.2 to 337.5 ps
+     - 225.5 to 230.5 ps
      - plan 200 ps
-     - run 39 on run 37, clock check
+     - run 41 of both levels, clock check
    * - ``clk_core`` insertion behind the partition pin
-     - 189.2 to 205.7 ps, mean 197.8 ps
-     - 107.5 to 120.1 ps, mean 114.7 ps
+     - 187.8 to 205.2 ps, mean 197.7 ps
+     - 107.3 to 120.4 ps, mean 115.4 ps
      - 220 ps, skew 80 ps
-     - run 37
+     - run 41
    * - ``rx_clk`` insertion behind the partition pin
-     - 196.3 to 298.7 ps, mean 215.5 ps
-     - 110.9 to 181.3 ps, mean 124.8 ps
+     - 196.5 to 288.1 ps, mean 215.2 ps
+     - 111.0 to 172.9 ps, mean 124.6 ps
      - none; sign-off's port skew 64 ps
-     - run 37
+     - run 41
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
 are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
 under the 600 ps limit, to leave room for extraction and on-chip variation.
-On runs 37 and 39 it gives 555.1 ps at SS (535.0 ps on ``scan_clk`` in
-shift mode), at a link register of cluster 1, on the flow's final SPEF, and
-73.8 ps of skew across both levels. That leaves 4.9 ps under the target. On
-sign-off's parasitics of runs 33 and 34 it gave 547.7 ps and 73.5 ps. The
-partitions' ``clk_core`` pins take the clock at 333.8 to 339.0 ps at SS,
+On run 41 it gives 545.3 ps at SS (525.2 ps on ``scan_clk`` in shift
+mode), at a register of partition 2's residual cache, on the flow's final
+SPEF, and 62.8 ps of skew across both levels. That leaves 14.7 ps under the
+target. On sign-off's parasitics in release 1.6's release run it gives
+543.7 ps and 61.6 ps. The
+partitions' ``clk_core`` pins take the clock at 332.2 to 337.5 ps at SS,
 later than the plan's 200 ps (*Dennisonite-RPA specification*, section
-Clock trees). The port buffer and root multiplexer take about 62 ps before
-the first trunk buffer, and each of the four stages after it 52 to 67 ps on
-the flow's final SPEF of run 39, so we hold the block to the insertion
-target instead of the plan. The spare flops are sinks of these trees and
+Clock trees). On the flow's final SPEF of run 39 the port buffer and root
+multiplexer took about 62 ps before the first trunk buffer, and each of the
+four stages after it 52 to 67 ps. Run 41 keeps the trunk buffers in the
+same places, and its partition pins take the clock 1.2 to 1.7 ps earlier
+than run 39's, so we hold the block to the insertion target instead of the
+plan. The spare flops are sinks of these trees and
 are counted in every figure here.
 
 Latency in the timing models
@@ -381,7 +390,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 37, in ps
+.. list-table:: ``rpa_port`` views of run 41, in ps
    :header-rows: 1
 
    * - corner
@@ -390,28 +399,29 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 172.6 (163.9, 180.5)
-     - 205.6 (186.3, 288.7)
-     - 158.4 / 188.5
-     - 166.5 / 305.3
+     - 170.7 (160.8, 178.1)
+     - 205.3 (186.6, 278.2)
+     - 154.9 / 185.1
+     - 166.8 / 294.2
    * - TT
-     - 128.4 (121.9, 134.7)
-     - 150.5 (134.7, 217.2)
-     - 116.3 / 140.2
-     - 120.8 / 229.2
+     - 127.6 (120.7, 132.8)
+     - 150.4 (134.8, 208.0)
+     - 116.2 / 137.7
+     - 121.0 / 219.5
    * - FF
-     - 103.9 (96.7, 109.2)
-     - 120.2 (106.4, 176.7)
-     - 92.7 / 113.2
-     - 95.8 / 186.2
+     - 104.0 (96.0, 109.1)
+     - 120.1 (106.4, 168.3)
+     - 92.8 / 113.1
+     - 95.9 / 177.5
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-172.6 ps (run 39, ``cts.log``). The partition's ``clk_core`` mean at SS is
-19.6 ps above release 1.3's 153.0 ps. The clock gates of its banks added
-12.5 ps in release 1.4, and run 37 adds 7.1 ps more.
+170.7 ps (run 41, ``cts.log``). The partition's ``clk_core`` mean at SS is
+17.7 ps above release 1.3's 153.0 ps. The clock gates of its banks added
+12.5 ps in release 1.4 and run 37 added 7.1 ps more, of which run 41 gives
+back 1.9 ps.
 The receive registers' spread comes from the capture register, ahead of
 the rows, and the pointer and synchronizer registers behind them. The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
@@ -458,9 +468,9 @@ to the partitions. A partition counts the hold of its MAC inputs
 ``rx_clk`` pin at every corner, and pads each bit for the clock of its
 capture register itself. The MAC data may therefore arrive at the partition's pins as early
 as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
-this rule. In the views of run 37 every hold arc from ``rx_clk`` to a MAC pin
-is negative, at worst -22.4 ps at SS, -13.7 ps at TT and -8.1 ps at FF
-(``rx_tdata[2]``), read from the ``hold_rising`` tables of
+this rule. In the views of run 41 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -28.3 ps at SS (``rx_tkeep[26]``), -17.4 ps at TT and
+-10.3 ps at FF (``rx_tdata[238]``), read from the ``hold_rising`` tables of
 ``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
 partitions as views, the top counts its MAC budgets from each receive
 clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
@@ -476,12 +486,16 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 37 meets setup at SS by 103.2 ps and hold at FF by
-8.4 ps (its sign-off in the release run). Read flat with the partitions of run 37, the top of
-run 39 meets setup at SS by 52.9 ps and hold at FF by 6.9 ps in functional
-mode and 6.1 ps in shift mode (project flat timing check). The padding on
-each MAC bit, about its capture register's clock latency at FF, is paid for
-out of that setup margin.
+The partition of run 41 meets setup at SS by 103.2 ps and hold at
+FF by 8.8 ps (its sign-off in the release run). Read flat with the
+partitions of run 41, the top of run 41 meets setup at SS by 19.2 ps and
+hold at FF by 6.1 ps in functional mode and 5.2 ps in shift mode (project
+flat timing check). The 19.2 ps are on the 1 ns bound of ``tbl_ready`` into
+port 3's synchronizer, where the path takes 955.9 ps of the 975.0 ps
+allowed. Clocked paths keep at least 92.1 ps
+on ``clk_core`` and 122.8 ps on the receive clocks. The padding on each MAC
+bit, about its capture register's clock latency at FF, is paid for out of
+the receive clocks' setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
@@ -565,6 +579,11 @@ is enabled again.
 * Each port compares its own copy of OPCODE, which it takes during a core
   reset and while it is disabled and idle, so a write while the port is
   enabled or busy reaches it only once it is disabled and idle.
+* A port loads the copy only while ``cfg_opcode_load`` is high, which it
+  never is while an OPCODE write is in progress, so a port compares the old
+  value or the new one. A write that meets the end of a core reset
+  reaches a port whose CTRL bit stays set either at that reset or once the
+  port is disabled and idle.
 * A flow table is read or written through ACC_CMD, as *Dennisonite-RPA
   interface*, section Indirect access, gives. To write a table, software
   clears the port's CTRL bit, waits for its idle bit in STATUS, and then
@@ -584,7 +603,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 39
+6 um apart, on every M9 strap of its rail under it. On the top of run 41
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -647,9 +666,9 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop and power figures below are those of release 1.5's
-release run on run 37 of the partition and run 39 of the top, with the
-sustained workload's activity and, at the top, the bumps as sources.
+The static IR-drop and power figures below are those of release 1.6's
+release run on run 41 of both levels, with the sustained workload's
+activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -663,12 +682,12 @@ sustained workload's activity and, at the top, the bumps as sources.
      - 0.23% (1.6 mV)
      - 0.5%
      - 7.8 mW
-     - sign-off, run 37
+     - sign-off, run 41
    * - ``rpa_top``
-     - 1.08% (7.5 mV)
+     - 1.06% (7.4 mV)
      - 2.5%
-     - 59.0 mW
-     - sign-off, run 39
+     - 59.1 mW
+     - sign-off, run 41
 
 Modes and scan
 --------------
@@ -701,7 +720,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 37 (partition) and run 39 (top)
+.. list-table:: chain lists of run 41 (partition and top)
    :header-rows: 1
 
    * - chains
@@ -714,16 +733,21 @@ marked below ``scan_out`` shows the complement of the bit shifted in.
      - receive (``rxP_clk``)
      - 1,307
      - yes
-   * - 8p+2 to 8p+7
+   * - 8p+2, 8p+3, 8p+5, 8p+6
      - partition of port p
      - core
      - 996
      - no
+   * - 8p+4, 8p+7
+     - partition of port p
+     - core
+     - 997
+     - yes
    * - 32
      - top
      - ``pclk``
-     - 175
-     - yes
+     - 176
+     - no
    * - 33
      - top
      - core
@@ -749,9 +773,9 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core, 36 in each partition and 61
-  at the top of run 39, where they take 2.16% of the area of its other cells
-  (*Dennisonite-RPA specification*, section Spare cells). They are
+* Spare cells stand in islands over each core. Run 41 has 35 in each
+  partition and 60 at the top, where they take 2.11% of the area of the
+  top's other cells (*Dennisonite-RPA specification*, section Spare cells). They are
   named ``spare_ISLAND_KIND_N``, and every input of an island is tied to its
   tie-low cell through the net ``spare_ISLAND_tie``. Using a spare means
   taking its inputs off that net and wiring them, and its output, to the
@@ -773,9 +797,9 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
-A next metal revision of this release starts from run 39's final database
-(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 39's
-``final.def`` as the frozen start. Every spare of run 39 is free, and the
+A next metal revision of this release starts from run 41's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 41's
+``final.def`` as the frozen start. Every spare of run 41 is free, and the
 islands are listed with their places in ``reports/spare_islands.txt`` of the
 top's layout. A spare counts as free while all its inputs are on its
 island's tie net. Main has no metal-revision stage of its own. The stage of
@@ -789,10 +813,12 @@ Software tells the revisions apart by the revision field of the ID register
 0x01 a short frame is counted only by its ``DROP_SHORT`` counter. At 0x02
 and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
 (IRQ_STATUS bit p). Revisions 0x01 and 0x02 use the partition of run 26,
-and revision 0x03 uses run 26 in release 1.3, run 33 in release 1.4 and
-run 37 in release 1.5. Runs 26 and 33 have the same function, and run 37
-mends the parser's three faults of release 1.4 (*Parser faults of release
-1.4*) with the ID unchanged.
+and revision 0x03 uses run 26 in release 1.3, run 33 in release 1.4, run 37
+in release 1.5 and run 41 in release 1.6. Runs 26 and 33 have the same
+function. Run 37 mends the parser's three faults of release 1.4 (*Parser
+faults of release 1.4*), and the RTL of release 1.6 (run 41 of both levels)
+mends the opcode copy at a core reset and the MF flag (*The opcode copy at
+a core reset and the MF flag*), each with the ID unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -814,8 +840,10 @@ mends the parser's three faults of release 1.4 (*Parser faults of release
      - ``rpa_top_r02/`` of release 1.2
    * - 0x03
      - 0x52504103
-     - 1.3 (commit a511707), 1.4 (commit a033cfd) and 1.5
-     - all, run 32 of the top in 1.3, run 34 in 1.4, run 39 in 1.5
+     - 1.3 (commit a511707), 1.4 (commit a033cfd), 1.5 (commit e14a8a1)
+       and 1.6 (commit 54842ac)
+     - all, run 32 of the top in 1.3, run 34 in 1.4, run 39 in 1.5, run 41
+       of both levels in 1.6
      - ``rpa_top/`` of this hand-off
 
 This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
@@ -935,9 +963,9 @@ revision's layout.
 Open items
 ----------
 
-Release 1.5 (commit e14a8a1) passed sign-off at both levels, the partition
-(run 37) and the top (run 39), in its release run. No sign-off row is
-listed as pending. The open points are these.
+Release 1.6 (commit 54842ac) passed sign-off at both
+levels, the partition and the top (both run 41), in its release run. No
+sign-off row is listed as pending. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -949,24 +977,25 @@ listed as pending. The open points are these.
    * - shift hold across the partition boundary
      - The top times its partitions through their functional views, so hold
        in shift mode on the MAC inputs, on the receive chains' scan inputs
-       and on ``cfg_opcode`` is seen only by the flat check. The partition
-       pads ``cfg_opcode`` by 150 ps for the top's APB register file, whose
-       clock ran about 135 ps ahead of the partition's ``clk_core`` pin at
-       FF on the top of run 26. Flat shift hold of run 39 is +6.1 ps at FF.
-     - project flat timing check on run 39
+       and on ``cfg_opcode`` and ``cfg_opcode_load`` is seen only by the
+       flat check. The partition pads both by 150 ps for the top's APB
+       register file, whose clock ran about 135 ps ahead of the partition's
+       ``clk_core`` pin at FF on the top of run 26. Flat shift hold of
+       run 41 is +5.2 ps at FF.
+     - project flat timing check on run 41
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       the partition of run 37 that stage found 117 pins over 0.288 ns at
-       SS, all on ``net309`` (at most 299.5 ps), and resized its driver
-       (``rebuffer309``, ``BUFx8`` to ``BUFx16f``), after which no pin was
-       over the 0.32 ns limit. The top's stage of run 39 found no pin.
-     - runs 37 and 39, ``eco_slews.log``, ``eco.log`` and
-       ``eco_slews_left.log`` of each level
+       the top of run 41 that stage found 10 pins over 0.288 ns at SS, all
+       on ``net13806`` (at most 352.1 ps), and resized its driver
+       (``rebuffer14041``, ``INVx1`` to ``INVx2``), after which no pin was
+       over the 0.32 ns limit. The partition's stage of run 41 found no pin.
+     - run 41, ``eco_slews.log``, ``eco.log`` and ``eco_slews_left.log`` of
+       each level
    * - cell count of the top's own logic
-     - 26,033 cells against an estimate of 16,000
-     - sign-off's ``synth_cells``
+     - 25,572 cells against an estimate of 16,000
+     - sign-off's ``synth_cells``, release run of release 1.6
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in

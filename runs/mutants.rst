@@ -653,3 +653,54 @@ was caught by ``headers``::
 
 Those figures are not release 1.5's: the release run on e14a8a1 is the one
 that counts. The next release run takes the test with it.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the APB register file, the partition's opcode copy and
+the parser's MF check (``runs/opcode_load.rst``). Its release run on
+54842ac caught 29 of 30 and 17 of 20 at the partition, and 27 of 30 (one
+more proved equivalent, one set aside by rule) and 20 of 20 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (release run on e14a8a1)
+     - release 1.6 (release run on 54842ac)
+   * - partition mutants, all
+     - 29 of 30
+     - 29 of 30
+   * - partition mutants, control
+     - 17 of 20
+     - 17 of 20
+   * - top mutants, all
+     - 26 of 30 (1 proved equivalent, 1 set aside)
+     - 27 of 30 (1 proved equivalent, 1 set aside)
+   * - top mutants, control
+     - 20 of 20
+     - 20 of 20
+   * - partition lines / branches
+     - 99.3 / 99.0 %
+     - 99.6 / 99.3 %
+   * - top lines / branches
+     - 98.9 / 98.3 %
+     - 99.1 / 98.5 %
+
+The partition's survivors are again 14, 91, 95 and 107, on the same lines,
+and read as before. The top's are 5 (``rtl/rpa_sync.sv:14``, port 3's
+table-ready ``stage2`` without its reset), 9 (``rtl/residual_store.sv:124``)
+and 20 (``rtl/link_out.sv:31``), release 1.5's survivors on the same
+lines. Release 1.5's top 2 (``rh_first_seen`` of port 3's parser) is in
+this draw again and was caught by ``headers``, with the test of 76e7be7.
+
+One mutant of the draw lies in the opcode copy's load: the partition's 10,
+bit 7 of the loaded value inverted, which ``headers`` caught. None lies on
+the APB register file's new lines. A mutant that holds ``cfg_opcode_load``
+high would survive every run, because in a zero-delay simulation OPCODE's
+bits reach the partitions together. The assertion
+``opcode_changes_while_load_low`` catches it in the RTL benches, but
+mutants are simulated without assertions. The partition's half of the mend,
+the synchronizer and the load's condition, is seen by the partition
+testbench's ``+opcode_reset`` run, which skews the bits at the partition's
+pins.

@@ -1,3 +1,54 @@
+Release 1.6: make signoff from a clean checkout
+===============================================
+
+Release 1.6 is commit 54842ac. It was built once by ``make signoff
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone of that commit,
+with an empty build folder and an empty ``HOME``. The run wrote the record
+of both levels (``runs/signoff.csv``), so its record check was not
+compared.
+
+The run synthesized both levels, built run 41 of both levels again, bit for
+bit (the final DEF and GDS of each equal those of the iteration build), and
+the hand-off views, whose sums equal those kept under ``handoff/`` apart
+from the hold report's, which the run then wrote. Sign-off passed at both
+levels (2026-12-27 23:19 to 2026-12-28 02:20 UTC, 181 min)::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The block drew 59.07 mW at TT, each partition counted with the 7.770 mW of
+its own run. At the top, setup was +118.3 ps at SS and hold +11.3 ps at FF
+(+12.8 ps in shift mode), and the IR drop 1.06%. The partition signed off
+at +103.2 ps and +8.8 ps (+9.2 ps in shift mode), with 0.23% of drop.
+Sign-off's cell area was 4,967.58 um2 a partition and 5,494.31 um2 at the
+top, 25,364.64 um2 for the block. Coverage was 99.6% and 99.3% at the
+partition and 99.1% and 98.5% at the top. The mutants came out at 29 of 30
+and 17 of 20 for the partition and 27 of 30 (one more proved equivalent,
+one set aside by rule) and 20 of 20 for the top (``mutants.rst``). The
+partition's own bench, with its new ``+opcode_reset`` run, took part in the
+partition's coverage and mutants. All 18 of the project's own checks passed, nine on
+each level::
+
+    clock: worst insertion 543.7 ps at u_port2/u_residual_cache.entry_bytes[0][103]$_DFF_P_/CLK, clk_core tree on clk_core at ss, sign-off SPEF, hierarchy
+    clock: worst insertion 545.3 ps at u_port2/u_residual_cache.entry_bytes[0][103]$_DFF_P_/CLK, clk_core tree on clk_core at ss, flow SPEF, hierarchy
+    flat: func ss setup WNS 19.2 ps TNS 0.0 ps, hold WNS 33.0 ps TNS 0.0 ps
+    flat: func ff setup WNS 284.1 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+    flat: shift ff setup WNS 4750.8 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+    utilization: WAIVED utilization 49.5% at the start, more than 1 point from the target of 54%, in the outline frozen with the RTL (4,809 um2 of cells at 53.9% when it was frozen)
+    hold report: rpa_port, 175.89 um2 of hold buffers, 3.59% of cell area
+    hold report: rpa_top, 71.84 um2 of hold buffers, 1.34% of cell area
+    hold report: wrote doc/hold_report.rst at commit 54842ac60caa
+
+The record and the hold report that the run wrote, and the hand-off
+manifest with that report's sum, are the commits after the release
+commit. RELEASE16:RECORD
+
+Before the release run, a sign-off of the design, logic, layout and timing
+groups without bench, power or decks on run 41 of the iteration build
+passed its 15 checks at each level (``opcode_load.rst``), and the project's
+checks on it passed.
+
+
 Release 1.5: make signoff from a clean checkout
 ===============================================
 
