@@ -41,7 +41,15 @@ each level::
 
 The record and the hold report that the run wrote, and the hand-off
 manifest with that report's sum, are the commits after the release
-commit. RELEASE16:RECORD
+commit. After the run, ``signoff run signoff/LEVEL.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,record`` on
+the release build, with the release clone holding the record, an output
+folder of its own for each level and both levels side by side at six
+threads, compared those figures with the record. Both passed (02:20 to
+03:25 UTC)::
+
+    PASS  record       16 of 16 items passed, 0 s    (rpa_port)
+    PASS  record       16 of 16 items passed, 0 s    (rpa_top)
 
 Before the release run, a sign-off of the design, logic, layout and timing
 groups without bench, power or decks on run 41 of the iteration build
