@@ -113,8 +113,8 @@ module rpa_port #(
   // OPCODE LOAD SYNCHRONIZER
   // The APB register file holds cfg_opcode_load high while OPCODE holds its
   // value. It falls a pclk cycle before OPCODE changes and rises a pclk cycle
-  // after, so that the synchronized level allows a load only while OPCODE is
-  // settled at the port. It is not cleared, so that it runs in a core reset.
+  // after, so that OPCODE is settled at the port at every edge where the level
+  // is high there. It is not cleared, so that it runs in a core reset.
   logic opcode_load;
 
   rpa_sync #(.WIDTH(1)) u_opcode_load_sync (
@@ -459,14 +459,36 @@ module rpa_port #(
     end
   end
 
+  // OPCODE SAMPLE
+  // OPCODE is sampled at the same edge as the level in the synchronizer's
+  // first stage, and the copy takes that sample two edges later only if the
+  // level was high at it. A pause of clk_core between the edges then cannot
+  // pair a stale level with bits that are still changing. The sample loads
+  // only while the synchronized level is high, so that it meets a change
+  // only across a pause.
+  logic [7:0] opcode_sample;
+  logic [7:0] opcode_sample_delayed;
+  logic       sample_taken;
+  logic       sample_taken_delayed;
+  logic       opcode_take;
+
+  always_ff @(posedge clk_core) begin
+    if (opcode_load) begin
+      opcode_sample <= cfg_opcode;
+    end
+    sample_taken <= opcode_load;
+    opcode_sample_delayed <= opcode_sample;
+    sample_taken_delayed <= sample_taken;
+  end
+
   // OPCODE COPY
   // The parser compares a copy that loads only in a core reset or while the
-  // port is disabled and idle, so that no packet in flight sees a change, and
-  // only while the synchronized load level is high, so that every load takes
-  // a settled OPCODE whatever the phase of a write or an APB reset.
+  // port is disabled and idle, so that no packet in flight sees a change.
+  assign opcode_take = opcode_load && sample_taken_delayed && (!core_rst_n || idle);
+
   always_ff @(posedge clk_core) begin
-    if (opcode_load && (!core_rst_n || idle)) begin
-      opcode <= cfg_opcode;
+    if (opcode_take) begin
+      opcode <= opcode_sample_delayed;
     end
   end
 
@@ -493,8 +515,10 @@ module rpa_port #(
     end
   end
 
+  // Each load takes cfg_opcode as it stood at an edge where the level was high
+  // at the pin, and the register file changes OPCODE only while it is low.
   opcode_settled_at_load : assert property (@(posedge clk_core)
-    opcode_load && (!core_rst_n || idle) |-> $stable(cfg_opcode) && $past($stable(cfg_opcode)));
+    opcode_take |-> $past(cfg_opcode_load, 2) && (opcode_sample_delayed == $past(cfg_opcode, 2)));
 
   always_ff @(posedge clk_core) begin
     if (core_rst_n) begin
