@@ -87,7 +87,7 @@ reason = "opcode load level from the APB clock at the top, into a two-flop synch
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_opcode"]
-reason = "opcode from the APB clock at the top, held from a pclk cycle before the load level's synchronizer allows a load until a pclk cycle after it stops, and loaded into the port's copy only in a core reset or while the port is disabled and idle"
+reason = "opcode from the APB clock at the top, which changes only while the load level is low, with a pclk cycle on each side. It is sampled while the level's synchronizer output is high, at the edge where the synchronizer's first stage takes the level, and reaches the port's copy only if the level was high at that edge, and only in a core reset or while the port is disabled and idle"
 
 [[allow]]
 what = "unread_input"
