@@ -647,8 +647,8 @@ registers. Bits not listed read 0 and ignore writes.
 * Each port compares its own copy of OPCODE, which it takes during a core
   reset and while it is disabled and idle. A write while a port is enabled
   or busy reaches that port once it is disabled and idle. The copy is never
-  taken while a write to OPCODE is in progress, so a port compares the old
-  value or the new one. A write that meets the end of a core reset reaches a
+  taken while a write to OPCODE is in progress, even when ``clk_core`` pauses
+  during the write, so a port compares the old value or the new one. A write that meets the end of a core reset reaches a
   port whose CTRL bit stays set either at that reset or once the port is
   disabled and idle.
 
@@ -924,9 +924,10 @@ Partition ports
 The partition ``rpa_port`` is placed four times at the top. Each output comes
 straight from a flop and each input is registered before use, except clocks,
 resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
-``cfg_opcode`` loads the port's opcode copy only during a core reset or while
-the port is disabled and idle, and only while ``cfg_opcode_load``, through
-its synchronizer, is high. Budgets count from the mean clock arrival at
+``cfg_opcode`` is sampled at each ``clk_core`` edge at which the synchronizer
+of ``cfg_opcode_load`` takes the level, and a sample loads the port's opcode
+copy only if the level was high at that edge, and only during a core reset or
+while the port is disabled and idle. Budgets count from the mean clock arrival at
 the partition's port registers.
 
 .. list-table::

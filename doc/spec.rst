@@ -451,13 +451,21 @@ maximum delay (2 ns, of which 1 ns inside the partition), so its bits can
 arrive at different times. ``cfg_opcode_load`` is high while OPCODE holds its
 value. It falls at the ``pclk`` edge after which a transfer to OPCODE is
 selected and rises one ``pclk`` cycle after the transfer ends. An APB reset
-lowers it at its first edge in reset and clears OPCODE at the next. Each
-partition synchronizes the level into ``clk_core`` and loads its opcode copy
-only while the synchronized level is high. The level is bounded like the
-bits, so the partition sees it low within 5 ns of its fall (2 ns of wire and
-three core edges), and OPCODE changes 10 ns after it at the earliest. Every
-load therefore takes settled bits, and a port compares the old value or the
-new one.
+lowers it at its first edge in reset and clears OPCODE at the next. The
+level is bounded like the bits, so OPCODE is settled at a partition whenever
+the level is high there, with at least 8 ns to spare on either side.
+
+Each partition samples OPCODE at the ``clk_core`` edge at which the first
+stage of its synchronizer takes the level. The sample is delayed by one edge,
+and two edges after it was taken it loads the opcode copy, but only if the
+synchronized level shows that the level was high at that edge. A sample is
+paired with the level of its own edge however much time passes between
+edges, so a pause of ``clk_core`` during a write changes nothing. Every load
+therefore takes settled bits, and a port compares the old value or the new
+one. The sample register loads only while the synchronized level is high.
+While the clock runs that level is at most two edges old, so the register
+meets changing bits only after a pause, at an edge where the level is low,
+and the copy never takes that sample.
 
 The ID register's revision field (bits 7 to 0, 0x01) comes from
 ``rpa_revision``, which holds a tie-high and a tie-low cell for each bit and
