@@ -48,6 +48,7 @@ plusargs = [
   "+seed=4 +packets=2000 +minimum +flows=4 +round_robin +errors=0",
   "+seed=5 +packets=2000 +small +flows=1 +errors=40",
   "+seed=6 +opcode_reset",
+  "+seed=7 +opcode_pause",
 ]
 
 [[crossing]]

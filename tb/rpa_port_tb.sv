@@ -17,11 +17,25 @@ module rpa_port_tb #(
   logic rst_core_n = 1'b0;
 
   // CLOCKS
+  // While core_paused is set, clk_core stops low at its next falling edge and
+  // rises again at core_restart, so that a pause never shortens a phase.
+  bit      core_paused;
+  realtime core_restart;
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("period_ns=%f", period_ns));
     fork
-      #0.5 forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #0.5;
+        forever begin
+          #(period_ns / 2.0) clk = ~clk;
+          if (!clk && core_paused) begin
+            wait (!core_paused);
+            #(core_restart - period_ns / 2.0 - $realtime);
+          end
+        end
+      end
       #0.31 forever #(RX_PERIOD_NS / 2.0) rx_clk = ~rx_clk;
     join_none
   end
@@ -775,18 +789,9 @@ module rpa_port_tb #(
     repeat (6) @(posedge clk);
   endtask
 
-  task automatic run_opcode_reset();
-    bit looked_up;
-    bit bth_drop;
-    bit taken [2];
-    logic [7:0] mixed [2] = '{8'h60, 8'h24};
-    logic [7:0] programmed [2] = '{8'h64, 8'h20};
-    real offsets [$];
-    string point;
-    int kept_old = 0;
-    int took_new = 0;
-
-    error_limit = 40;
+  // Both resets released behind a frame to a wrong UDP port, which the
+  // receive side drops as the first frame after a reset
+  task automatic release_resets();
     make_packet(0);
     make_frame(0, 1'b1);
     void'(packets.pop_front());
@@ -795,6 +800,61 @@ module rpa_port_tb #(
     rst_core_n <= 1'b1;
     while (frames_sent < frame_ends.size()) @(posedge clk);
     repeat (20) @(posedge clk);
+  endtask
+
+  // After a write from 0x64 to 0x20 the port compares one of the two, and
+  // 0x20 once it has been disabled and idle.
+  task automatic check_old_or_new(string point, inout int kept_old, inout int took_new);
+    bit looked_up;
+    bit bth_drop;
+    bit taken [2];
+    logic [7:0] mixed [2] = '{8'h60, 8'h24};
+    logic [7:0] programmed [2] = '{8'h64, 8'h20};
+
+    // A mix of the two values matches nothing
+    foreach (mixed[index]) begin
+      send_alone(mixed[index], looked_up, bth_drop);
+      if (looked_up) begin
+        fail($sformatf("%s: opcode 0x%h looked up, expected DROP_BTH", point, mixed[index]));
+      end else if (!bth_drop) begin
+        fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, mixed[index]));
+      end
+    end
+
+    // Exactly one of the old and the new value
+    foreach (programmed[index]) begin
+      send_alone(programmed[index], looked_up, bth_drop);
+      taken[index] = looked_up;
+      if (!looked_up && !bth_drop) begin
+        fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, programmed[index]));
+      end
+    end
+    if (taken[0] == taken[1]) begin
+      fail($sformatf("%s: 0x64 accepted %0d, 0x20 accepted %0d, expected exactly one", point, taken[0], taken[1]));
+    end else if (taken[0]) begin
+      kept_old++;
+    end else begin
+      took_new++;
+    end
+
+    // Disabled and idle, the port takes 0x20
+    cycle_enable();
+    send_alone(8'h20, looked_up, bth_drop);
+    if (!looked_up) fail($sformatf("%s: 0x20 not accepted after a disable", point));
+    send_alone(8'h64, looked_up, bth_drop);
+    if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after a disable", point));
+  endtask
+
+  task automatic run_opcode_reset();
+    bit looked_up;
+    bit bth_drop;
+    real offsets [$];
+    string point;
+    int kept_old = 0;
+    int took_new = 0;
+
+    error_limit = 40;
+    release_resets();
 
     // The write's edge lies from 15.95 ns to 1.95 ns before the release of
     // rst_core_n in steps of 2 ns, then steps by 0.1 ns from 0.95 ns before
@@ -831,38 +891,7 @@ module rpa_port_tb #(
         while (frames_sent < frame_ends.size()) @(posedge clk);
         repeat (10) @(posedge clk);
 
-        // A mix of the two values matches nothing
-        foreach (mixed[index]) begin
-          send_alone(mixed[index], looked_up, bth_drop);
-          if (looked_up) begin
-            fail($sformatf("%s: opcode 0x%h looked up, expected DROP_BTH", point, mixed[index]));
-          end else if (!bth_drop) begin
-            fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, mixed[index]));
-          end
-        end
-
-        // Exactly one of the old and the new value
-        foreach (programmed[index]) begin
-          send_alone(programmed[index], looked_up, bth_drop);
-          taken[index] = looked_up;
-          if (!looked_up && !bth_drop) begin
-            fail($sformatf("%s: opcode 0x%h dropped for another reason than DROP_BTH", point, programmed[index]));
-          end
-        end
-        if (taken[0] == taken[1]) begin
-          fail($sformatf("%s: 0x64 accepted %0d, 0x20 accepted %0d, expected exactly one", point, taken[0], taken[1]));
-        end else if (taken[0]) begin
-          kept_old++;
-        end else begin
-          took_new++;
-        end
-
-        // Disabled and idle, the port takes 0x20
-        cycle_enable();
-        send_alone(8'h20, looked_up, bth_drop);
-        if (!looked_up) fail($sformatf("%s: 0x20 not accepted after a disable", point));
-        send_alone(8'h64, looked_up, bth_drop);
-        if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after a disable", point));
+        check_old_or_new(point, kept_old, took_new);
       end
     end
 
@@ -870,6 +899,119 @@ module rpa_port_tb #(
     if (seen_done != expected_done) fail($sformatf("packet done %0d, expected %0d", seen_done, expected_done));
     $display("opcode reset: %0d writes around a core reset, the copy kept 0x64 after %0d and took 0x20 after %0d",
              2 * offsets.size(), kept_old, took_new);
+    $display("  %0d packets looked up, %0d dropped as DROP_BTH, %0d words", lookups_seen, bth_drops, words_seen);
+  endtask
+
+  // OPCODE WRITE ACROSS A CLK_CORE PAUSE
+  // The clock stops low after the falling edge that follows the call. The
+  // next rising edge must leave the low phase at least half a period long.
+  task automatic pause_core();
+    core_paused = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic restart_core(realtime first_edge);
+    if (first_edge < $realtime + period_ns / 2.0) begin
+      fail($sformatf("clk_core restart at %t would clip its low phase", first_edge));
+      first_edge = $realtime + period_ns / 2.0;
+    end
+    core_restart = first_edge;
+    core_paused = 1'b0;
+  endtask
+
+  // Disabled and idle with the copy at 0x64, which a packet shows first
+  task automatic hold_old_opcode(string point);
+    bit looked_up;
+    bit bth_drop;
+    if (cfg_opcode != 8'h64) cycle_enable('h64);
+    send_alone(8'h64, looked_up, bth_drop);
+    if (!looked_up) fail($sformatf("%s: 0x64 not accepted before the pause", point));
+    cfg_enable = 1'b0;
+    wait_idle(1'b1);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_opcode_pause();
+    bit looked_up;
+    bit bth_drop;
+    real pauses [5] = '{200.0, 290.0, 410.0, 520.0, 600.0};
+    realtime last_edge;
+    realtime write_edge;
+    string point;
+    int restarts = 0;
+    int kept_old = 0;
+    int took_new = 0;
+    int inside_taken = 0;
+
+    error_limit = 40;
+    release_resets();
+
+    // Restart inside the write
+    // The write's edge comes 30 ns after the last edge before the pause, and
+    // the chosen edge after the restart lies 0.8 ns after it, between the
+    // arrivals of bit 2 and bit 6. The cluster's synchronizer at the top
+    // passes the CTRL bit, written before OPCODE, right after that edge.
+    for (int order = 0; order < 2; order++) begin
+      for (int restart_edge = 1; restart_edge <= 5; restart_edge++) begin
+        point = $sformatf("edge %0d after the restart between the bits, bit %0d first", restart_edge,
+                          order ? 6 : 2);
+        restarts++;
+        hold_old_opcode(point);
+
+        @(posedge clk);
+        last_edge = $realtime;
+        #0.3;
+        pause_core();
+        write_edge = last_edge + 3.0 * PCLK_NS;
+        fork
+          write_opcode(8'h20, write_edge - $realtime, order == 1);
+          begin
+            restart_core(write_edge + 0.8 - (restart_edge - 1) * period_ns);
+            repeat (restart_edge) @(posedge clk);
+            #0.2 cfg_enable = 1'b1;
+          end
+        join
+        wait_idle(1'b0);
+        repeat (6) @(posedge clk);
+
+        check_old_or_new(point, kept_old, took_new);
+      end
+    end
+
+    // Write inside the pause
+    // OPCODE and then CTRL are written while the clock is stopped. The CTRL
+    // bit reaches the port after the second edge of the restart, through the
+    // cluster's synchronizer.
+    foreach (pauses[index]) begin
+      point = $sformatf("writes inside a pause of %0.0f ns", pauses[index]);
+      hold_old_opcode(point);
+
+      @(posedge clk);
+      last_edge = $realtime;
+      #0.3;
+      pause_core();
+      write_opcode(8'h20, 2.0 * PCLK_NS, index % 2 == 1);
+      restart_core(last_edge + pauses[index]);
+      repeat (2) @(posedge clk);
+      #0.2 cfg_enable = 1'b1;
+      wait_idle(1'b0);
+      repeat (6) @(posedge clk);
+
+      send_alone(8'h20, looked_up, bth_drop);
+      if (looked_up) begin
+        inside_taken++;
+      end else begin
+        fail($sformatf("%s: 0x20 not accepted after the enable", point));
+      end
+      send_alone(8'h64, looked_up, bth_drop);
+      if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after the enable", point));
+    end
+
+    if (expected_words.size() != 0) fail($sformatf("%0d words never came", expected_words.size()));
+    if (seen_done != expected_done) fail($sformatf("packet done %0d, expected %0d", seen_done, expected_done));
+    $display("opcode pause: %0d writes across a restart, the copy kept 0x64 after %0d and took 0x20 after %0d",
+             restarts, kept_old, took_new);
+    $display("  %0d writes inside a pause, 0x20 taken after %0d", $size(pauses), inside_taken);
     $display("  %0d packets looked up, %0d dropped as DROP_BTH, %0d words", lookups_seen, bth_drops, words_seen);
   endtask
 
@@ -897,6 +1039,9 @@ module rpa_port_tb #(
     cfg_enable = 1'b1;
     if ($test$plusargs("opcode_reset")) begin
       run_opcode_reset();
+      finish_bench();
+    end else if ($test$plusargs("opcode_pause")) begin
+      run_opcode_pause();
       finish_bench();
     end else begin
 
