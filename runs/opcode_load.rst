@@ -196,3 +196,98 @@ The sign-off figures of run 41 come from a run of the design, logic, layout
 and timing groups without bench, power or decks (2026-12-27, 22:31 to
 22:52 UTC), which passed its 15 checks at each level. The release's figures
 are those of its release run (``release.rst``).
+
+Writes across a ``clk_core`` pause
+----------------------------------
+
+Release 1.6 still let a port take a mix of OPCODE's bits when ``clk_core``
+paused during a write, which *Dennisonite-RPA interface* (section Resets)
+allows outside a reset. The load synchronizer keeps the level that it
+sampled before the pause, so at the first two edges after the restart it
+still shows ``cfg_opcode_load`` high, although the level may have fallen
+and the bits may be changing by then. A port that was disabled and idle
+loaded its copy from the pins at both edges. Where the second edge fell
+between the arrivals of bit 2 and bit 6 of a write from 0x64 to 0x20, the
+copy took 0x60 or 0x24 and kept it once the port was enabled. The mend
+(commit 03fd683, ``rpa_port`` only) samples OPCODE at the edge where the
+synchronizer's first stage takes the level, and lets that sample into the
+copy two edges later only if the level was high at that edge.
+
+We added the run ``+opcode_pause`` to the partition testbench, and sign-off
+runs it at seed 7. The bench's ``clk_core`` stops low after a falling edge
+and restarts on a chosen time, so that no phase is shortened. Every point
+starts with the copy at 0x64 and the port disabled and idle.
+
+* Restart inside a write (10 points). The write's edge lies 30 ns after the
+  last edge before the pause, and bits 2 and 6 arrive 0.6 and 1.0 ns after
+  it, in either order. The clock restarts so that its 1st, 2nd, 3rd, 4th or
+  5th edge lies 0.8 ns after the write's edge, and ``cfg_enable`` rises
+  0.2 ns after that edge, for a CTRL write made in the transfer before the
+  OPCODE write. 0x60 and 0x24 must be dropped as ``DROP_BTH`` and exactly
+  one of 0x64 and 0x20 accepted, and after a disable, idle and enable the
+  port must take 0x20.
+* Writes inside a pause (5 points). OPCODE and then CTRL are written during
+  pauses of 200, 290, 410, 520 and 600 ns between rising edges, and
+  ``cfg_enable`` rises after the 2nd edge of the restart, the earliest that
+  the cluster's synchronizer passes it. 0x20 must be accepted and 0x64
+  dropped as ``DROP_BTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - RTL
+     - assertions
+     - result
+   * - release 1.6 (1a252e4)
+     - on
+     - ``opcode_settled_at_load`` failed at the first restart (162.8 ns,
+       reported as 163 ns) and the run stopped. With the error limit raised
+       it failed 16 times, 10 at the two restart edges of the writes inside
+       a pause and 6 at restart edges where the bits had changed since the
+       edge before.
+   * - release 1.6 (1a252e4)
+     - off (``--no-assert``)
+     - 4 errors, 0x60 and 0x24 looked up when the 2nd edge lay between the
+       bits. The copy kept 0x64 after 6 writes and took 0x20 after 2.
+   * - mended (03fd683)
+     - on
+     - pass. The copy kept 0x64 after all 10 writes across a restart and
+       took 0x20 after the 5 writes inside a pause.
+
+On release 1.6 without assertions the run printed, among others:
+
+.. code-block:: text
+
+   ERROR at 451.600 ns: edge 2 after the restart between the bits, bit 2 first: opcode 0x60 looked up, expected DROP_BTH
+   ERROR at 496.600 ns: edge 2 after the restart between the bits, bit 2 first: 0x64 accepted 0, 0x20 accepted 0, expected exactly one
+   ERROR at 1700.600 ns: edge 2 after the restart between the bits, bit 6 first: opcode 0x24 looked up, expected DROP_BTH
+   opcode pause: 10 writes across a restart, the copy kept 0x64 after 6 and took 0x20 after 2
+     5 writes inside a pause, 0x20 taken after 5
+   BENCH FAIL: 4 errors
+
+and on the mended RTL:
+
+.. code-block:: text
+
+   opcode pause: 10 writes across a restart, the copy kept 0x64 after 10 and took 0x20 after 0
+     5 writes inside a pause, 0x20 taken after 5
+     40 packets looked up, 45 dropped as DROP_BTH, 60 words
+   BENCH PASS
+
+Only the 2nd edge gives release 1.6 a wrong copy. With the 1st edge between
+the bits the mix is overwritten with 0x20 at the 2nd, and from the 3rd edge
+on the synchronizer already shows the level low. Writes inside a pause were
+taken correctly on release 1.6, but its assertion compared the settled bits
+with their value before the pause. The six earlier runs of the partition
+testbench passed on the mended RTL with the same output as before the
+bench's clock change, and the seven runs take 1.7 s together.
+
+The partition's own port table lists ``cfg_enable`` as a ``pclk`` input
+synchronized inside. If it reached the pin while the clock was stopped after
+writes inside a pause, the mended port would be enabled before its copy
+takes the new sample, and it would keep 0x64 until its next disable. A
+scratch variant of the run showed this at all five pause lengths, where
+release 1.6 took 0x20. It cannot happen at the top, and we left it as it
+is. We did not run the block testbench, synthesis or layout on the mended
+RTL.
