@@ -648,9 +648,9 @@ registers. Bits not listed read 0 and ignore writes.
   reset and while it is disabled and idle. A write while a port is enabled
   or busy reaches that port once it is disabled and idle. The copy is never
   taken while a write to OPCODE is in progress, even when ``clk_core`` pauses
-  during the write, so a port compares the old value or the new one. A write that meets the end of a core reset reaches a
-  port whose CTRL bit stays set either at that reset or once the port is
-  disabled and idle.
+  during the write, so a port compares the old value or the new one. A write
+  that meets the end of a core reset reaches a port whose CTRL bit stays set
+  either at that reset or once the port is disabled and idle.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -927,8 +927,8 @@ resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
 ``cfg_opcode`` is sampled at each ``clk_core`` edge at which the synchronizer
 of ``cfg_opcode_load`` takes the level, and a sample loads the port's opcode
 copy only if the level was high at that edge, and only during a core reset or
-while the port is disabled and idle. Budgets count from the mean clock arrival at
-the partition's port registers.
+while the port is disabled and idle. Budgets count from the mean clock
+arrival at the partition's port registers.
 
 .. list-table::
    :header-rows: 1
