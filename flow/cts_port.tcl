@@ -27,6 +27,18 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 build_clock_trees $tree_skew BUFx24_ASAP7_75t_L $tree_buffers
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# CORE ROOT AT THE PIN
+# The tree builder places the root among its loads. In run 42 that was 40 um
+# from clk_core's pin, and the pin's wire, driven from outside, took 10 ps
+# more than with the root beside the pin. The root moves just inside the
+# south edge above the pin, and legalization finds it a site.
+set core_root [$block findInst clkbuf_0_clk_core]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set root_y [expr {[[$block getCoreArea] yMin] + round(2 * $row_height * [$block getDbUnitsPerMicron])}]
+$core_root setLocation [$pin_box xCenter] $root_y
+detailed_placement
+puts "cts: clk_core root [$core_root getName] moved beside its pin, to [$core_root getLocation]"
+
 # RECEIVE BRANCHES
 # The tree builder balances the whole receive side to the FIFO rows, whose
 # gates it hangs on a leaf 40 ps behind the root at FF, and the capture
