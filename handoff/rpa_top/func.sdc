@@ -151,12 +151,14 @@ set partition_syncs [get_pins {u_port*/cfg_enable u_port*/tbl_ready u_port*/rst_
 set_max_delay 1000 -ignore_clock_latency -to $partition_syncs
 set_false_path -hold -to $partition_syncs
 
-# cfg_opcode feeds each partition's opcode copy, which loads only while the
-# partition's synchronized cfg_opcode_load is high. The register file lowers
-# that level a pclk cycle before OPCODE changes, by a write or an APB reset,
-# and raises it a pclk cycle after, so no load samples a changing bit. Two
-# core periods bound the whole path of each to the partition's flops, of
-# which each partition takes up to one, so both arrive well inside that lead.
+# cfg_opcode feeds each partition's opcode sample, which reaches the
+# partition's copy only if cfg_opcode_load was high at the edge where the
+# sample was taken. The register file lowers that level a pclk cycle before
+# OPCODE changes, by a write or an APB reset, and raises it a pclk cycle
+# after, so no load takes a changing bit. Two core periods bound the whole
+# path of each to the partition's flops, of which each partition takes up to
+# one, so the bits and the level arrive within 2 ns of each other, well
+# inside that lead.
 set opcode_pins [get_pins {u_port*/cfg_opcode[*] u_port*/cfg_opcode_load}]
 set_max_delay 2000 -ignore_clock_latency -to $opcode_pins
 set_false_path -hold -to $opcode_pins
