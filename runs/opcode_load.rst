@@ -289,5 +289,57 @@ writes inside a pause, the mended port would be enabled before its copy
 takes the new sample, and it would keep 0x64 until its next disable. A
 scratch variant of the run showed this at all five pause lengths, where
 release 1.6 took 0x20. It cannot happen at the top, and we left it as it
-is. We did not run the block testbench, synthesis or layout on the mended
-RTL.
+is.
+
+Layout run 42
+~~~~~~~~~~~~~
+
+Both levels were laid out again from the mended RTL with the flow's own
+scripts, so no ECO or metal-change script exists for this mend either. The
+partition keeps its outline and every pin box, and its LEF abstract and the
+top's are the files of release 1.6. Synthesis added the 18 registers of the
+sample (``opcode_sample``, ``opcode_sample_delayed`` and their two flags).
+
+The first partition run missed the flow's target for ``clk_core``
+insertion, 220.6 ps at SS against the plan's 220 ps (*Dennisonite-RPA
+specification*, section Clock trees). Its tree had the same cells and bound as
+run 41's, but the tree builder placed the root 40 um from the pin, against
+25 um in run 41, and the pin's wire, driven from outside, then took 10 ps
+more. On the same placement, bounds of 59 ps (which the tree builder
+suggested), leaf clusters of 32 registers, a tree built without timing and
+a buffer at the pin gave 222.2, 220.8, 229.1 and 229.7 ps at the end of
+the tree stage (the first run read 222.2 ps there). The root moved halfway
+to its loads gave 209.1 ps and the root moved beside the pin 206.4 ps, so
+the flow now moves it beside the pin once the tree is built (commit
+01ef1f0). Skew rose from 15.7 to 27.0 ps, within the 80 ps limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, final)
+     - run 41 (release 1.6)
+     - run 42
+   * - partition setup at SS, hold at FF
+     - +91.4 ps, +10.1 ps
+     - +82.9 ps, +10.1 ps
+   * - partition ``clk_core`` insertion at SS, mean, skew
+     - 187.8 to 205.2 ps, 197.7 ps, 17.3 ps
+     - 177.0 to 205.0 ps, 190.8 ps, 28.0 ps
+   * - partition hold cells
+     - 3.50% (171.6 of 4899.7 um2)
+     - 3.53% (173.2 of 4906.6 um2)
+   * - top setup at SS, hold at FF
+     - +117.7 ps, +9.4 ps
+     - +84.3 ps, +9.9 ps
+   * - top hold cells
+     - 1.29%
+     - 1.34%
+   * - SRAM clock lead at SS, least and most
+     - 15.7 ps, 29.3 ps
+     - 14.5 ps, 38.6 ps
+   * - worst ``clk_core`` insertion at the top's own registers, SS
+     - 501.5 ps
+     - 498.0 ps
+
+Global routing left one track short at each level, which detailed routing
+cleared (0 DRC at both).

@@ -674,6 +674,32 @@ committed when the run read it.
      - 14.8%
      - 5378.0
      - ff1ea5f
+   * - 42
+     - 2026-12-28 06:19
+     - rpa_port
+     - final
+     - 82.9
+     - 0
+     - 10.1
+     - 1
+     - 0
+     - 94.392 x 94.500
+     - 56.2%
+     - 4906.6
+     - 03fd683
+   * - 42
+     - 2026-12-28 06:28
+     - rpa_top
+     - final
+     - 84.3
+     - 0
+     - 9.9
+     - 1
+     - 0
+     - 452.63 x 211.68
+     - 15.0%
+     - 5454.8
+     - 03fd683
 
 Records:
 
@@ -735,3 +761,6 @@ the top as committed.
 - The opcode copy's load level and the MF flag of release 1.5, runs 40 and
   41: ``opcode_load.rst``. Run 40 stopped at the top's clock tree, and run
   41 is release 1.6's layout of both levels.
+- The opcode sample for writes across a ``clk_core`` pause, run 42 of both
+  levels, with the partition's core root moved beside its pin:
+  ``opcode_load.rst``.
