@@ -2122,6 +2122,7 @@ module rpa_tb;
     logic [11:0] unmapped[7] = '{'h018, 'h01C, 'h02C, 'h030, 'h100, 'h800, 'hFFC};
     int short_sizes[PORTS] = '{10, 30, 61, 89};
     int short_stacks[PORTS] = '{0, 0, 0, 13};
+    int opcode_stacks[PORTS] = '{0, 3, 7, 13};
 
     // Reset values
     #100.0;
@@ -2293,6 +2294,15 @@ module rpa_tb;
     end
     check_interrupts();
 
+    // OPCODE written while enabled
+    opcode_while_enabled(40, opcode_stacks);
+    set_enable(4'h0);
+    wait_status(8'h0F, 8'h0F, "every port idle");
+    set_opcode(OPCODE);
+    core_cycles(20);
+    set_enable(4'hF);
+    check_interrupts();
+
     // Accesses to the core side during and right after a core reset
     set_enable(4'h0);
     wait_status(8'h0F, 8'h0F, "every port idle");
@@ -2355,6 +2365,60 @@ module rpa_tb;
     end
   endtask
 
+  // OPCODE WRITE WHILE ENABLED
+  // The ports keep comparing the old opcode until they are disabled and idle,
+  // so the model takes the new one only after STATUS shows every port idle.
+  // Leaves OPCODE + 1 in OPCODE and in every port, with the ports enabled.
+  task automatic opcode_while_enabled(int flow, int stacks[PORTS]);
+    rpa_packet packet;
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, flow, 64, 0, stacks[p], FORMAT_FP8));
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      read_counters(p, counted[p]);
+    end
+
+    // Old opcode still compared
+    apb_write_ok(REG_OPCODE, 32'(OPCODE + 1));
+    core_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, flow, 100, 0, stacks[p]));
+      send(p, flow_packet(p, flow, 60, 0, stacks[p]));
+      packet = fault_packet(p, flow, FAULT_NONE, 100, stacks[p]);
+      packet.opcode = OPCODE + 1;
+      send(p, packet);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, 2, "the old opcode after an OPCODE write with the port enabled");
+      expect_counted(p, counted[p], DROP_BTH, 1, "the new opcode before the port was disabled");
+      check_counters(p);
+    end
+
+    // New opcode after a disable
+    set_enable(4'h0);
+    wait_status(8'h0F, 8'h0F, "every port idle");
+    for (int p = 0; p < PORTS; p++) begin
+      scoreboard[p].model.opcode = OPCODE + 1;
+    end
+    set_enable(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, fault_packet(p, flow, FAULT_NONE, 100, stacks[p]));
+      packet = flow_packet(p, flow, 100, 0, stacks[p]);
+      packet.opcode = OPCODE + 1;
+      send(p, packet);
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, 3, "the new opcode after a disable");
+      expect_counted(p, counted[p], DROP_BTH, 2, "the old opcode after a disable");
+      check_counters(p);
+    end
+  endtask
+
   // APB RESET UNDER A STARTED PACKET
   // Each port has parsed the first beat of a packet when presetn falls, and
   // the beat with its base transport header follows after the reset has
@@ -2363,7 +2427,6 @@ module rpa_tb;
   task automatic run_apb_reset_inflight();
     int stacks[PORTS] = '{0, 3, 7, 13};
     rpa_packet held [PORTS];
-    rpa_packet packet;
     logic [31:0] counted [PORTS][NUM_COUNTERS];
     logic [31:0] data;
 
@@ -2417,42 +2480,9 @@ module rpa_tb;
       send(p, flow_packet(p, 121, 40, 0, 0, FORMAT_FP8));
     end
     drain();
-    for (int p = 0; p < PORTS; p++) begin
-      read_counters(p, counted[p]);
-    end
 
-    // An OPCODE write while the ports are enabled waits for a disable that leaves them idle
-    apb_write_ok(REG_OPCODE, 32'(OPCODE + 1));
-    for (int p = 0; p < PORTS; p++) begin
-      send(p, flow_packet(p, 120, 100, 0, stacks[p]));
-      packet = fault_packet(p, 120, FAULT_NONE, 100, stacks[p]);
-      packet.opcode = OPCODE + 1;
-      send(p, packet);
-    end
-    drain();
-    for (int p = 0; p < PORTS; p++) begin
-      expect_counted(p, counted[p], PKT_DONE, 1, "an OPCODE write with the port enabled");
-      expect_counted(p, counted[p], DROP_BTH, 1, "an OPCODE write with the port enabled");
-      check_counters(p);
-    end
-    set_enable(4'h0);
-    wait_status(8'h0F, 8'h0F, "every port idle");
-    for (int p = 0; p < PORTS; p++) begin
-      scoreboard[p].model.opcode = OPCODE + 1;
-    end
-    set_enable(4'hF);
-    for (int p = 0; p < PORTS; p++) begin
-      send(p, fault_packet(p, 120, FAULT_NONE, 100, stacks[p]));
-      packet = flow_packet(p, 120, 100, 0, stacks[p]);
-      packet.opcode = OPCODE + 1;
-      send(p, packet);
-    end
-    drain();
-    for (int p = 0; p < PORTS; p++) begin
-      expect_counted(p, counted[p], PKT_DONE, 2, "the new OPCODE after a disable");
-      expect_counted(p, counted[p], DROP_BTH, 2, "the old opcode after a disable");
-      check_counters(p);
-    end
+    // OPCODE written while enabled
+    opcode_while_enabled(120, stacks);
     check_interrupts();
   endtask
 
