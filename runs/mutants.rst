@@ -704,3 +704,57 @@ mutants are simulated without assertions. The partition's half of the mend,
 the synchronizer and the load's condition, is seen by the partition
 testbench's ``+opcode_reset`` run, which skews the bits at the partition's
 pins.
+
+Release 1.7
+-----------
+
+The release run's top mutants were 27 of 30 and 19 of 20, with survivors 5,
+9, 20 and 105. The partition's were 29 of 30 and 17 of 20, with survivors
+14, 91, 95 and 107. The partition's mutant 4 (``sample_taken`` stuck at 0)
+was caught by ``headers``.
+
+Top mutant 105 inverts ``!core_rst_n`` in the opcode copy's load condition
+(``rtl/rpa_port.sv:487``, ``u_port1.opcode_take``). Port 1 then takes
+OPCODE whenever it is out of core reset, enabled or not, and in a core reset
+only while idle. This breaks *Dennisonite-RPA interface*, section APB
+registers, which has a port take its own copy only during a core reset or
+while it is disabled and idle. The check for it was in
+``apb_reset_inflight``, which is not a sign-off run, and it sent one packet
+of each opcode, so a port that swapped the two still showed the expected
+counter deltas.
+
+The check is now a task shared by ``apb_reset_inflight`` and ``apb``. With
+every port enabled, OPCODE is written to a new value and each port is sent
+two packets with the old opcode and one with the new. PKT_DONE must rise by
+2 and DROP_BTH by 1, and the words out must match the model, which keeps
+the old opcode. The ports are then disabled, and once STATUS shows every
+port idle the model takes the new opcode and the ports are enabled again.
+One packet of each opcode follows, and the new one must be accepted and the
+old one dropped as DROP_BTH. The ``apb`` run restores OPCODE with the ports
+disabled and idle before its core reset accesses, so the rest of the run is
+unchanged. We did not add a check that a core reset of an enabled port takes
+the new OPCODE. The bench's core reset also resets the senders and the
+credits, which would make it more than a small addition to ``apb``.
+
+All ports share ``rpa_port``, so the scratch copy of the RTL had the
+inversion in every port, not in port 1 alone. The bench was built on it and
+on the unchanged RTL, and the ``apb`` run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``apb``
+   * - unchanged
+     - BENCH PASS
+   * - mutant 105 in every port
+     - BENCH FAIL, 56 errors
+
+Every port failed the same way, for example::
+
+  ERROR at 26677.300 ns: port 1: the old opcode after an OPCODE write with the port enabled raised PKT_DONE by 0, expected 2
+  ERROR at 26777.300 ns: port 1: the new opcode before the port was disabled raised DROP_BTH by 2, expected 1
+  ERROR at 27677.300 ns: port 1: counter DROP_SEQUENCE reads 2, model 1
+
+``apb_reset_inflight``, which runs the same task, fails on the mutant with
+84 errors. All fifteen runs of the bench script pass on the unchanged RTL.
