@@ -460,31 +460,26 @@ module rpa_port #(
   end
 
   // OPCODE SAMPLE
-  // OPCODE is sampled at the same edge as the level in the synchronizer's
-  // first stage, and the copy takes that sample two edges later only if the
-  // level was high at it. A pause of clk_core between the edges then cannot
-  // pair a stale level with bits that are still changing. The sample loads
-  // only while the synchronized level is high, so that it meets a change
-  // only across a pause.
+  // OPCODE is sampled at every edge, alongside the level in the
+  // synchronizer's first stage, and the sample is delayed by one edge. The
+  // copy takes it two edges after it was taken, when the synchronized level
+  // shows that the level was high at that edge. A pause of clk_core between
+  // the edges then cannot pair a stale level with bits that are still
+  // changing, and the copy's first load comes at the second edge after the
+  // level is first sampled high.
   logic [7:0] opcode_sample;
   logic [7:0] opcode_sample_delayed;
-  logic       sample_taken;
-  logic       sample_taken_delayed;
   logic       opcode_take;
 
   always_ff @(posedge clk_core) begin
-    if (opcode_load) begin
-      opcode_sample <= cfg_opcode;
-    end
-    sample_taken <= opcode_load;
+    opcode_sample <= cfg_opcode;
     opcode_sample_delayed <= opcode_sample;
-    sample_taken_delayed <= sample_taken;
   end
 
   // OPCODE COPY
   // The parser compares a copy that loads only in a core reset or while the
   // port is disabled and idle, so that no packet in flight sees a change.
-  assign opcode_take = opcode_load && sample_taken_delayed && (!core_rst_n || idle);
+  assign opcode_take = opcode_load && (!core_rst_n || idle);
 
   always_ff @(posedge clk_core) begin
     if (opcode_take) begin
