@@ -86,9 +86,9 @@ to = ["u_opcode_load_sync.stage1"]
 reason = "opcode load level from the APB clock at the top, into a two-flop synchronizer on clk_core"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["cfg_opcode"]
-reason = "opcode from the APB clock at the top, which changes only while the load level is low, with a pclk cycle on each side. It is sampled while the level's synchronizer output is high, at the edge where the synchronizer's first stage takes the level, and reaches the port's copy only if the level was high at that edge, and only in a core reset or while the port is disabled and idle"
+reason = "opcode from the APB clock at the top, which changes only while the load level is low, with a pclk cycle on each side. It is sampled at every edge, alongside the first stage of the level's synchronizer, and a sample reaches the port's copy two edges later only if the synchronizer output shows the level high at that edge, and only in a core reset or while the port is disabled and idle. The sample register itself has no enable, so the scheme is other. The assertion opcode_settled_at_load checks the pairing in the benches"
 
 [[allow]]
 what = "unread_input"

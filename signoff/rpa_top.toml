@@ -116,7 +116,7 @@ reason = "partition inputs that each partition synchronizes inside, where its ow
 scheme = "other"
 from = ["u_apb_regs.cfg_opcode"]
 to = ["u_port*.cfg_opcode"]
-reason = "opcode register into each partition's opcode sample, which reaches the partition's copy only if the partition's synchronized cfg_opcode_load shows the level high at the sample's edge. The partition's own sign-off checks the crossing"
+reason = "opcode register into each partition's opcode sample, which reaches the partition's copy only if the partition's synchronized cfg_opcode_load shows the level high at the sample's edge. The partition's own sign-off lists the crossing"
 
 [[crossing]]
 scheme = "other"
