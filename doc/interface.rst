@@ -649,8 +649,10 @@ registers. Bits not listed read 0 and ignore writes.
   or busy reaches that port once it is disabled and idle. The copy is never
   taken while a write to OPCODE is in progress, even when ``clk_core`` pauses
   during the write, so a port compares the old value or the new one. A write
-  that meets the end of a core reset reaches a port whose CTRL bit stays set
-  either at that reset or once the port is disabled and idle.
+  that ends before the CTRL write that enables a port reaches that port
+  before the enable, even when ``clk_core`` pauses between the two writes. A
+  write that meets the end of a core reset reaches a port whose CTRL bit
+  stays set either at that reset or once the port is disabled and idle.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -924,10 +926,10 @@ Partition ports
 The partition ``rpa_port`` is placed four times at the top. Each output comes
 straight from a flop and each input is registered before use, except clocks,
 resets, scan ports and the synchronized ``cfg_enable`` and ``tbl_ready``.
-``cfg_opcode`` is sampled at each ``clk_core`` edge at which the synchronizer
-of ``cfg_opcode_load`` takes the level, and a sample loads the port's opcode
-copy only if the level was high at that edge, and only during a core reset or
-while the port is disabled and idle. Budgets count from the mean clock
+``cfg_opcode`` is sampled at every ``clk_core`` edge, alongside the first
+stage of the synchronizer of ``cfg_opcode_load``, and a sample loads the
+port's opcode copy two edges later only if the level was high at its edge,
+and only during a core reset or while the port is disabled and idle. Budgets count from the mean clock
 arrival at the partition's port registers.
 
 .. list-table::

@@ -455,17 +455,21 @@ lowers it at its first edge in reset and clears OPCODE at the next. The
 level is bounded like the bits, so OPCODE is settled at a partition whenever
 the level is high there, with at least 8 ns to spare on either side.
 
-Each partition samples OPCODE at the ``clk_core`` edge at which the first
-stage of its synchronizer takes the level. The sample is delayed by one edge,
-and two edges after it was taken it loads the opcode copy, but only if the
-synchronized level shows that the level was high at that edge. A sample is
-paired with the level of its own edge however much time passes between
-edges, so a pause of ``clk_core`` during a write changes nothing. Every load
-therefore takes settled bits, and a port compares the old value or the new
-one. The sample register loads only while the synchronized level is high.
-While the clock runs that level is at most two edges old, so the register
-meets changing bits only after a pause, at an edge where the level is low,
-and the copy never takes that sample.
+Each partition samples OPCODE at every ``clk_core`` edge, alongside the
+first stage of its synchronizer. The sample is delayed by one edge, and two
+edges after it was taken it loads the opcode copy if the synchronized level
+shows that the level was high at that edge. A sample is paired with the
+level of its own edge however much time passes between edges, so a pause of
+``clk_core`` during a write changes nothing. Every load therefore takes
+settled bits, and a port compares the old value or the new one.
+
+The copy first loads at the second edge after the one at which the first
+stage takes the rising level. A CTRL write that enables a port ends at
+least a ``pclk`` cycle after that rise, and its bit passes four flops on
+``clk_core`` (two in the cluster, two in the partition) before the port
+leaves idle. The copy therefore takes a write that ended before the CTRL
+write ahead of the enable, even when ``clk_core`` pauses between the two
+writes and both are first sampled at the edge after the pause.
 
 The ID register's revision field (bits 7 to 0, 0x01) comes from
 ``rpa_revision``, which holds a tie-high and a tie-low cell for each bit and
