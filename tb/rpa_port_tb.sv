@@ -778,11 +778,13 @@ module rpa_port_tb #(
   endtask
 
   // Disabled and idle, so that the copy takes OPCODE, written here first when
-  // an opcode is given, then enabled again.
+  // an opcode is given, then enabled again. The write starts 0.3 ns after an
+  // edge, because a level change at an edge is a race in which the
+  // synchronizer and the assertions' sampled values can disagree.
   task automatic cycle_enable(int opcode = -1);
     cfg_enable = 1'b0;
     wait_idle(1'b1);
-    if (opcode >= 0) write_opcode(8'(opcode), PCLK_NS, 1'b0);
+    if (opcode >= 0) write_opcode(8'(opcode), PCLK_NS + 0.3, 1'b0);
     repeat (10) @(posedge clk);
     cfg_enable = 1'b1;
     wait_idle(1'b0);
@@ -931,10 +933,30 @@ module rpa_port_tb #(
     repeat (4) @(posedge clk);
   endtask
 
-  task automatic run_opcode_pause();
+  // Enable as through the cluster's synchronizer, 0.2 ns after the second
+  // edge of the restart, then 0x20 compared
+  task automatic enable_after_restart(string point, inout int taken);
     bit looked_up;
     bit bth_drop;
+    repeat (2) @(posedge clk);
+    #0.2 cfg_enable = 1'b1;
+    wait_idle(1'b0);
+    repeat (6) @(posedge clk);
+
+    send_alone(8'h20, looked_up, bth_drop);
+    if (looked_up) begin
+      taken++;
+    end else begin
+      fail($sformatf("%s: 0x20 not accepted after the enable", point));
+    end
+    send_alone(8'h64, looked_up, bth_drop);
+    if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after the enable", point));
+  endtask
+
+  task automatic run_opcode_pause();
     real pauses [5] = '{200.0, 290.0, 410.0, 520.0, 600.0};
+    int low_edges [6] = '{2, 3, 4, 7, 12, 18};
+    real stop_lengths [5] = '{100.0, 175.0, 250.0, 325.0, 400.0};
     realtime last_edge;
     realtime write_edge;
     string point;
@@ -942,6 +964,8 @@ module rpa_port_tb #(
     int kept_old = 0;
     int took_new = 0;
     int inside_taken = 0;
+    int low_writes = 0;
+    int low_taken = 0;
 
     error_limit = 40;
     release_resets();
@@ -992,19 +1016,36 @@ module rpa_port_tb #(
       pause_core();
       write_opcode(8'h20, 2.0 * PCLK_NS, index % 2 == 1);
       restart_core(last_edge + pauses[index]);
-      repeat (2) @(posedge clk);
-      #0.2 cfg_enable = 1'b1;
-      wait_idle(1'b0);
-      repeat (6) @(posedge clk);
+      enable_after_restart(point, inside_taken);
+    end
 
-      send_alone(8'h20, looked_up, bth_drop);
-      if (looked_up) begin
-        inside_taken++;
-      end else begin
-        fail($sformatf("%s: 0x20 not accepted after the enable", point));
+    // Level low before the pause
+    // The clock stops 2 to 18 edges after the level falls, so the
+    // synchronizer holds it low across the pause, and the write ends inside
+    // the pause. The risen level and the enable then meet the same edges
+    // after the restart.
+    for (int order = 0; order < 2; order++) begin
+      foreach (low_edges[index]) begin
+        automatic real pause_ns = stop_lengths[(index + 3 * order) % $size(stop_lengths)];
+        point = $sformatf("level low at %0d edges, then a pause of %0.0f ns, bit %0d first", low_edges[index],
+                          pause_ns, order ? 6 : 2);
+        low_writes++;
+        hold_old_opcode(point);
+
+        @(posedge clk);
+        #0.3;
+        fork
+          write_opcode(8'h20, PCLK_NS, order == 1);
+          begin
+            repeat (low_edges[index]) @(posedge clk);
+            #0.2;
+            pause_core();
+            restart_core($realtime + pause_ns);
+          end
+        join
+        if ($realtime >= core_restart) fail($sformatf("%s: the write ended after the restart", point));
+        enable_after_restart(point, low_taken);
       end
-      send_alone(8'h64, looked_up, bth_drop);
-      if (looked_up || !bth_drop) fail($sformatf("%s: 0x64 not dropped as DROP_BTH after the enable", point));
     end
 
     if (expected_words.size() != 0) fail($sformatf("%0d words never came", expected_words.size()));
@@ -1012,6 +1053,8 @@ module rpa_port_tb #(
     $display("opcode pause: %0d writes across a restart, the copy kept 0x64 after %0d and took 0x20 after %0d",
              restarts, kept_old, took_new);
     $display("  %0d writes inside a pause, 0x20 taken after %0d", $size(pauses), inside_taken);
+    $display("  %0d writes ending in a pause after the level was low at %0d to %0d edges, 0x20 taken after %0d",
+             low_writes, low_edges[0], low_edges[$size(low_edges) - 1], low_taken);
     $display("  %0d packets looked up, %0d dropped as DROP_BTH, %0d words", lookups_seen, bth_drops, words_seen);
   endtask
 
