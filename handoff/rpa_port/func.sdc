@@ -131,13 +131,13 @@ set_max_delay 500 -ignore_clock_latency -from [get_ports {cfg_enable tbl_ready}]
 set_false_path -hold -from [get_ports {cfg_enable tbl_ready}]
 
 # cfg_opcode_load comes from the APB register file and is synchronized into
-# clk_core. cfg_opcode feeds only the port's opcode sample, taken at the edge
-# where the synchronizer's first stage takes the level, and a sample reaches
-# the copy only if the level was high at that edge. The top lowers the level
-# a pclk cycle before OPCODE changes and raises it a pclk cycle after, so no
-# sample that reaches the copy holds a changing bit, however long clk_core
-# pauses. The bound keeps the skew between the bits and the level far inside
-# that 10 ns lead.
+# clk_core. cfg_opcode feeds only the port's opcode sample, taken at every
+# edge alongside the synchronizer's first stage, and a sample reaches the copy
+# two edges later only if the level was high at the edge where it was taken.
+# The top lowers the level a pclk cycle before OPCODE changes and raises it a
+# pclk cycle after, so no sample that reaches the copy holds a changing bit,
+# however long clk_core pauses. The bound keeps the skew between the bits and
+# the level far inside that 10 ns lead.
 set opcode_inputs [get_ports {cfg_opcode[*] cfg_opcode_load}]
 set_input_delay 0 -clock clk_core $opcode_inputs
 set_max_delay 1000 -ignore_clock_latency -from $opcode_inputs
