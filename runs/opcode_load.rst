@@ -343,3 +343,106 @@ the flow now moves it beside the pin once the tree is built (commit
 
 Global routing left one track short at each level, which detailed routing
 cleared (0 DRC at both).
+
+The first load after a pause
+----------------------------
+
+Release 1.7 loaded ``opcode_sample`` only while the synchronized level was
+high, and the copy also waited for ``sample_taken_delayed``. After the level
+rose, the copy therefore first loaded at the fourth edge after the one at
+which the synchronizer's first stage took it, where release 1.6 had loaded
+at the second. While ``clk_core`` runs, a CTRL write changes its bit at
+least a ``pclk`` cycle after the level rises, so the copy still came first.
+Across a pause in which an OPCODE write ends and CTRL then enables the port,
+both are first sampled at the first edge after the restart (r1). The enable
+passes the cluster's two flops and the partition's two and lowers ``idle``
+at r4, so the copy's load at r5 was refused and the port kept comparing the
+old opcode. The record's closing remark above, that an enable arriving
+during a pause could not reach a port at the top ahead of its copy, missed
+this: the CTRL register itself changes during the pause, and both
+synchronizers take it at the same edge after it.
+
+The mend (commit 5f0991d, ``rpa_port`` only) takes the sample at every edge,
+alongside the synchronizer's first stage, and loads the copy with
+``opcode_load && (!core_rst_n || idle)``. A sample and its level are still
+taken at one edge, so ``opcode_settled_at_load`` is unchanged, and the first
+load comes at r3.
+
+The partition testbench's run ``+opcode_pause`` (seed 7 in sign-off) gained
+12 points in which ``cfg_opcode_load`` falls 0.3 ns after an edge and the
+clock stops after 2, 3, 4, 7, 12 or 18 more edges, the OPCODE write to 0x20
+ends inside a pause of 100 to 400 ns, and ``cfg_enable`` rises 0.2 ns after
+r2. 0x20 must then be accepted and 0x64 dropped as ``DROP_BTH``. The bench's
+``cycle_enable`` now starts its write 0.3 ns after an edge: on the mended
+RTL, a level that rose exactly at an edge made the synchronizer and the
+assertion's sampled value disagree, and ``opcode_settled_at_load`` failed
+in ``+opcode_reset`` and ``+opcode_pause`` until it moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - RTL
+     - assertions
+     - result
+   * - release 1.7 (a34e737)
+     - on, and off
+     - 24 errors, both checks at all 12 new points, no assertion failed.
+       The 15 earlier points passed.
+   * - mended (5f0991d)
+     - on
+     - pass. 0x20 taken after all 12 new points.
+
+.. code-block:: text
+
+   ERROR at 5371.500 ns: level low at 2 edges, then a pause of 100 ns, bit 2 first: 0x20 not accepted after the enable
+   ERROR at 5394.500 ns: level low at 2 edges, then a pause of 100 ns, bit 2 first: 0x64 not dropped as DROP_BTH after the enable
+
+With the checks inverted in a scratch copy of the bench, the mended RTL
+failed 34 times, so the new points and the writes inside a pause do judge
+the copy. The seven runs of sign-off's partition bench pass on the mended
+RTL.
+
+Sign-off's crossings check, run on the new partition layout, failed
+``qualified/cfg_opcode``: the sample register takes ``cfg_opcode`` with no
+select or enable from a synchronizer, and the check names data that is only
+flagged valid as scheme other. The partition's entry is now of that scheme,
+with the sample rule as its reason, and the check prints it as not
+verified.
+
+Layout run 43
+~~~~~~~~~~~~~
+
+Both levels were laid out again from the mended RTL, with the LEF abstracts
+unchanged. The partition lost the two flag flops and their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow, final)
+     - run 42 (release 1.7)
+     - run 43
+   * - partition setup at SS, hold at FF
+     - +82.9 ps, +10.1 ps
+     - +84.1 ps, +10.1 ps
+   * - partition ``clk_core`` insertion at SS, mean, skew
+     - 177.0 to 205.0 ps, 190.8 ps, 28.0 ps
+     - 181.5 to 199.4 ps, 191.6 ps, 17.9 ps
+   * - partition hold cells
+     - 3.53% (173.2 of 4906.6 um2)
+     - 3.46% (169.5 of 4894.6 um2)
+   * - top setup at SS, hold at FF
+     - +84.3 ps, +9.9 ps
+     - +98.1 ps, +10.0 ps
+   * - top hold cells
+     - 1.34%
+     - 1.50%
+   * - SRAM clock lead at SS, least and most
+     - 14.5 ps, 38.6 ps
+     - 15.7 ps, 29.7 ps
+   * - worst ``clk_core`` insertion at the top's own registers, SS
+     - 498.0 ps
+     - 476.5 ps
+
+Global routing ended without overflow at both levels, and detailed routing
+left no violation.

@@ -700,6 +700,32 @@ committed when the run read it.
      - 15.0%
      - 5454.8
      - 03fd683
+   * - 43
+     - 2026-12-28 23:33
+     - rpa_port
+     - final
+     - 84.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 94.392 x 94.500
+     - 56.1%
+     - 4894.6
+     - 5f0991d
+   * - 43
+     - 2026-12-28 23:41
+     - rpa_top
+     - final
+     - 98.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 452.63 x 211.68
+     - 14.9%
+     - 5419.9
+     - 5f0991d
 
 Records:
 
@@ -764,3 +790,5 @@ the top as committed.
 - The opcode sample for writes across a ``clk_core`` pause, run 42 of both
   levels, with the partition's core root moved beside its pin:
   ``opcode_load.rst``.
+- The opcode copy's first load after a ``clk_core`` pause, run 43 of both
+  levels: ``opcode_load.rst``.
