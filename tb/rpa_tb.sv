@@ -188,6 +188,7 @@ module rpa_tb;
   bit background [PORTS] = '{default: 0};
   bit background_observable = 1;
   int background_flows [PORTS][$];
+  bit core_pause = 0;                  // clk_core gives no rising edge while set
 
   // CLOCK GENERATION
   initial begin
@@ -220,7 +221,18 @@ module rpa_tb;
         core_held = !rst_core_n;
         $asserton;
       end
-      #0.5 forever #(period_ns / 2.0) clk_core = ~clk_core;
+      #0.5 forever begin
+        #(period_ns / 2.0);
+        if (clk_core || !core_pause) begin
+          clk_core = ~clk_core;
+        end else begin
+          // Held low from its last falling edge until the run clears
+          // core_pause, then a whole low phase before it rises again.
+          wait (!core_pause);
+          #(period_ns / 2.0);
+          clk_core = 1;
+        end
+      end
       #0.31 forever #(RX_PERIOD_NS / 2.0) rx_clk[0] = ~rx_clk[0];
       #0.57 forever #(RX_PERIOD_NS / 2.0) rx_clk[1] = ~rx_clk[1];
       #0.83 forever #(RX_PERIOD_NS / 2.0) rx_clk[2] = ~rx_clk[2];
@@ -2611,6 +2623,119 @@ module rpa_tb;
     check_interrupts();
   endtask
 
+  // OPCODE WRITE ACROSS A PAUSE OF CLK_CORE
+  // clk_core stops a few ns after the edge where cfg_opcode_load falls for an
+  // OPCODE write of 0x20, and the write ends and CTRL enables every port
+  // while it is stopped, so that after the restart the level and the enable
+  // are first sampled at the same edge. Each port must load 0x20 before the
+  // enable reaches it: a packet with 0x20 is merged and one with 0x64 is
+  // dropped as DROP_BTH.
+  localparam int PAUSE_OPCODE = 'h20;
+
+  task automatic read_opcode_counters(output logic [31:0] counted [PORTS][NUM_COUNTERS]);
+    int indexes[2] = '{PKT_DONE, DROP_BTH};
+    bit error;
+    for (int p = 0; p < PORTS; p++) begin
+      counted[p] = '{default: 0};
+      foreach (indexes[i]) begin
+        counter_read(p, indexes[i], counted[p][indexes[i]], error);
+        check(!error, $sformatf("port %0d: counter %s read refused", p, counter_name(indexes[i])));
+      end
+    end
+  endtask
+
+  task automatic expect_opcode_counted(logic [31:0] counted [PORTS][NUM_COUNTERS], int done, int dropped,
+                                       string what);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_counted(p, counted[p], PKT_DONE, done, what);
+      expect_counted(p, counted[p], DROP_BTH, dropped, what);
+    end
+  endtask
+
+  task automatic disable_idle();
+    set_enable(4'h0);
+    wait_status(8'h0F, 8'h0F, "every port idle");
+  endtask
+
+  // Leaves every port disabled and idle, with OPCODE and the copies at 0x64,
+  // once a packet with 0x64 has been merged on each port.
+  task automatic opcode_accepted(int flow, int stacks[PORTS]);
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+
+    disable_idle();
+    set_opcode(OPCODE);
+    read_opcode_counters(counted);
+    set_enable(4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, flow_packet(p, flow, 100, 1, stacks[p]));
+    end
+    drain();
+    expect_opcode_counted(counted, 1, 0, "OPCODE 0x64 before the pause");
+    disable_idle();
+  endtask
+
+  task automatic opcode_pause_trial(real stop_ns, real pause_ns, int flow, int stacks[PORTS]);
+    logic [31:0] counted [PORTS][NUM_COUNTERS];
+    logic [31:0] data;
+    realtime stopped_at = 0;
+    realtime restarted_at = 0;
+    realtime enabled_at = 0;
+    rpa_packet packet;
+    string trial = $sformatf("stop %0.1f ns after the OPCODE setup edge, restart %0.1f ns later",
+                             stop_ns, pause_ns);
+
+    opcode_accepted(flow, stacks);
+    read_opcode_counters(counted);
+    fork
+      begin
+        set_opcode(PAUSE_OPCODE);
+        set_enable(4'hF);
+      end
+      begin
+        do @(posedge pclk); while (!(apb_psel && !apb_penable && apb_pwrite && apb_paddr == REG_OPCODE));
+        #(stop_ns);
+        core_pause = 1;
+        stopped_at = $realtime;
+        #(pause_ns);
+        core_pause = 0;
+        restarted_at = $realtime;
+      end
+      begin
+        do @(posedge pclk); while (!(apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == REG_CTRL));
+        enabled_at = $realtime;
+      end
+    join
+    check(enabled_at > stopped_at && enabled_at < restarted_at,
+          $sformatf("%s: CTRL written at %t, outside the pause", trial, enabled_at));
+    core_cycles(20);
+    apb_read_ok(REG_OPCODE, data);
+    check(data == PAUSE_OPCODE, $sformatf("%s: OPCODE reads 0x%08h", trial, data));
+
+    for (int p = 0; p < PORTS; p++) begin
+      packet = flow_packet(p, flow, 100, 1, stacks[p]);
+      packet.opcode = PAUSE_OPCODE;
+      send(p, packet);
+      send(p, fault_packet(p, flow, FAULT_NONE, 100, stacks[p]));
+    end
+    drain();
+    expect_opcode_counted(counted, 1, 1, {"OPCODE 0x20 written across a pause, ", trial});
+  endtask
+
+  task automatic run_opcode_pause();
+    int stacks[PORTS] = '{0, 3, 7, 13};
+    real stops[8] = '{3.0, 18.0, 5.4, 8.3, 10.0, 11.7, 13.2, 15.6};
+    real pauses[8] = '{100.0, 400.0, 163.7, 251.2, 318.9, 120.5, 377.3, 205.0};
+
+    start_block();
+    foreach (stops[trial]) begin
+      opcode_pause_trial(stops[trial], pauses[trial], 140, stacks);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+    end
+    check_interrupts();
+  endtask
+
   // RUN SELECTION
   initial begin
     #0.1;
@@ -2631,6 +2756,7 @@ module rpa_tb;
       "apb_reset_inflight": run_apb_reset_inflight();
       "ip_total_length": run_ip_total_length();
       "cut_header": run_cut_header();
+      "opcode_pause": run_opcode_pause();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

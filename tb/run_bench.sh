@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/bench
 runs=(workload min_flows headers credit_starve ip_alternate tlast restart resets reset_sweep counters table_collide apb
-      apb_reset_inflight ip_total_length cut_header)
+      apb_reset_inflight ip_total_length cut_header opcode_pause)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
