@@ -403,6 +403,36 @@ failed 34 times, so the new points and the writes inside a pause do judge
 the copy. The seven runs of sign-off's partition bench pass on the mended
 RTL.
 
+The block testbench gained the run ``opcode_pause`` (in ``make
+bench-runs``, not in sign-off's bench of 12 runs). Its ``clk_core`` can stop
+low after a falling edge and resume after a whole low phase. In 8 trials on
+every port, the clock stops 3.0 to 18.0 ns after the ``pclk`` edge that
+ends the OPCODE write's setup phase, the OPCODE write to 0x20 and a CTRL
+write of 0xF both end inside the pause, and the clock restarts 100 to 400
+ns later. OPCODE must read 0x20, a 0x20 packet on each port must reach the
+output and count in PKT_DONE, and a 0x64 packet must count as
+``DROP_BTH``. The 0x64 packet continues the flow that the 0x20 packet
+closed, so on release 1.7's RTL it was dropped by the sequence check, and
+the fault showed as the missing 0x20 words and PKT_DONE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - RTL
+     - result
+   * - release 1.7 (a34e737)
+     - 76 errors, no assertion failed. Every port lost the 0x20 packet's
+       words in all 8 trials (32 words against 64).
+   * - mended (5f0991d)
+     - pass, and all 16 runs of the block testbench pass (19 s). The 15
+       other runs print the same lines as on the bench before the clock
+       change.
+
+.. code-block:: text
+
+   ERROR at 3767.300 ns: port 0: OPCODE 0x20 written across a pause, stop 3.0 ns after the OPCODE setup edge, restart 100.0 ns later raised PKT_DONE by 0, expected 1
+
 Sign-off's crossings check, run on the new partition layout, failed
 ``qualified/cfg_opcode``: the sample register takes ``cfg_opcode`` with no
 select or enable from a synchronizer, and the check names data that is only
