@@ -463,7 +463,7 @@ unchanged. The partition lost the two flag flops and their logic.
      - 3.46% (169.5 of 4894.6 um2)
    * - top setup at SS, hold at FF
      - +84.3 ps, +9.9 ps
-     - +98.1 ps, +10.0 ps
+     - +102.0 ps, +8.8 ps
    * - top hold cells
      - 1.34%
      - 1.50%
@@ -472,7 +472,7 @@ unchanged. The partition lost the two flag flops and their logic.
      - 15.7 ps, 29.7 ps
    * - worst ``clk_core`` insertion at the top's own registers, SS
      - 498.0 ps
-     - 476.5 ps
+     - 491.3 ps
 
 Global routing ended without overflow at both levels, and detailed routing
 left no violation.

@@ -717,9 +717,9 @@ committed when the run read it.
      - 2026-12-28 23:41
      - rpa_top
      - final
-     - 98.1
+     - 102.0
      - 0
-     - 10.0
+     - 8.8
      - 0
      - 0
      - 452.63 x 211.68
