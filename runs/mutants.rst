@@ -758,3 +758,13 @@ Every port failed the same way, for example::
 
 ``apb_reset_inflight``, which runs the same task, fails on the mutant with
 84 errors. All fifteen runs of the bench script pass on the unchanged RTL.
+
+Release 1.8
+-----------
+
+The release run's top mutants were 27 of 30 and 20 of 20, with survivors 5,
+9 and 20, each on a line that this release did not change. The partition's
+were 29 of 30 and 17 of 20, with survivors 14, 91, 95 and 108. Mutant 108
+is release 1.7's 107 (``rtl/payload_align.sv:84``, ``!fold_candidate``
+stuck at 1), numbered one higher in this draw. The notes of either level
+name no survivor in the opcode sample or copy.

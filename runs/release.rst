@@ -1,3 +1,80 @@
+Release 1.8: make signoff from a clean checkout
+===============================================
+
+Release 1.8 is commit 86d49f1. It was built once by ``make signoff
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone of that commit,
+with an empty build folder and an empty ``HOME`` (2026-12-29 00:28 to 04:30
+UTC, 242 min). The run wrote the record of both levels
+(``runs/signoff.csv``), so its record check was not compared.
+
+The run synthesized both levels and built run 43 of both levels again, bit
+for bit (the final DEF, GDS and SPEF of each equal those of the iteration
+build), with hand-off views equal to those kept under ``handoff/``. Sign-off
+passed at both levels::
+
+    sign-off of rpa_port: exit 0, SIGNOFF PASS rpa_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    sign-off of rpa_top: exit 0, SIGNOFF PASS rpa_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The block drew 58.69 mW at TT, each partition counted with the 7.697 mW of
+its own run. At the top, setup was +102.7 ps at SS and hold +10.4 ps at FF
+(+13.9 ps in shift mode), and the IR drop 1.00%. The partition signed off
+at +91.4 ps and +8.4 ps (+9.4 ps in shift mode), with 0.23% of drop.
+Sign-off's cell area was 4,964.40 um2 a partition and 5,536.20 um2 at the
+top, 25,393.81 um2 for the block. Coverage was 99.6% and 99.3% at the
+partition and 99.1% and 98.5% at the top. The mutants came out at 29 of 30
+and 17 of 20 for the partition and 27 of 30 and 20 of 20 for the top
+(``mutants.rst``). The partition's own bench, with the new points of its
+``+opcode_pause`` run, took part in the partition's coverage and mutants.
+All 18 of the project's own checks passed, nine on each level::
+
+    clock: worst insertion 544.9 ps at u_port2/u_lookup.entry_bytes[3][1]$_DFF_P_/CLK, clk_core tree on clk_core at ss, sign-off SPEF, hierarchy
+    clock: worst insertion 546.5 ps at u_port2/u_lookup.entry_bytes[3][1]$_DFF_P_/CLK, clk_core tree on clk_core at ss, flow SPEF, hierarchy
+    flat: func ss setup WNS 24.8 ps TNS 0.0 ps, hold WNS 32.5 ps TNS 0.0 ps
+    flat: func ff setup WNS 295.1 ps TNS 0.0 ps, hold WNS 6.2 ps TNS 0.0 ps
+    flat: shift ff setup WNS 4565.8 ps TNS 0.0 ps, hold WNS 5.4 ps TNS 0.0 ps
+    utilization: WAIVED utilization 49.5% at the start, more than 1 point from the target of 54%, in the outline frozen with the RTL (4,809 um2 of cells at 53.9% when it was frozen)
+    hold report: rpa_port, 175.63 um2 of hold buffers, 3.59% of cell area
+    hold report: rpa_top, 82.71 um2 of hold buffers, 1.53% of cell area
+    hold report: wrote doc/hold_report.rst at commit 86d49f12cb6c
+
+The record and the hold report that the run wrote, and the hand-off
+manifest with that report's sum, are the commits after the release commit.
+No later run of the recording checks compared the record.
+
+Before the release run, a sign-off of the design, logic, layout and timing
+groups without bench, power or decks on run 43 of the iteration build
+passed its 15 checks at each level, and the project's checks on it passed.
+
+
+Release 1.7: make signoff from a clean checkout
+===============================================
+
+Release 1.7 is commit e28e164. It was built once by ``make signoff
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` on a clean clone of that commit,
+with an empty build folder and an empty ``HOME`` (2026-12-28 07:05 to 10:26
+UTC, 201 min). The run wrote the record of both levels
+(``runs/signoff.csv``), so its record check was not compared, and no later
+run of the recording checks compared it.
+
+The run rebuilt run 42 of both levels bit for bit and signed off both
+levels: SIGNOFF PASS at ``rpa_port`` (28 checks) and ``rpa_top`` (30
+checks). The block drew 59.17 mW at TT, each partition counted with the
+7.753 mW of its own run. At the top, setup was +84.5 ps at SS and hold
++11.6 ps at FF (+13.5 ps in shift mode), and the IR drop 1.06%. The
+partition signed off at +91.2 ps and +9.4 ps (+7.6 ps in shift mode), with
+0.24% of drop. Sign-off's cell area was 4,976.43 um2 a partition and
+5,573.04 um2 at the top, 25,478.77 um2 for the block. Coverage was 99.6%
+and 99.3% at the partition and 99.1% and 98.5% at the top, and the mutants
+came out at 29 of 30 and 17 of 20 for the partition and 27 of 30 and 19 of
+20 for the top (``mutants.rst``). All 18 of the project's own checks
+passed: the worst ``clk_core`` insertion was 547.9 ps on the flow's
+parasitics and 547.7 ps on sign-off's, flat timing +12.5 ps setup, +10.0 ps
+hold and +2.0 ps shift hold, and the partition's start utilization 49.6%
+(waived for its outline). The hold report gave 3.63% at the partition
+(177.95 um2) and 1.37% at the top. The run's log lines were not copied
+into this record when it landed.
+
+
 Release 1.6: make signoff from a clean checkout
 ===============================================
 
