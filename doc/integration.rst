@@ -7,24 +7,24 @@ placements of the hardened partition ``rpa_port`` and twelve SRAMs. It has one
 supply pair, VDD and VSS, and no power domains. Its ports and their behaviour
 are given in *Dennisonite-RPA interface*.
 
-These notes describe release 1.7. Both levels are run 42, laid out anew from
-the RTL of commit 03fd683. It mends a fault of release 1.6, in which an
-OPCODE write across a pause of ``clk_core`` could leave a mix of old and new
-bits in a port's opcode copy (*The opcode copy at a core reset and the MF
-flag*, section Writes across a ``clk_core`` pause). Each port's copy now
-takes a sample of OPCODE only if ``cfg_opcode_load`` was high at the edge of
-that sample, as section Port enable and table writes gives. The partition
-keeps ``cfg_opcode_load`` and the MF mend of release 1.6 (*The opcode copy
-at a core reset and the MF flag*), its clock gates on the datapath banks and
-its capture register for the MAC inputs (*Partition: capture register for
-the MAC inputs*), the parser's mends of release 1.5 (*Parser faults of
-release 1.4*), and the outline and every pin box of release 1.6. The LEF
-abstracts of both levels are release 1.6's files. The top is release 1.3's
-trunk laid out on run 42's partition views, and is revision 0x03 of the
-block. The one change to the layout scripts is in the partition's clock-tree
-stage (commit 01ef1f0, section Clocks). The constraints differ from release
-1.6's only in their comments on ``cfg_opcode`` and ``cfg_opcode_load``, and
-the partition's Liberty views are new. Each figure names its run or file.
+These notes describe release 1.8. Both levels are run 43, laid out anew from
+the RTL of commit 5f0991d. It mends a fault of release 1.7, in which an
+OPCODE write that ended inside a pause of ``clk_core``, followed in the same
+pause by the CTRL write that enabled the port, left the port comparing the
+old opcode (*The opcode copy at a core reset and the MF flag*, section The
+first load after a pause). Each partition now samples OPCODE at every
+``clk_core`` edge, and its copy takes a sample two edges later only if
+``cfg_opcode_load`` was high at the edge of that sample, as section Port
+enable and table writes gives. The partition keeps ``cfg_opcode_load`` and
+the MF mend of release 1.6, its clock gates on the datapath banks and its
+capture register for the MAC inputs (*Partition: capture register for the
+MAC inputs*), the parser's mends of release 1.5 (*Parser faults of release
+1.4*), and the outline and every pin box of release 1.6. The LEF abstracts
+of both levels are release 1.6's files. The top is release 1.3's trunk laid
+out on run 43's partition views, and is revision 0x03 of the block. The
+layout scripts are release 1.7's. The constraints differ from release
+1.7's only in the partition's comment on ``cfg_opcode``, and the
+partition's Liberty views are new. Each figure names its run or file.
 Figures that sign-off measures (slack, clock arrival, IR drop and power)
 name the sign-off that gave them.
 
@@ -109,7 +109,7 @@ The counts below are read from the PINS section of each level's final DEF by
 Positions are in um along the edge, from the west end of a north or south
 edge and from the south end of an east or west edge.
 
-.. list-table:: ``rpa_top``, final DEF of run 42 (the pins of run 32)
+.. list-table:: ``rpa_top``, final DEF of run 43 (the pins of run 32)
    :header-rows: 1
    :widths: 30 8 8 22 32
 
@@ -173,7 +173,7 @@ feeds, so a port's MAC pins lie straight above its partition. The top routes
 signals up to M7. M8 and M9 carry its power mesh, so the chip should route
 nothing across the block on those layers.
 
-.. list-table:: ``rpa_port``, final DEF of run 42 (run 26's pin boxes and ``cfg_opcode_load``)
+.. list-table:: ``rpa_port``, final DEF of run 43 (run 26's pin boxes and ``cfg_opcode_load``)
    :header-rows: 1
    :widths: 34 8 8 20 30
 
@@ -234,15 +234,15 @@ nothing across the block on those layers.
      - M6, horizontal, 0.288 um wide, 8.64 um pitch
      -
 
-The partition of run 42 has 1,199 signal pins, 293 on the north edge and 906
+The partition of run 43 has 1,199 signal pins, 293 on the north edge and 906
 on the south edge, and routes up to M6. Its floorplan places every pin from
 the list in ``flow/rpa_port_pins.txt``, which holds the boxes of release
 1.3's final DEF and, since release 1.6, ``cfg_opcode_load`` on a free M3
 track of the south edge at 62.97 um, beside the opcode pins. Its LEF
 abstract is therefore release 1.6's file, the file of releases 1.3 to 1.5
 with that one pin added, and the other pins keep the maps of runs 21 to 26.
-The top's LEF abstract of run 42 is the same file as releases 1.2's to
-1.6's. The top's east and west pins are placed from the list that release
+The top's LEF abstract of run 43 is the same file as releases 1.2's to
+1.7's. The top's east and west pins are placed from the list that release
 1.0's final DEF gave (``flow/rpa_top_pins.txt``), so its LEF pins are 1.0's,
 except that the 561 M6 pins of the east edge reach 1 nm further into the
 block.
@@ -303,7 +303,7 @@ near the middle of the window of 0 to 40 ps, because routing spreads the
 twelve leads apart (*Top: the clk_core trunk of revision 0x03*). Where no
 net of the tree comes that near, a gate left more than 10 ps early takes
 delay buffers in front of its clock pin, as long as each brings it nearer
-(*Parser faults of release 1.4*). In run 42 no SRAM gate needs them. Hung
+(*Parser faults of release 1.4*). In run 43 no SRAM gate needs them. Hung
 below the cluster roots, the gates load no trunk net. The ``pclk`` tree
 stays in the southwest corner. The receive trees are local to each
 partition, from its ``rx_clk`` pin, and at the top each receive clock runs
@@ -331,57 +331,56 @@ sign-off extracts it.
      - limit
      - source
    * - ``clk_core`` insertion at the top's registers
-     - 430.3 to 498.0 ps, mean 468.9 ps
-     - 279.9 to 325.2 ps, mean 303.4 ps
+     - 435.4 to 491.3 ps, mean 470.1 ps
+     - 281.7 to 324.1 ps, mean 305.5 ps
      - 600 ps
-     - run 42
+     - run 43
    * - ``pclk`` insertion
-     - 211.2 to 215.2 ps
-     - 123.3 to 126.9 ps
+     - 232.7 to 254.0 ps
+     - 138.1 to 151.1 ps
      -
-     - run 42
+     - run 43
    * - ``clk_core`` skew across both levels
-     - 67.7 ps
-     - 45.3 ps
+     - 55.9 ps
+     - 42.4 ps
      - 100 ps
-     - run 42
+     - run 43
    * - lead of the SRAM clock pins over their cluster's registers
-     - 14.50 to 38.57 ps
-     - 10.25 to 23.55 ps
+     - 15.66 to 29.71 ps
+     - 11.62 to 23.81 ps
      - 0 to 40 ps
-     - run 42
+     - run 43
    * - ``clk_core`` arrival at the partition pins, with the late derate
-     - 326.4 to 329.8 ps
-     - 220.1 to 223.6 ps
+     - 325.8 to 332.0 ps
+     - 219.3 to 225.1 ps
      - plan 200 ps
-     - run 42 of both levels, clock check
+     - run 43 of both levels, clock check
    * - ``clk_core`` insertion behind the partition pin
-     - 177.0 to 205.0 ps, mean 190.8 ps
-     - 104.8 to 124.9 ps, mean 114.4 ps
+     - 181.5 to 199.4 ps, mean 191.6 ps
+     - 105.7 to 119.8 ps, mean 114.2 ps
      - 220 ps, skew 80 ps
-     - run 42
+     - run 43
    * - ``rx_clk`` insertion behind the partition pin
-     - 197.2 to 296.5 ps, mean 215.5 ps
-     - 111.0 to 180.5 ps, mean 124.6 ps
+     - 193.8 to 303.2 ps, mean 215.0 ps
+     - 109.3 to 185.2 ps, mean 124.3 ps
      - none; sign-off's port skew 64 ps
-     - run 42
+     - run 43
 
 The project's clock-tree check reads the same trees with the constraints'
 late derate of 5% and their input driver on each clock pin, so its figures
 are higher. It holds the worst ``clk_core`` insertion to 560 ps, 40 ps
 under the 600 ps limit, to leave room for extraction and on-chip variation.
-On run 42 it gives 547.9 ps at SS (527.9 ps on ``scan_clk`` in shift
-mode), at a register of partition 3's header parser, on the flow's final
-SPEF, and 75.0 ps of skew across both levels. That leaves 12.1 ps under the
-target. On sign-off's parasitics of run 42 it gives 547.7 ps and 74.8 ps.
-The partitions' ``clk_core`` pins take the clock at 326.4 to 329.8 ps at
-SS, later than the plan's 200 ps (*Dennisonite-RPA specification*, section
+On run 43 it gives 546.5 ps at SS (525.1 ps on ``scan_clk`` in shift
+mode), at a register of partition 2's lookup, on the flow's final SPEF, and
+67.6 ps of skew across both levels. That leaves 13.5 ps under the target.
+On sign-off's parasitics of run 43 it gives 544.9 ps and 66.1 ps. The
+partitions' ``clk_core`` pins take the clock at 325.8 to 332.0 ps at SS,
+later than the plan's 200 ps (*Dennisonite-RPA specification*, section
 Clock trees). On the flow's final SPEF of run 39 the port buffer and root
 multiplexer took about 62 ps before the first trunk buffer, and each of the
-four stages after it 52 to 67 ps. Runs 41 and 42 keep the trunk buffers in
+four stages after it 52 to 67 ps. Runs 41 to 43 keep the trunk buffers in
 the same places. The check reads the arrival at the input of each
-partition's core root, which run 42 places beside the pin, and there the
-clock comes 5.0 to 8.0 ps earlier than in run 41. That is still far from
+partition's core root, which runs 42 and 43 place beside the pin. That is still far from
 the plan, so we hold the block to the insertion target instead. The spare
 flops are sinks of these trees and are counted in every figure here.
 
@@ -396,7 +395,7 @@ registers behind each clock pin, with the least and the most. Both are
 written without the input driver that the constraints put on each port, so
 they read lower than the flow's own insertion figures for the partition.
 
-.. list-table:: ``rpa_port`` views of run 42, in ps
+.. list-table:: ``rpa_port`` views of run 43, in ps
    :header-rows: 1
 
    * - corner
@@ -405,29 +404,29 @@ they read lower than the flow's own insertion figures for the partition.
      - ``clk_core`` clock-tree path, min / max
      - ``rx_clk`` clock-tree path, min / max
    * - SS
-     - 173.2 (159.4, 187.4)
-     - 205.3 (186.9, 286.2)
-     - 154.4 / 194.6
-     - 167.3 / 302.6
+     - 175.3 (165.3, 183.2)
+     - 205.0 (183.7, 293.1)
+     - 158.5 / 191.3
+     - 164.1 / 309.7
    * - TT
-     - 130.0 (119.8, 142.0)
-     - 150.3 (134.9, 215.7)
-     - 115.0 / 146.8
-     - 121.1 / 227.5
+     - 131.1 (122.6, 136.7)
+     - 150.0 (132.7, 221.3)
+     - 118.3 / 142.2
+     - 119.0 / 233.3
    * - FF
-     - 106.3 (96.7, 116.8)
-     - 119.9 (106.3, 175.8)
-     - 93.0 / 120.4
-     - 95.8 / 185.2
+     - 106.6 (98.1, 112.3)
+     - 119.7 (104.7, 180.6)
+     - 96.0 / 116.4
+     - 94.2 / 190.1
 
 The register means are from ``rpa_port_SS.latency``, ``rpa_port_TT.latency``
 and ``rpa_port_FF.latency``. The clock-tree paths are the views' rising-edge
 arcs at zero input transition. The top balances its own registers on the SS
 ``clk_core`` mean, aiming each cluster at its partition pin's arrival plus
-173.2 ps (run 42, ``cts.log``). The partition's ``clk_core`` mean at SS is
-20.2 ps above release 1.3's 153.0 ps. The clock gates of its banks added
+175.3 ps (run 43, ``cts.log``). The partition's ``clk_core`` mean at SS is
+22.3 ps above release 1.3's 153.0 ps. The clock gates of its banks added
 12.5 ps in release 1.4 and run 37 added 7.1 ps more. Run 41 gave back
-1.9 ps and run 42 adds 2.5 ps.
+1.9 ps, run 42 added 2.5 ps and run 43 adds 2.1 ps.
 The receive registers' spread comes from the capture register, ahead of
 the rows, and the pointer and synchronizer registers behind them. The view writer leaves out path exceptions
 given with ``-through`` or ``-to``, so the views may be tighter than the
@@ -474,9 +473,9 @@ to the partitions. A partition counts the hold of its MAC inputs
 ``rx_clk`` pin at every corner, and pads each bit for the clock of its
 capture register itself. The MAC data may therefore arrive at the partition's pins as early
 as the ``rx_clk`` edge at its ``rx_clk`` pin. The partition's views carry
-this rule. In the views of run 42 every hold arc from ``rx_clk`` to a MAC pin
-is negative, at worst -21.2 ps at SS, -12.9 ps at TT and -7.6 ps at FF (all
-on ``rx_tdata[3]``), read from the ``hold_rising`` tables of
+this rule. In the views of run 43 every hold arc from ``rx_clk`` to a MAC pin
+is negative, at worst -26.2 ps at SS, -17.1 ps at TT and -11.5 ps at FF (all
+on ``rx_tdata[124]``), read from the ``hold_rising`` tables of
 ``rpa_port_SS.lib``, ``rpa_port_TT.lib`` and ``rpa_port_FF.lib``. With the
 partitions as views, the top counts its MAC budgets from each receive
 clock's arrival at the partition's ``rx_clk`` pin and pads none of its MAC
@@ -492,16 +491,16 @@ reads them after its parasitics, as sign-off does. Read before the wires,
 the mean comes out short, and the flow closes against a smaller budget than
 sign-off.
 
-The partition of run 42 meets setup at SS by 91.2 ps and hold at FF by
-9.4 ps in functional mode and 7.6 ps in shift mode (its sign-off's timing
-groups on run 42). Read flat with the partitions of run 42, the top of run
-42 meets setup at SS by 12.5 ps and hold at FF by 10.0 ps in functional
-mode and 2.0 ps in shift mode (project flat timing check). The 12.5 ps are
-on the 1 ns bound of ``tbl_ready`` into port 3's synchronizer, where the
-path takes 968.5 ps of the 981.1 ps allowed. Clocked paths keep at least
-84.3 ps on ``clk_core`` and 117.2 ps on the receive clocks. The padding on
-each MAC bit, about its capture register's clock latency at FF, is paid for
-out of the receive clocks' setup margin.
+The partition of run 43 meets setup at SS by 91.4 ps and hold at FF by
+8.4 ps in functional mode and 9.4 ps in shift mode (its sign-off's
+timing groups on run 43). Read flat with the partitions of run 43, the top
+of run 43 meets setup at SS by 24.8 ps and hold at FF by 6.2 ps in
+functional mode and 5.4 ps in shift mode (project flat timing check). The
+24.8 ps are on the 1 ns bound of ``tbl_ready`` into port 3's synchronizer,
+where the path takes 940.0 ps of the 964.9 ps allowed. Clocked paths keep
+at least 102.0 ps on ``clk_core`` and 122.9 ps on the receive clocks. The
+padding on each MAC bit, about its capture register's clock latency at FF,
+is paid for out of the receive clocks' setup margin.
 
 Corners and derates
 ~~~~~~~~~~~~~~~~~~~
@@ -585,13 +584,16 @@ is enabled again.
 * Each port compares its own copy of OPCODE, which it takes during a core
   reset and while it is disabled and idle, so a write while the port is
   enabled or busy reaches it only once it is disabled and idle.
-* Each partition samples OPCODE at the ``clk_core`` edge at which its
-  synchronizer takes ``cfg_opcode_load``, and the copy takes that sample two
-  edges later only if the level was high at that edge. The level is never
-  high while an OPCODE write is in progress, so a port compares the old
-  value or the new one, even when ``clk_core`` pauses during the write. A
-  write that meets the end of a core reset reaches a port whose CTRL bit
-  stays set either at that reset or once the port is disabled and idle.
+* Each partition samples OPCODE at every ``clk_core`` edge, alongside the
+  first stage of its synchronizer of ``cfg_opcode_load``, and the copy
+  takes that sample two edges later only if the level was high at that
+  edge. The level is never high while an OPCODE write is in progress, so a
+  port compares the old value or the new one, even when ``clk_core`` pauses
+  during the write. A write that ends before the CTRL write that enables a
+  port reaches the port first, even when ``clk_core`` pauses between the
+  two writes. A write that meets the end of a core reset reaches a port
+  whose CTRL bit stays set either at that reset or once the port is
+  disabled and idle.
 * A flow table is read or written through ACC_CMD, as *Dennisonite-RPA
   interface*, section Indirect access, gives. To write a table, software
   clears the port's CTRL bit, waits for its idle bit in STATUS, and then
@@ -611,7 +613,7 @@ The block's supply is taken at its M9 straps. We assume VDD and VSS bumps in
 a staggered array, each rail on a 50 um grid, with VSS offset by half a pitch
 in both directions from VDD (first pads at 25, 25 um and 50, 50 um). Each
 16 um pad lies wholly on the die and is given to sign-off as three points,
-6 um apart, on every M9 strap of its rail under it. On the top of run 42
+6 um apart, on every M9 strap of its rail under it. On the top of run 43
 that makes 36 VDD pads (168 points) and 32 VSS pads (132 points), listed in
 the top's bump file (``signoff/rpa_top.bumps.toml``). The chip's bump array
 must match this grid over the block. The block's static IR-drop share, 3% per
@@ -674,10 +676,9 @@ is the chip's.
      - mesh, and the block's supply pins
 
 The widths and pitches are the settings of the layout scripts of each level.
-The static IR-drop and power figures below are still those of release
-1.6's release run on run 41 of both levels, with the sustained workload's
-activity and, at the top, the bumps as sources. Run 42 has none until
-release 1.7's release run has finished.
+The static IR-drop and power figures below are those of release 1.8's
+release run on run 43 of both levels, with the sustained workload's
+activity and, at the top, the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -690,13 +691,13 @@ release 1.7's release run has finished.
    * - ``rpa_port``
      - 0.23% (1.6 mV)
      - 0.5%
-     - 7.8 mW
-     - sign-off, run 41
+     - 7.7 mW
+     - sign-off, run 43
    * - ``rpa_top``
-     - 1.06% (7.4 mV)
+     - 1.00% (7.0 mV)
      - 2.5%
-     - 59.1 mW
-     - sign-off, run 41
+     - 58.7 mW
+     - sign-off, run 43
 
 Modes and scan
 --------------
@@ -729,7 +730,7 @@ one clock tree. Bits 8p+7 to 8p belong to port p's partition and bits 39 to
 32 to the top. Each stage passes its bit on inverted, and on the chains
 marked below ``scan_out`` shows the complement of the bit shifted in.
 
-.. list-table:: chain lists of run 42 (partition and top)
+.. list-table:: chain lists of run 43 (partition and top)
    :header-rows: 1
 
    * - chains
@@ -742,16 +743,11 @@ marked below ``scan_out`` shows the complement of the bit shifted in.
      - receive (``rxP_clk``)
      - 1,307
      - yes
-   * - 8p+2, 8p+3, 8p+5, 8p+6
+   * - 8p+2 to 8p+7
      - partition of port p
      - core
      - 999
      - yes
-   * - 8p+4, 8p+7
-     - partition of port p
-     - core
-     - 1,000
-     - no
    * - 32
      - top
      - ``pclk``
@@ -782,8 +778,8 @@ Metal-only changes
 Both levels are prepared for a functional fix in the metal and via layers
 alone, after the base layers are frozen.
 
-* Spare cells stand in islands over each core. Run 42 has 36 in each
-  partition and 61 at the top, where they take 2.15% of the area of the
+* Spare cells stand in islands over each core. Run 43 has 36 in each
+  partition and 60 at the top, where they take 2.11% of the area of the
   top's other cells (*Dennisonite-RPA specification*, section Spare cells).
   They are named ``spare_ISLAND_KIND_N``, and every input of an island is
   tied to its tie-low cell through the net ``spare_ISLAND_tie``. Using a
@@ -807,9 +803,9 @@ value of bits 7 to 0, while bits 31 to 8 stay 0x525041. A fix that uses
 spares changes the netlist, so the equivalence, timing and sign-off runs are
 repeated on the patched layout.
 
-A next metal revision of this release starts from run 42's final database
-(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 42's
-``final.def`` as the frozen start. Every spare of run 42 is free, and the
+A next metal revision of this release starts from run 43's final database
+(``build/layout/rpa_top/6_final.odb``), and its sign-off names run 43's
+``final.def`` as the frozen start. Every spare of run 43 is free, and the
 islands are listed with their places in ``reports/spare_islands.txt`` of the
 top's layout. A spare counts as free while all its inputs are on its
 island's tie net. Main has no metal-revision stage of its own. The stage of
@@ -824,12 +820,14 @@ Software tells the revisions apart by the revision field of the ID register
 and 0x03 a ``DROP_SHORT`` event of port p also sets the length-error flag
 (IRQ_STATUS bit p). Revisions 0x01 and 0x02 use the partition of run 26,
 and revision 0x03 uses run 26 in release 1.3, run 33 in release 1.4, run 37
-in release 1.5, run 41 in release 1.6 and run 42 in release 1.7. Runs 26
-and 33 have the same function. Run 37 mends the parser's three faults of
+in release 1.5, run 41 in release 1.6, run 42 in release 1.7 and run 43 in
+release 1.8. Runs 26 and 33 have the same function. Run 37 mends the parser's three faults of
 release 1.4 (*Parser faults of release 1.4*). The RTL of release 1.6 (run
 41 of both levels) mends the opcode copy at a core reset and the MF flag,
-and that of release 1.7 (run 42 of both levels) the opcode copy across a
-pause of ``clk_core`` (*The opcode copy at a core reset and the MF flag*).
+that of release 1.7 (run 42 of both levels) the opcode copy across a
+pause of ``clk_core``, and that of release 1.8 (run 43 of both levels) the
+copy's first load after such a pause (*The opcode copy at a core reset and
+the MF flag*).
 Each keeps the ID unchanged.
 
 .. list-table::
@@ -853,9 +851,10 @@ Each keeps the ID unchanged.
    * - 0x03
      - 0x52504103
      - 1.3 (commit a511707), 1.4 (commit a033cfd), 1.5 (commit e14a8a1),
-       1.6 (commit 54842ac) and 1.7 (commit e28e164)
+       1.6 (commit 54842ac), 1.7 (commit e28e164) and 1.8 (commit 86d49f1)
      - all, run 32 of the top in 1.3, run 34 in 1.4, run 39 in 1.5, run 41
-       of both levels in 1.6, run 42 of both levels in 1.7
+       of both levels in 1.6, run 42 of both levels in 1.7, run 43 of both
+       levels in 1.8
      - ``rpa_top/`` of this hand-off
 
 This hand-off holds revision 0x03 alone. The views of revision 0x02 are in
@@ -975,12 +974,9 @@ revision's layout.
 Open items
 ----------
 
-Release 1.7 (commit e28e164) has yet to finish its release run. On run 42
-sign-off passed its design, size, equivalence, structure, crossing,
-placement, routing, corner, parasitic, slack, clock, electrical, constraint
-and exception checks at both levels (15 of 15 groups each), and the
-project's 18 checks passed. No sign-off row is listed as pending. The open
-points are these.
+Release 1.8 (commit 86d49f1) is signed off at both levels by its release
+run (*Release 1.8: make signoff from a clean checkout*). No sign-off row is
+listed as pending. The open points are these.
 
 .. list-table::
    :header-rows: 1
@@ -996,26 +992,35 @@ points are these.
        flat check. The partition pads both by 150 ps for the top's APB
        register file, whose clock ran about 135 ps ahead of the partition's
        ``clk_core`` pin at FF on the top of run 26. Flat shift hold of
-       run 42 is +2.0 ps at FF, least at the top's output ``scan_out[32]``.
-     - project flat timing check on run 42
+       run 43 is +5.4 ps at FF, least at the top's output ``alu2_data[7]``.
+     - project flat timing check on run 43
    * - slew on long nets
      - The placement and routed repairs take the driver's slew at every
        load of a net, so a long net is first caught by the slew ECO stage
        after the last hold step (*Top: slew ECO on the routed design*). On
-       run 42 that stage found no pin over 0.288 ns at SS at either level,
-       and changed nothing.
-     - run 42, ``eco_slews.log``, ``eco.log`` and ``eco_slews_left.log`` of
+       run 43 that stage found no pin over 0.288 ns at SS in the partition,
+       and at the top two pins of one net, whose inverter it resized.
+     - run 43, ``eco_slews.log``, ``eco.log`` and ``eco_slews_left.log`` of
        each level
    * - cell count of the top's own logic
      - 25,572 cells against an estimate of 16,000
-     - sign-off's ``synth_cells`` on run 42
+     - sign-off's ``synth_cells`` on run 43
    * - zero-delay simulation
      - the testbench drives every input 50 ps after its edge. A zero-delay
        RTL simulation that drives inputs at the edge depends on the order in
        which the simulator evaluates the root clock multiplexers.
      - testbench
-   * - release run of release 1.7
-     - The verdict, the static IR drop and power of run 42, coverage,
-       mutants, the hold report's shares and the record come from this run,
-       which ``make signoff`` makes on a clean clone of e28e164.
-     - sign-off, release run
+   * - crossing of ``cfg_opcode`` into a partition
+     - The partition samples ``cfg_opcode`` at every ``clk_core`` edge into
+       a register without an enable, and the copy's load is qualified by
+       the synchronized ``cfg_opcode_load`` two edges later. Sign-off lists
+       the crossing as scheme other and does not verify its structure. The
+       assertion ``opcode_settled_at_load`` checks the pairing in the
+       partition and block testbenches.
+     - sign-off's crossings, ``signoff/rpa_port.toml``
+   * - ``cfg_enable`` at a lone partition during a pause
+     - A ``cfg_enable`` that reached a partition's pin while ``clk_core``
+       was stopped, after OPCODE was written in the same pause, would make
+       the port busy before its copy loads. At the top the CTRL bit passes
+       the cluster's two flops after the restart, so the copy loads first.
+     - *The opcode copy at a core reset and the MF flag*
